@@ -1,0 +1,22 @@
+{
+  "top": "tmu_slice",
+  "files": ["rtl/tmu_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tmu_tb",
+    "files": ["rtl/top/*.sv", "tb/tmu_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_slice_0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tmu_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/tmu_slice_func.sdc"]},
+  "goal": {"figure": "die_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,21 @@
+// ============================================================================
+// tmu_sync.sv
+// Two-flop synchronizer without reset
+// ============================================================================
+
+module tmu_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule

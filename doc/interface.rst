@@ -349,8 +349,10 @@ therefore delivered without waiting for a later match or for software.
 4.4 Order
 ---------
 
-Rows read by one slice leave in the order in which the slice read them.
-Rows from different slices leave in any order, on either stream. Two
+Rows read by one slice leave in the order in which the slice read them,
+across both streams: a slice's batch is not started on one stream until its
+previous batch on the other stream has left the port. Rows from different
+slices leave in any order, on either stream. Two
 matches offered on both lanes in the same cycle for the same slice are taken
 one per cycle, with the lane that waited last time taken first, so their
 relative order is free.
@@ -605,8 +607,11 @@ below.
      - ERROR response, no effect
    * - Row at line 511
      - Only bytes 0 to 31 are read; fields ending past byte 32 are invalid
-   * - Row length 0 to 8
+   * - Row length 0
      - Every field is invalid
+   * - Row length 1 to 8
+     - Only a field that lies inside the header and ends within the length
+       is valid
    * - Row length over 64
      - Fields ending past byte 64 are invalid
 

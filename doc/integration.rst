@@ -1,0 +1,257 @@
+..
+   ============================================================================
+   integration.rst
+   Notes for integrating the block into the chip
+   ============================================================================
+
+===============================
+Preshow-TMU Integration Notes
+===============================
+
+1. Block
+========
+
+Preshow-TMU is the probe-side tuple materializer of a hash-join engine, and
+each of the accelerator's 16 join engines has one. It takes matches from the
+engine's hash unit on two lanes, reads the matched build rows from its own
+row store and delivers their projected fields, column by column, to the
+engine's column writer. It is delivered as the hard block ``tmu`` on ASAP7,
+an L-shaped layout that holds eight hardened slices with 64 SRAMs, clocked
+at 1.0 GHz. Its ports, registers and behaviour are given in Preshow-TMU
+Interface, and its design in Preshow-TMU Specification.
+
+2. Clocks and Resets
+====================
+
+The block has two asynchronous clocks, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 1.0 GHz
+     - Core, every data port
+   * - ``hclk``
+     - 500 MHz
+     - AHB-Lite port only
+
+In scan shift both clocks run at 100 MHz. The resets must be driven as
+follows.
+
+- At power-up, ``rst_n`` and ``hresetn`` must be low together for at least
+  8 cycles of the slower clock (16 ns of ``hclk``), with both clocks
+  running. Only a reset of both domains together returns the committed
+  register set to its reset values.
+- ``rst_n`` may be asserted and released asynchronously. It must stay low
+  for at least 8 ``clk`` cycles while ``clk`` runs.
+- ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+  requires. It must stay low for at least 8 ``hclk`` cycles while ``hclk``
+  runs.
+- Either reset may be applied alone. A core reset loses the rows in flight,
+  and the block raises its ready signals only after it has reloaded the
+  committed descriptors. A fabric reset leaves the traffic running. The full
+  rules are given in Preshow-TMU Interface, section 7.
+
+3. Port Timing
+==============
+
+The block is built against the port budgets given in the following table.
+Each delay is the time outside the block, counted from the mean clock
+arrival at the block's port registers, and the last column is what remains
+inside the block after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+     - Left inside the block
+   * - ``hash0_*``, ``hash1_*``, ``build_*``
+     - Notch
+     - ``clk``
+     - 400 ps
+     - 570 ps
+   * - ``col0_*``, ``col1_*``
+     - South
+     - ``clk``
+     - 500 ps
+     - 470 ps
+   * - ``ahb_*``
+     - West
+     - ``hclk``
+     - 1.0 ns
+     - 940 ps
+
+Every input is constrained as driven by a ``BUFx4_ASAP7_75t_R`` cell and
+every output as loaded with 4 fF. Every output is driven from a register.
+The block's clock latency to its port registers (its Liberty views give it)
+must be balanced by the chip's clock tree, so that the neighbours' registers
+see the edge at the time the budgets assume. ``rst_n`` is asynchronous and
+has no budget. The scan ports are timed in shift mode only.
+
+4. AHB-Lite Subset
+==================
+
+The register port is a 32-bit AHB-Lite subordinate with a 4 KB window
+(``ahb_haddr`` is 12 bits). It supports the following subset.
+
+- Only word transfers (``ahb_hsize`` of ``3'b010``) at aligned addresses.
+  Other sizes, misaligned and unmapped addresses, and writes to read-only
+  registers get an ERROR response.
+- There are no HBURST, HPROT or HMASTLOCK ports. A burst is taken as a
+  series of single word transfers.
+- An OKAY response has no wait state. An ERROR response takes two cycles,
+  with ``ahb_hreadyout`` low in the first.
+- While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
+  low. A transfer in the first ``hclk`` cycle after the release is
+  accepted.
+
+The register map is given in Preshow-TMU Interface, section 5.
+
+5. Programming
+==============
+
+5.1 Start-up
+------------
+
+After the power-up reset, software reads ``ID`` to learn the number of
+slices and F (bits 7:0), and waits until ``STATUS`` reads 0. The core has
+then loaded the reset descriptors and accepts matches.
+
+5.2 Descriptor commit
+---------------------
+
+Descriptors, the engine ID and the flush interval take effect only through
+a commit, as follows.
+
+1. Write ``ENGINE``, ``FLUSH`` and ``DESC0`` to ``DESCi`` for the last
+   extractor (i = F-1). These are staging registers.
+2. Write 1 to ``CONTROL`` bit 0 (COMMIT). An ERROR response means that a
+   commit or reload is still open. Poll ``STATUS`` and write again.
+3. Poll ``STATUS`` until COMMIT_BUSY and RELOAD both read 0. The new set is
+   then in force.
+
+During a commit the lanes stall (``hash0_ready`` and ``hash1_ready`` low)
+while the core delivers every accepted row with the old set. The build port
+keeps working. The staging registers may be written again as soon as the
+COMMIT write has completed, because the commit uses the set taken at that
+write.
+
+5.3 Stall counters
+------------------
+
+The eight stall counters are read through a snapshot, as follows.
+
+1. Write 1 to ``CONTROL`` bit 1 (SNAPSHOT).
+2. Poll ``STATUS`` until SNAPSHOT_BUSY reads 0.
+3. Read ``COUNT0`` to ``COUNT7``.
+
+A SNAPSHOT write or a counter read gets an ERROR response while
+SNAPSHOT_BUSY or CORE_RESET is high. The counters are 32 bits wide, wrap,
+and are cleared by a core reset. Counters are read only while the core
+runs, because a read in the first four ``hclk`` cycles of a core reset can
+return a mix of old and cleared bits.
+
+6. Scan
+=======
+
+The block has full scan on the ports listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - Shift enable, and the test enable of every clock gate. Low in
+       functional mode.
+   * - ``scan_in``
+     - 256
+     - Chain inputs
+   * - ``scan_out``
+     - 256
+     - Chain outputs
+
+Bits 0 to 191 carry the slices' chains, chain j of slice k on bit
+``k*24 + j``, and bits 192 to 255 carry the top's own chains. Chains hold at
+most 250 flops and never mix ``clk`` and ``hclk``. Shift runs at 100 MHz on
+both clocks with ``scan_en`` high. The ASAP7 scan flop has only an inverted
+output, so a chain may invert the shifted data, and test patterns must take
+each chain's polarity from its chain list.
+
+7. Power
+========
+
+The block draws an estimated 182 mW, of which about 22 mW is in each slice
+(12 mW of it in the SRAMs). This is the estimate of Preshow-TMU
+Specification, section 7.3, until the sign-off power analysis of the
+workload gives a figure.
+
+The block is fed from bump pads of 16 um on a 50 um pitch for each rail over
+the whole L, on M9, about 86 bumps a rail. Its static IR-drop budget is 2.5%
+of the supply, counted from the bumps, of which 0.5% is in the slices and
+2.0% at the top. Any drop in the package and bumps comes on top and belongs
+to the chip's own budget.
+
+8. Floorplan and Pins
+=====================
+
+The block is an L inside a 470 x 560 um bounding box. The notch at the
+northeast corner, 188 x 252 um from x 282 and y 308 to the box's corner, is
+left for the engine's hash unit. The block uses every routing layer up to
+M9, so chip-level wires must go around it.
+
+The ports are placed on the edges given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``hash0_*``, ``hash1_*``, ``build_*``, ``clk``, ``rst_n``
+     - Inner edges of the notch, near its inner corner (x 282, y 308)
+   * - ``col0_*``, ``col1_*``, ``scan_*``
+     - South edge, with the column-writer ports centred under the middle
+       slice column (x 160 to 310)
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - West edge, between y 0 and 30
+
+The hash unit's lane and build registers should sit close to the notch's
+inner corner to keep within the 400 ps budget.
+
+9. Hand-off Views
+=================
+
+``make`` writes the hand-off views of both levels under ``build/``, those
+of the slice under ``build/slice/`` and those of the block under
+``build/top/``. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of ``tmu`` with its eight slices, and of ``tmu_slice``
+   * - LEF
+     - Abstract with outline, pins and obstructions
+   * - Liberty
+     - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), one file for each corner
+   * - Netlist
+     - Final Verilog netlist of each level
+   * - SPEF
+     - Extracted parasitics of each level
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes, kept in the
+       repository under ``constraints/``
+   * - ECO change list
+     - The instances that the sign-extension ECO added or changed in the
+       slice

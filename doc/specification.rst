@@ -1,0 +1,1075 @@
+..
+   ============================================================================
+   specification.rst
+   Design, floorplan, clocking and verification of the block
+   ============================================================================
+
+==========================
+Preshow-TMU Specification
+==========================
+
+1. Design
+=========
+
+Preshow-TMU is the probe-side tuple materializer of one hash-join engine. It
+accepts matches from the engine's hash unit on two lanes, reads each matched
+build row from a row store of eight slices, extracts the projected fields of
+the row and returns them column by column on two column-batch streams. A
+build port fills the row store, and software programs the field descriptors
+over AHB-Lite. What is seen at the ports and registers is given in
+Preshow-TMU Interface. This document gives the design behind it.
+
+The block is implemented on ASAP7 at 1.0 GHz in two levels. The hardened
+slice ``tmu_slice`` holds one eighth of the row store in eight SRAMs together
+with its extractors and corner turn. It is placed eight times, as
+``u_slice_0`` to ``u_slice_7``, under the L-shaped top ``tmu``, which holds
+the lane inputs, dispatch, the output scheduler and streams, the AHB-Lite
+slave and the clock-domain crossings.
+
+1.1 Sizing parameter
+--------------------
+
+The design is sized by F, the number of extractors in each slice
+(``EXTRACTORS`` in ``tmu_pkg``). F is 4 until the first synthesis and may
+then be set to 3, 4 or 5 (section 5). Because F is a package constant, no
+instance overrides a parameter. A batch of up to four rows leaves as F column
+beats and one row-ID beat, and each stream carries one beat a cycle, so the
+two streams give a peak of 8/(F+1) rows a cycle. The specification requires
+at least 7/(F+1) rows a cycle, capped at 1.75, on uniformly random pointers.
+That is 87.5% of the peak. The figures for each accepted F are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - F
+     - Beats per batch
+     - Peak rate (rows per cycle)
+     - Required sustained rate (rows per cycle)
+   * - 3
+     - 4
+     - 2.00
+     - 1.75
+   * - 4
+     - 5
+     - 1.60
+     - 1.40
+   * - 5
+     - 6
+     - 1.33
+     - 1.17
+
+1.2 Names
+---------
+
+The names below are fixed, because the locked sign-off limits, the
+constraints and the flow use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``tmu``
+   * - Slice module and sign-off level
+     - ``tmu_slice``, instances ``u_slice_0`` to ``u_slice_7``
+   * - ECO sign-off configurations
+     - ``tmu_eco``, ``tmu_slice_eco``
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+   * - Fabric clock and reset
+     - ``hclk``, ``hresetn``
+   * - Modes
+     - ``func``, ``shift``
+   * - Top port prefixes
+     - ``hash0_``, ``hash1_``, ``build_``, ``col0_``, ``col1_``, ``ahb_``,
+       ``scan_``
+   * - Slice port prefixes
+     - ``req_``, ``wr_``, ``desc_``, ``beat_``, ``stat_``, ``scan_``
+
+2. Data Flow and Pipeline
+=========================
+
+2.1 Row read
+------------
+
+A match carries a 32-bit probe row ID and a 12-bit build-row pointer.
+Pointer bits 11:9 select the slice and bits 8:0 the line L at which the row
+starts. Line L is held in rank L[0] at SRAM address L[8:1], and each rank is
+four 256x64 SRAMs side by side, 256 bits wide. One read of both ranks, the
+even rank at address L[8:1] + L[0] and the odd rank at L[8:1], returns lines
+L and L+1 together. The rank swap puts line L in the low half of the 512-bit
+read-data register. At line 511 the even rank's address wraps to line 0 of
+the same slice, and the field rule of Preshow-TMU Interface, section 3.3
+marks every field that reaches past byte 32 of such a row invalid.
+
+2.2 Pipeline
+------------
+
+The pipeline is given in the following table. Cycle n is the cycle in which
+a register holds the match, counted from the lane input register (cycle 0)
+without contention. On the output side, cycles count from the cycle b in
+which the slice's beat register holds a beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Cycle
+     - Level
+     - Register and the logic in front of it
+   * - 0
+     - top
+     - Lane input register at the notch, a two-entry skid register with
+       registered ready
+   * - 1
+     - top
+     - Dispatch register, after slice decode and the credit check
+   * - 2
+     - top
+     - Repeater register, one for each slice, so that every slice sees the
+       same depth
+   * - 3
+     - slice
+     - Request input register. Through the queue bypass, the SRAMs capture
+       address and enable at the end of this cycle.
+   * - 4
+     - slice
+     - SRAM read and rank swap
+   * - 5
+     - slice
+     - Read-data register (512 bits)
+   * - 6 to 8
+     - slice
+     - Header decode and field offset, coarse shift to a 16-byte window,
+       fine shift to 8 bytes with width mask and validity
+   * - 9
+     - slice
+     - Extractor output register, which also carries the descriptor's sign
+       bit
+   * - 10
+     - slice
+     - Corner-turn register write
+   * - b
+     - slice
+     - Beat output register
+   * - b+1
+     - top
+     - Response register in the south strip, one for each slice
+   * - b+2
+     - top
+     - Column merge register
+   * - b+3
+     - top
+     - Stream output register
+
+The read-data register holds the row 5 cycles after the lane input register,
+against the specification's limit of 7. A beat reaches the stream output
+register 3 cycles after the slice's beat register, against the limit of 5.
+The engine's credit counts assume both limits. The two spare cycles on each
+side are kept for repeater stages at the top, should the routed top need
+them, and are never spent inside the slice, whose timing is fixed by
+Preshow-TMU Interface, section 10.1.
+
+2.3 Batches and beats
+---------------------
+
+Extractor i applies descriptor i to the row by the field rule of
+Preshow-TMU Interface, section 3.3, and writes a 64-bit value and a validity
+bit to the corner turn. The corner turn is double-buffered. Each buffer holds
+four rows of F fields with their validity bits, the four probe row IDs and
+the row count, which is 4 x F x 65 + 4 x 32 = 1,168 bits at F = 4 besides
+the count. A queued request is read from the SRAMs only when a buffer has
+room for its row, counting every row in flight, so nothing after the read
+ever stalls. A full buffer, or a partial one on flush, is sent as F column
+beats in column order followed by the row-ID beat.
+
+The beat layout is given in Preshow-TMU Interface, section 4.2. Its fields
+are formed at two places, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat bits
+     - Field
+     - Formed in
+   * - 255:0
+     - Fields, or probe row IDs in the row-ID beat
+     - Slice beat register
+   * - 259:256
+     - Field validity, or row present
+     - Slice beat register
+   * - 261:260
+     - Rows in the batch minus one
+     - Slice beat register
+   * - 264:262
+     - Column index, 7 for the row-ID beat
+     - Slice beat register
+   * - 267:265
+     - Slice
+     - Top response register
+   * - 271:268
+     - Engine ID, from the shadow registers
+     - Top response register
+   * - 272
+     - Last beat, from bit 265 of the slice's beat
+     - Top response register
+
+2.4 Scheduler
+-------------
+
+One scheduler in the south strip serves both streams. When a batch starts
+on a stream, the scheduler picks that stream's next slice among the slices
+with a batch waiting, never one that is sending or already picked for the
+other stream, and sends a registered ``beat_start`` to it exactly F+1
+cycles after the previous start on that stream. The path from a start to the
+output port has a fixed depth, so batches on a stream follow each other with
+no idle cycle. This matters because the required rate is 87.5% of the peak.
+One idle cycle at each handover would give 8/(F+2) rows a cycle, which is
+1.33 at F = 4 against the required 1.4.
+
+Each stream has credits for the beat slots of the FIFO behind its output
+register (``OUTPUT_DEPTH``). The credits cover the whole path from a start
+to the port, so a low ``colN_ready`` never drops a beat and a high one never
+leaves an idle cycle. The RTL carries two assertions, checked in every
+testbench run. One fails on an idle output cycle while a slice has a batch
+waiting that is not picked and the stream has credit. The other fails when
+both streams pick the same slice.
+
+2.5 Partial batches and flush
+-----------------------------
+
+The top forms one flush condition and sends it to every slice as the level
+``req_flush``, through registers of equal depth. The condition holds when
+neither lane has transferred a match for ``FLUSH`` core cycles (16 after
+reset) and no match is in the top's request path, and throughout the drain
+of a commit. A slice sends its partial batch when the condition holds and
+nothing is queued or in flight in the slice. Every accepted match is
+therefore delivered without waiting for a later match or for software.
+
+2.6 Build writes and ordering
+-----------------------------
+
+A build line passes the build input register, a decode register and a
+repeater register, which is exactly the depth of the shortest match path, so
+it reaches the slice's input register in the same cycle as a match accepted
+in the same cycle. The slice writes the line to the four SRAMs of rank
+``wr_line[0]`` at the end of that cycle. Build writes are never held. In a
+cycle with a write, the write takes its slice's SRAMs and a read waits one
+cycle (stall counter 7).
+
+A match can be delayed on its way to the slice but never advanced. A match
+accepted in any cycle after a build line is accepted therefore reads the new
+line. Only a match accepted in the same cycle as the line, or earlier, may
+read either the old or the new line, and Preshow-TMU Interface, section 8
+leaves that order free. The other ordering rules are those of sections 4.4
+and 8 of that document.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. They are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Setup uncertainty
+     - Hold uncertainty
+     - Clocks
+   * - ``clk``
+     - 1.0 GHz
+     - 30 ps (3%)
+     - 8 ps
+     - Every data path, the core side of the crossings
+   * - ``hclk``
+     - 500 MHz
+     - 60 ps (3%)
+     - 8 ps
+     - The AHB-Lite slave, its register file and the fabric side of the
+       crossings
+
+The block has two modes. In ``func`` mode ``scan_en`` is 0. In ``shift``
+mode both clocks run at 100 MHz with a setup uncertainty of 300 ps, and
+``scan_en`` is held at 1 by case analysis.
+
+3.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. Control registers are reset and datapath
+registers are not. The synchronizer flops of the handshakes have no reset.
+
+``rst_n`` is asserted and released asynchronously by the engine. The
+reset synchronizer ``tmu_reset_sync`` passes both edges through two flops,
+and pipeline registers of equal depth then distribute the reset to the hub,
+the south strip and the ``rst_n`` port of every slice. ``clk`` must run
+while ``rst_n`` is low.
+
+``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires of
+the system. It is used directly, without a synchronizer, and is timed like
+the bus, so a transfer in the first ``hclk`` cycle after its release is
+accepted.
+
+What a reset of one domain alone does at the ports is given in Preshow-TMU
+Interface, section 7. The crossing design below keeps those rules.
+
+3.3 Register sets across the crossing
+-------------------------------------
+
+Software's settings (``ENGINE``, ``FLUSH`` and the descriptors ``DESCi``)
+are held three times, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Domain
+     - Loaded
+     - Reset
+   * - Staging registers
+     - ``hclk``
+     - By AHB-Lite writes
+     - By ``hresetn``
+   * - Committed set
+     - ``hclk``
+     - From the staging registers, on a COMMIT write while the commit
+       handshake is idle
+     - Only while ``hresetn`` is low and the synchronized core-reset
+       indicator shows the core in reset
+   * - Shadow registers
+     - ``clk``
+     - From the committed set, in one cycle, at the copy step of a commit
+       or reload
+     - By ``rst_n``
+
+A COMMIT write while the handshake is busy gets an ERROR response and
+changes nothing, so the committed set never changes while the core may copy
+it. Because its reset needs both domains in reset, the committed set
+survives a reset of either domain alone. The core-reset indicator is driven
+by the reset that the core's control registers see, so the fabric never
+sees the core in reset while the core can still copy.
+
+The shadow registers feed ``desc_fields`` of every slice and the engine ID
+of the response registers. Out of reset they change only at the copy step,
+when no row is in flight, so their paths into the slices are ordinary
+single-cycle paths without a timing exception. An assertion in the RTL,
+checked in every testbench run, fails if a shadow register changes out of
+reset while a row is in flight.
+
+3.4 Commit handshake
+--------------------
+
+The commit handshake is a four-phase handshake on two levels, the fabric's
+``commit_request`` and the core's ``commit_acknowledge``. Each level crosses
+through a two-flop synchronizer without reset (``tmu_sync``), and each is
+reset to 0 by its own domain's reset. COMMIT_BUSY is high while the request
+or the synchronized acknowledge is high. The fabric raises the request only
+when both levels read 0, and the core acts on the level, so no edge from a
+reset can be taken for a new commit. A commit runs as follows.
+
+1. The fabric accepts a COMMIT write while the handshake is idle, loads the
+   committed set from the staging registers and raises ``commit_request``.
+2. On the synchronized request, the core raises ``commit_acknowledge`` at
+   once and stops accepting matches (``hash0_ready`` and ``hash1_ready``
+   low). The build port keeps working.
+3. The core asserts the flush condition and waits until every accepted row
+   has passed the response registers. That is, the top's request path is
+   empty, every slice shows ``stat_idle`` and no beat lies between a slice
+   and the output FIFOs.
+4. The core copies the committed set into its shadow registers in one cycle.
+   This is a qualified crossing, because the committed set cannot change
+   while the handshake is open.
+5. The fabric lowers ``commit_request`` when it sees the acknowledge.
+6. The core waits for the synchronized request to fall, lowers
+   ``commit_acknowledge`` and accepts matches again.
+7. The handshake is idle once the fabric sees the acknowledge fall.
+
+A fabric reset during an open commit lowers ``commit_request``. A core that
+has seen the request completes the drain and the copy, and a core that has
+not seen it never starts. The committed set is kept through the fabric
+reset, so the commit is applied whole or not at all.
+
+3.5 Reload
+----------
+
+After its own reset the core raises ``reload_request``, which crosses to the
+fabric through a synchronizer and shows as STATUS.RELOAD. The core keeps
+``hash0_ready``, ``hash1_ready`` and ``build_ready`` low until the reload is
+done. Once it is out of reset and the handshake is idle, the fabric serves
+the reload as a commit that does not load the committed set from staging.
+``reload_request`` falls at the copy step, and ready rises when the core's
+side of the handshake is idle again.
+
+The core holds ``commit_acknowledge`` for at least four core cycles (two
+``hclk`` cycles) after ``reload_request`` falls. The fabric then sees the
+reload request fall before the handshake closes, and never serves a second
+reload.
+
+A commit that is open when the core enters reset is served after the reset
+and counts as the reload. If a core reset clears the acknowledge before the
+copy, the fabric sees the commit close, but its set is still applied,
+because the reload copies the committed set, which already holds it.
+Software that must know that a new set is in force waits until COMMIT_BUSY
+and RELOAD both read 0.
+
+3.6 Snapshot handshake
+----------------------
+
+The stall counters are read through a snapshot handshake of the same form,
+on the fabric's ``snapshot_request`` and the core's
+``snapshot_acknowledge``. On the synchronized request the core copies all
+eight counters into the snapshot registers in one cycle and raises the
+acknowledge. The fabric reads the snapshot registers only while both
+handshake levels are low and the core is not seen in reset, which makes the
+read a qualified crossing. A SNAPSHOT write or a ``COUNTk`` read while
+SNAPSHOT_BUSY or CORE_RESET is high gets an ERROR response.
+
+A core reset clears the snapshot registers, and the fabric sees CORE_RESET
+up to four ``hclk`` cycles later. A ``COUNTk`` read within that window can
+return a mix of old and cleared bits. The crossing check does not judge
+this case, and software reads the counters only while the core runs.
+
+3.7 Crossing list
+-----------------
+
+Every signal that crosses between the domains is listed in the following
+table. The sign-off configurations name the same crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - Asynchronous input
+     - ``clk``
+     - Reset synchronizer, two flops
+   * - ``commit_request``
+     - ``hclk``
+     - ``clk``
+     - Synchronizer, two flops without reset
+   * - ``commit_acknowledge``
+     - ``clk``
+     - ``hclk``
+     - Synchronizer
+   * - ``reload_request``
+     - ``clk``
+     - ``hclk``
+     - Synchronizer
+   * - Core-reset indicator
+     - ``clk``
+     - ``hclk``
+     - Synchronizer
+   * - ``snapshot_request``
+     - ``hclk``
+     - ``clk``
+     - Synchronizer
+   * - ``snapshot_acknowledge``
+     - ``clk``
+     - ``hclk``
+     - Synchronizer
+   * - Committed set
+     - ``hclk``
+     - ``clk``
+     - Qualified by the synchronized ``commit_request``
+   * - Snapshot registers
+     - ``clk``
+     - ``hclk``
+     - Qualified by the synchronized ``snapshot_acknowledge`` and
+       core-reset indicator
+
+4. Memories
+===========
+
+Each slice holds eight ``fakeram_256x64`` macros of the ASAP7 platform, one
+rank of four for the even lines and one for the odd lines, 16 KB in all.
+Each macro is instantiated through the wrapper ``tmu_sram``. Its properties
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - Organization
+     - 256 words of 64 bits
+   * - Size
+     - 16.72 x 42.0 um (702 um2)
+   * - Pins
+     - All on the left edge, in M4
+   * - Timing view
+     - Typical only, timed with a 10% derate
+   * - Clock to output
+     - 218 ps in the view, 240 ps with the derate
+   * - Power for analysis
+     - 1.5 mW
+
+The read path from the macro to the read-data register must close at SS
+with the derate. Of the 1,000 ps cycle, 30 ps of uncertainty and 240 ps of
+clock to output leave 730 ps for the wire from the macro's pins, the
+rank-swap multiplexer and the register's setup.
+
+The platform's behavioural model of the macro stores each write ORed into
+the old word. The project therefore has its own model of
+``fakeram_256x64``, with a plain write and X on the read data after a cycle
+with ``ce_in`` low, and names it as the macro's model in the sign-off
+configurations of both levels. The read-data register loads only after a
+read, so the idle X never enters the pipeline.
+
+5. Size Estimate
+================
+
+The estimated cell counts are given in the following table. At about
+0.15 um2 a cell they set the slice outline of section 6.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+   * - Slice
+     - Request queue, build write port, SRAM control
+     - 2,300
+   * - Slice
+     - Rank swap and read-data register
+     - 1,100
+   * - Slice
+     - Header decode
+     - 500
+   * - Slice
+     - Four extractors
+     - 14,000
+   * - Slice
+     - Double-buffered corner turn
+     - 5,000
+   * - Slice
+     - Beat output and control
+     - 3,100
+   * - Slice
+     - Total
+     - 26,000
+   * - Top
+     - Lane inputs, dispatch, credits, repeaters
+     - 3,400
+   * - Top
+     - Response registers and column merge
+     - 6,500
+   * - Top
+     - Stream outputs and skid buffers
+     - 3,100
+   * - Top
+     - AHB-Lite slave, register file, crossings, counters
+     - 2,000
+   * - Top
+     - Total
+     - 15,000
+
+The whole block is 8 x 26,000 + 15,000 = 223,000 cells with 64 macros. The
+cell count at the first synthesis corrects this estimate, and F is then set
+within 3 to 5 to come nearest to 26,000 cells per slice. One extractor is
+about 3,500 cells and one column of the corner turn about 1,250, so each
+step of F moves the slice by about 4,750 cells, to 21,250 at F = 3 or
+30,750 at F = 5.
+
+The measured figures are recorded in the following table, with the run that
+produced each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+     - Run
+   * - F
+     - 4
+     - not yet measured
+     -
+   * - Slice cells at the first synthesis
+     - 26,000
+     - not yet measured
+     -
+   * - Slice cell area (um2)
+     - 3,900
+     - not yet measured
+     -
+   * - Top cells at the first synthesis
+     - 15,000
+     - not yet measured
+     -
+   * - Block cells, all levels
+     - 223,000
+     - not yet measured
+     -
+
+6. Floorplan
+============
+
+6.1 Slice
+---------
+
+The slice is one rectangular master. Its outline follows from the estimate.
+The cells take 26,000 x 0.15 um2 = 3,900 um2 and the macros 8 x 702 um2 =
+5,618 um2. At 53% starting utilization the outline is
+(3,900 + 5,618) / 0.53 = 17,958 um2, about 18,000 um2, which is planned as
+150 x 120 um with an aspect of 1.25 against the limit of 1.3. The outline is
+fixed from the measured area at RTL freeze and snapped to the grid of
+section 6.4.
+
+The even rank's four macros stand in a row along the north edge and the odd
+rank's four along the south edge, each with its pin edge beside a routing
+channel. A row of four macros takes 66.9 um of the 150 um edge. The band
+between the two rows is 120 - 2 x 42.0 = 36 um tall and holds the read-data
+register, the extractors and the corner turn, with the corner turn toward
+the south edge. A placement density limit near the extractor output
+registers keeps room for the ECO of section 11.
+
+The request, build, descriptor, flush, credit, clock, reset and scan-enable
+pins are on the slice's north edge, 381 pins at F = 4. The beat, status and
+scan-chain pins are on its south edge, 320 pins. All are on M4 and M5.
+
+6.2 Top outline
+---------------
+
+The top is an L inside a bounding box of 470 x 560 um (aspect 1.19). Its
+width is three slice columns and two channels, 3 x 150 + 2 x 10 = 470 um.
+Its height is the south strip, four slice rows, three channels and a north
+strip, 30 + 4 x 120 + 3 x 10 + 20 = 560 um. The notch at the northeast
+corner is 40% of the width and 45% of the height, 188 x 252 um from x 282
+and y 308, and is kept for the engine's hash unit. The L covers
+470 x 560 - 188 x 252 = 215,824 um2, of which the slices take 144,000 um2.
+
+6.3 Slice placement
+-------------------
+
+The slices stand upright (R0) in three columns with channels of at most
+10 um between them. Their lower-left corners before snapping are given in
+the following table, with rows counted from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Row
+     - x (um)
+     - y (um)
+   * - ``u_slice_0``
+     - A
+     - 1
+     - 0
+     - 30
+   * - ``u_slice_1``
+     - A
+     - 2
+     - 0
+     - 160
+   * - ``u_slice_2``
+     - A
+     - 3
+     - 0
+     - 290
+   * - ``u_slice_3``
+     - A
+     - 4
+     - 0
+     - 420
+   * - ``u_slice_4``
+     - B
+     - 1
+     - 160
+     - 30
+   * - ``u_slice_5``
+     - B
+     - 2
+     - 160
+     - 160
+   * - ``u_slice_6``
+     - C
+     - 1
+     - 320
+     - 30
+   * - ``u_slice_7``
+     - C
+     - 2
+     - 320
+     - 160
+
+The slices of columns B and C end at y 280, which leaves a strip 28 um tall
+below the notch.
+
+6.4 Origin grid
+---------------
+
+The slice outline and every slice origin are snapped to a grid of 0.576 um
+in x and 0.192 um in y. Both levels use the platform's track pattern, so a
+slice whose origin is a multiple of every pitch has each of its tracks on a
+track of the top, and its M4 and M5 pins are on the top's routing tracks. In
+x, 0.576 um is the least common multiple of the 36 nm pitch of M4, the 48 nm
+pitch of M5 and M6 and the 64 nm pitch of M7. In y, 0.192 um is the least
+common multiple of the 48 nm pitch of M4 and M5 and the 64 nm pitch of M6
+and M7. The top's floorplan script checks every origin against this grid.
+
+6.5 Regions
+-----------
+
+The areas between the slices and the edges hold the top's logic, as the
+following table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Hub
+     - x 160 to 282 and y 290 to 560, a 20 um strip north of column A, and
+       the 28 um strip (y 280 to 308) over columns B and C under the notch
+     - Lane and build inputs, dispatch, credit counters, repeaters, shadow
+       registers, clock entry
+   * - South strip
+     - y 0 to 30, full width
+     - Response registers and column merge, scheduler, stream outputs, and
+       the AHB-Lite slave and crossings at the west end
+
+The top's 15,000 cells take about 2,250 um2 of the 71,824 um2 outside the
+slices. The hub's size therefore follows from the notch's proportions, not
+from its logic, and its spare area carries decap.
+
+6.6 Ports
+---------
+
+The top's ports are placed on the edges given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``hash0_*``, ``hash1_*``, ``build_*``, ``clk``, ``rst_n``
+     - Inner edges of the notch, near its inner corner
+   * - ``col0_*``, ``col1_*``, ``scan_*``
+     - South edge, with the column-writer ports centred under column B
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - West edge, within the south strip
+
+6.7 Channel demand
+------------------
+
+Slices of rows 2 to 4 take their requests from the hub across the channel or
+strip at their north edge. Slices of row 1 take theirs on M7 over the slice
+above, down into the row channel at y 150 to 160. Responses run south on M7
+over the slices below and land in the south strip. There each column is
+merged first, so that at most two 273-bit beats of column A run east to
+column B and two of column C run west, instead of the slices' 2,200 response
+wires. The busiest places are estimated in the following table from the
+pin counts of section 6.1 and the track pitches of section 6.4, before
+blockages and power straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Wires
+     - Tracks
+     - Use
+   * - Strip under the notch, x 282 to 320, 28 um on M4 and M6
+     - 762 (requests of ``u_slice_6`` and ``u_slice_7``)
+     - 1,020
+     - 75%
+   * - M7 over ``u_slice_1``, 150 um
+     - 1,021 (requests of ``u_slice_0``, responses of ``u_slice_2`` and
+       ``u_slice_3``)
+     - 2,343
+     - 44%
+   * - South strip on either side of column B, 30 um on M4 and M6
+     - 546 (one column's merged beats)
+     - 1,093
+     - 50%
+
+These are estimates. The global route of the top's floorplan, run before
+detailed work on the top, judges the channels and must show no overflow.
+
+7. Layers, Power and Clock Tree
+===============================
+
+7.1 Layers
+----------
+
+The routing layers of each level are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - ``tmu_slice``
+     - M1 to M6
+     - Grid on M1 to M6, supply pins on M6
+   * - ``tmu``
+     - M2 to M7, crossing slices only on M7
+     - M7 straps with via stacks to the slices' M6 pins, M8 and M9 from the
+       bumps
+
+7.2 Power grid
+--------------
+
+The top carries power on M8 and M9 from bump pads of 16 um on a 50 um pitch
+for each rail, about 215,824 / 2,500 = 86 bumps a rail over the L.
+Sign-off is given each bump as the points on the straps under its pad, as
+the pad feeds the grid, not as a single point and not as whole straps.
+
+7.3 IR-drop budget
+------------------
+
+The specification's limit is a static drop of 2.5% of the supply on each
+rail across both levels. The levels' drops add, so the budget is split into
+0.5% in the slice and 2.0% at the top. At the typical corner's 0.70 V these
+are 3.5 mV and 14.0 mV of a total 17.5 mV. The split follows from the
+estimated power below.
+
+- A slice draws about 22 mW, of which 8 x 1.5 = 12 mW is in its SRAMs and
+  about 10 mW in its logic and clock tree. That is 22 mW on 0.018 mm2, or
+  1.2 W/mm2, and 31 mA at 0.70 V.
+- The slice's own grid drops an estimated 0.2%, which leaves 0.3 points of
+  its 0.5% share as margin.
+- The top carries 8 x 22 = 176 mW for the slices and about 6 mW for its own
+  15,000 cells (at 0.38 uW a cell, as in the slice), about 182 mW or 260 mA
+  a rail, which is about 3 mA a bump.
+- Taken as one point at each bump, the top's grid drops an estimated 2.0%,
+  its whole share. The points under each pad of section 7.2 spread the
+  current over the pad's straps and are expected to keep the drop within
+  the share, which the ir check of the top judges.
+
+The top's power analysis carries each slice's own signed-off power. Until
+the slice's own run gives a figure, the top's sign-off power settings give
+``tmu_slice`` 22 mW, SRAMs included.
+
+7.4 Clock tree
+--------------
+
+The core clock enters at the notch. A trunk distributes it to the eight
+slice clock pins and to the leaf trees of the hub and the south strip. Every
+top register, port registers included, is clocked at one latency target.
+The target is the sum of the trunk's latency to a slice clock pin and the
+slice's own insertion delay, as the slice's run reports it. Paths between
+the levels and the paths at the port registers then see little skew. Flat
+timing across both levels judges the balance (section 9.4). The fabric clock
+enters at the west edge and has its own small tree at the west end of the
+south strip.
+
+8. Implementation Flow
+======================
+
+8.1 Stages
+----------
+
+The flow is the project's own Yosys and OpenROAD Tcl stages under make,
+with Python on OpenDB for the floorplan, pins, scan and the ECO. Each stage
+reads the previous stage's database and saves its own under
+``build/<level>/<stage>/``, and make redoes a stage only when the content of
+its inputs changes. The slice is built first, and its abstract, Liberty
+views and netlist feed the top, whose synthesis takes ``tmu_slice`` as a
+black box. The stages are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - synth
+     - Yosys with ``read_slang``, mapping for delay at SS, SRAMs and clock
+       gates kept as cells, flops kept scan-ready
+   * - floorplan
+     - Outline, macros, pins, rows, tracks, taps and regions
+   * - pdn
+     - Power grid and global connection
+   * - place
+     - Global placement, scan flop swap and chain stitching, repair,
+       detailed placement
+   * - cts
+     - Clock tree and timing repair after it
+   * - route
+     - Global and detailed routing
+   * - finish
+     - Fill, final database and GDS
+   * - views
+     - Abstract, Liberty at SS, TT and FF (one session each), netlist,
+       parasitics
+   * - signoff
+     - The sign-off command and the project's checks (section 9)
+
+8.2 Cells and corners
+---------------------
+
+The cell and timing settings are given in the following table. Timing is
+closed at the setup and hold corners named there, and sign-off checks setup
+and hold at both. The constraints are written in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - Threshold voltages
+     - LVT, RVT and SLVT, with SLVT at most 28% of cells at each level
+   * - Setup corner
+     - SS, 0.63 V, 100 C
+   * - Hold corner
+     - FF, 0.77 V, 0 C
+   * - On-chip variation
+     - 5% early and late derates on cells and nets
+   * - SRAM derate
+     - 10% on ``fakeram_256x64``, which has a typical view only
+   * - Port driver and load
+     - ``BUFx4_ASAP7_75t_R`` on every input, 4 fF on every output
+
+8.3 Scan and clock gating
+-------------------------
+
+The design has full scan. Every flop outside the synchronizers' first stages
+is replaced by a scan flop and stitched by location into chains of at most
+250 flops, which never mix clock domains and never end on a synchronizer's
+first stage. The slice has 24 chains, for up to 6,000 scan flops, and the top
+has 64 chains, for up to 16,000. The ASAP7 scan flop has only an inverted
+output, so a chain may invert the shifted data. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind ``tmu_clock_gate``, with SE driven by
+``scan_en``.
+
+9. Verification
+===============
+
+9.1 Reference model
+-------------------
+
+The reference model in Python holds the row store, the field rule, the beat
+format, batching and the commit semantics at the level of which descriptor
+set applies to which row. A cycle-level performance model of the same
+pipeline sizes ``QUEUE_DEPTH`` and ``OUTPUT_DEPTH`` and estimates the
+sustained rate. ``make model`` runs the model's self-test and the
+performance runs. Model figures are estimates until the testbench measures
+the RTL.
+
+9.2 Testbench
+-------------
+
+The self-checking top-level testbench ``tmu_tb`` is written from this
+specification and from Preshow-TMU Interface, independently of the RTL. Its
+scoreboard predicts every beat from the build writes, the committed
+descriptors and the field rule, and fails on a lost, duplicated or wrong
+row. Its runs, at most twelve and under 40 s together, cover the normal
+flow, backpressure, commits, resets of each domain alone and the directed
+cases of Preshow-TMU Design Review. The workload run measures the sustained
+rate on uniformly random pointers with both streams ready, prints it, and
+gives the activity for power analysis. The same runs judge mutants from the
+first landing whose testbench passes, and coverage from RTL freeze on.
+
+9.3 Sign-off
+------------
+
+Sign-off is the installed ``signoff`` command, run on
+``signoff/tmu_slice.toml`` and then on ``signoff/tmu.toml``, and on the ECO
+configurations ``tmu_slice_eco`` and ``tmu_eco``. ``make signoff`` rebuilds
+every level from a clean checkout to GDS, ECO included, and runs the command
+and the project's checks. The design is signed off when one such run gives
+SIGNOFF PASS at every level and every project check passes. Until then each
+miss stands in ``signoff/pending`` with its figure.
+
+Every landing runs the sign-off command on the sources (lock, design and
+bench), the flow of the slice through global placement, the early check of
+each level and the floorplan checks.
+
+9.4 Project checks
+------------------
+
+The targets that the sign-off command does not measure are held by the
+project's own checks, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - What it holds
+     - Limit
+   * - Scan shift
+     - A simulation in shift mode that shifts a pattern through every chain
+       of both levels and compares it at ``scan_out``, allowing for each
+       chain's inversions
+     - Every chain, at most 250 flops
+   * - Four-state reset
+     - An Icarus simulation from an all-X start with both resets low for 8
+       ``hclk`` cycles, after which no control output (``hash0_ready``,
+       ``hash1_ready``, ``build_ready``, ``col0_valid``, ``col1_valid``,
+       ``ahb_hreadyout``, ``ahb_hresp``) is unknown
+     - No unknown control output
+   * - Pipeline latency
+     - A simulation that follows an uncontended match from the lane input
+       register to the read-data register and a beat from the slice's beat
+       register to the stream output register
+     - 5 and 3 cycles (limits 7 and 5)
+   * - Flat timing
+     - Both levels' final netlists and parasitics in one timing session per
+       corner, with the sign-off derates and uncertainties
+     - No negative setup slack at SS or hold slack at FF
+   * - Clock across levels
+     - The mean clock arrival at the top's registers against that at the
+       slices' registers, with latency and skew reported from flat timing
+     - Within 30 ps at every corner
+   * - Floorplan and scan targets
+     - The placed database and the flow settings of each level against
+       sections 6 and 8 (utilization, keep-outs, pin sides, macro
+       orientation, routing layers, origin grid, chains)
+     - As those sections state
+   * - SLVT share
+     - SLVT cells over all standard cells at each level, without fill, taps
+       and decap
+     - At most 28%
+   * - IR split
+     - The drop of the slice and of the top, and their sum
+     - 0.5%, 2.0% and 2.5%
+   * - Power across levels
+     - The top's total power against its own cells' power plus the eight
+       slices' own signed-off power
+     - At least the sum
+
+10. RTL Freeze
+==============
+
+RTL freeze has not yet been declared. It is declared when the RTL of both
+levels is complete, the testbench passes on it, and F is set from the
+measured cell count. The slice outline is then fixed from the measured area
+at 53% utilization, and the outline joins the locked sign-off limits.
+Coverage is judged from that point on.
+
+11. ECO
+=======
+
+After sign-off, sign extension of 1-, 2- and 4-byte fields is added as an
+ECO. When a descriptor's sign bit is set and its width is 1, 2 or 4 bytes,
+the bit at the top of a valid field is copied into every higher bit of the
+64-bit value. Other widths, invalid fields and fields with the bit clear are
+unchanged. The frozen design already carries the sign bit to every
+extractor output register and ignores it.
+
+The extension is placed between the extractor output register and the
+corner-turn write, beside the SRAMs. That path is register to register with
+only the write multiplexer, and it keeps at least 150 ps of setup slack at
+SS before the ECO for the added logic. The ECO is a script on the
+signed-off slice database that keeps the outline, the pins and the macro
+placement. Its RTL and testbench changes are patches in ``eco/`` that make
+applies to copies, so the frozen design still rebuilds unchanged. The eight instances are then reassembled and the top is
+timed flat again. The ECO configurations have the same limits as the frozen
+design, with a ``[frozen]`` table that compares the final layout with the
+signed-off one.

@@ -10,10 +10,22 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "tmu_tb",
-    "files": ["tb/tmu_tb.sv"],
+    "files": ["tb/tmu_tb_pkg.sv", "tb/tmu_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=burst +seed=3",
+      "+test=corners +seed=4",
+      "+test=flush +seed=5",
+      "+test=registers +seed=6",
+      "+test=counters +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=fabric_reset +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11 +ready=always"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tmu_model.py",

@@ -205,9 +205,9 @@ listed below.
 --------
 
 The scan ports are listed below. ``SCAN_PORTS`` is ``TOP_CHAINS`` plus
-``SLICES`` times ``SLICE_CHAINS`` (256). Bits 0 to 191 carry the slices'
-chains, chain j of slice k on bit ``k*SLICE_CHAINS + j``, and bits 192 to
-255 carry the top's own chains.
+``SLICES`` times ``SLICE_CHAINS`` (64 + 8 x 28 = 288). Bits 0 to 223 carry
+the slices' chains, chain j of slice k on bit ``k*SLICE_CHAINS + j``, and
+bits 224 to 287 carry the top's own chains.
 In the RTL the scan outputs are tied low, and scan insertion connects them.
 
 .. list-table::
@@ -224,11 +224,11 @@ In the RTL the scan outputs are tied low, and scan insertion connects them.
        clock gate.
    * - ``scan_in``
      - in
-     - 256
+     - 288
      - Chain inputs.
    * - ``scan_out``
      - out
-     - 256
+     - 288
      - Chain outputs.
 
 3. Row Store and Row Format
@@ -437,13 +437,15 @@ The status bits are defined below.
      - Meaning
    * - 0
      - COMMIT_BUSY
-     - A commit or a reload is in progress.
+     - A commit or a reload is pending or in progress. High during a core
+       reset, because the reload is then pending.
    * - 1
      - SNAPSHOT_BUSY
      - A snapshot is in progress.
    * - 2
      - RELOAD
-     - The core has left reset and has not yet loaded the committed set.
+     - The core has not loaded the committed set since its last reset.
+       High during a core reset.
    * - 3
      - CORE_RESET
      - The core is in reset.
@@ -522,9 +524,13 @@ set, which the fabric holds, and opens the commit handshake. The core then
 stops accepting matches (``hash0_ready`` and ``hash1_ready`` low), lets every
 accepted row reach the stream outputs, flushes partial batches, copies the
 committed set into its shadow registers, and resumes. COMMIT_BUSY is high
-from the write until the handshake has closed. A write of COMMIT while COMMIT_BUSY is high gets an ERROR response and has no
-effect, so the committed set never changes during a handshake. The build port
-keeps working during a commit.
+from the write until the handshake has closed. The build port keeps working
+during a commit.
+
+A write to CONTROL while COMMIT_BUSY, SNAPSHOT_BUSY or CORE_RESET is high
+gets an ERROR response and has no effect, whatever its data. The response is
+decided in the address phase, before the write data is on the bus. The
+committed set therefore never changes during a handshake.
 
 The shadow registers never change while a row is in flight, so each row and
 each batch is extracted with one descriptor set.
@@ -534,9 +540,10 @@ each batch is extracted with one descriptor set.
 
 Writing 1 to CONTROL.SNAPSHOT copies all eight counters in one core cycle
 into the snapshot registers that ``COUNTk`` reads. SNAPSHOT_BUSY is high
-until the copy is done and the handshake has closed. A write of SNAPSHOT
-while SNAPSHOT_BUSY or CORE_RESET is high, and a read of ``COUNTk`` while
-either is high, get an ERROR response.
+until the copy is done and the handshake has closed. A read of ``COUNTk``
+while SNAPSHOT_BUSY or CORE_RESET is high gets an ERROR response. The
+snapshot registers keep their contents through a reset of either domain
+alone and are cleared only while both domains are in reset together.
 
 6.3 Reload
 ----------
@@ -556,10 +563,12 @@ is in reset.
 While the core is in reset, and until its reload is done,
 ``hash0_ready``, ``hash1_ready`` and ``build_ready`` are low and
 ``col0_valid`` and ``col1_valid`` are low. Every row in flight is lost.
-Stall counters and snapshots are cleared. The fabric keeps its registers and
-the committed set. Reads of ``COUNTk`` and writes of SNAPSHOT get an ERROR
-response while CORE_RESET is high. A commit written during a core reset is
-served after it and also serves as the reload.
+The stall counters are cleared, and the snapshot registers keep the last
+snapshot. The fabric keeps its registers and the committed set. Reads of
+``COUNTk`` and writes to CONTROL get an ERROR response while CORE_RESET is
+high. A commit whose handshake was open when the core reset began is served
+after it and also serves as the reload. Software waits for COMMIT_BUSY and
+RELOAD to fall after a core reset before it writes CONTROL.
 
 7.2 Fabric reset
 ----------------
@@ -601,10 +610,8 @@ below.
    * - Commit write during traffic
      - Rows accepted before the core stops accepting use the old set; rows
        after the commit use the new set
-   * - Commit write while COMMIT_BUSY
-     - ERROR response, no effect
-   * - Snapshot write while SNAPSHOT_BUSY or CORE_RESET
-     - ERROR response, no effect
+   * - CONTROL write while COMMIT_BUSY, SNAPSHOT_BUSY or CORE_RESET
+     - ERROR response, no effect, whatever the data
    * - Row at line 511
      - Only bytes 0 to 31 are read; fields ending past byte 32 are invalid
    * - Row length 0
@@ -718,11 +725,11 @@ a register of the slice.
      - Shift enable and clock-gate test enable
    * - ``scan_in``
      - in
-     - 24
+     - 28
      - Chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 28
      - Chain outputs
 
 10.1 Slice timing

@@ -941,8 +941,8 @@ and hold at both. The constraints are written in ps and fF.
 The design has full scan. Every flop outside the synchronizers' first stages
 is replaced by a scan flop and stitched by location into chains of at most
 250 flops, which never mix clock domains and never end on a synchronizer's
-first stage. The slice has 24 chains, for up to 6,000 scan flops, and the top
-has 64 chains, for up to 16,000. The ASAP7 scan flop has only an inverted
+first stage. The slice has 28 chains, for up to 7,000 scan flops (6,174 at F = 5), and
+the top has 64 chains, for up to 16,000. The ASAP7 scan flop has only an inverted
 output, so a chain may invert the shifted data. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``tmu_clock_gate``, with SE driven by
 ``scan_en``.

@@ -6,7 +6,7 @@
 package tmu_pkg;
 
   // Sizing
-  localparam int EXTRACTORS     = 4;
+  localparam int EXTRACTORS     = 5;
   localparam int SLICES         = 8;
   localparam int SLICE_LINES    = 512;
   localparam int LINE_BITS      = 256;
@@ -20,12 +20,12 @@ package tmu_pkg;
 
   // Queues and credits
   localparam int QUEUE_DEPTH    = 8;
-  localparam int OUTPUT_DEPTH   = 16;
+  localparam int OUTPUT_DEPTH   = 14;
   localparam int FLUSH_DEFAULT  = 16;
   localparam int COUNTERS       = 8;
 
   // Scan
-  localparam int SLICE_CHAINS   = 24;
+  localparam int SLICE_CHAINS   = 28;
   localparam int TOP_CHAINS     = 64;
   localparam int SCAN_PORTS     = TOP_CHAINS + SLICES * SLICE_CHAINS;
 

@@ -1,0 +1,50 @@
+# ============================================================================
+# tmu_func.sdc
+# Top-level functional mode, core at 1.0 GHz
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk hclk}]
+}
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Functional interfaces and crossings
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] tmu_top_ports.sdc]
+source [file join [file dirname [info script]] tmu_top_crossings.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan interface
+# ----------------------------------------------------------------------------
+
+# scan_en stays free in this mode, so the enable tree and the chain paths
+# are timed at the core clock and get hold repair.
+set_input_delay  {*}$core_clock   -max 400 $scan_core_inputs
+set_input_delay  {*}$core_clock   -min 0   $scan_core_inputs
+set_output_delay {*}$core_clock   -max 400 $scan_core_outputs
+set_output_delay {*}$core_clock   -min 0   $scan_core_outputs
+set_input_delay  {*}$fabric_clock -max 400 $scan_fabric_inputs
+set_input_delay  {*}$fabric_clock -min 0   $scan_fabric_inputs
+set_output_delay {*}$fabric_clock -max 400 $scan_fabric_outputs
+set_output_delay {*}$fabric_clock -min 0   $scan_fabric_outputs

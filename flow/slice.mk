@@ -1,0 +1,152 @@
+# ============================================================================
+# slice.mk
+# Flow stages of the hardened slice tmu_slice
+# ============================================================================
+
+include flow/settings.mk
+
+.DELETE_ON_ERROR:
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-ci \
+        slice-check slice-early slice-force
+
+SLICE_BUILD          := build/slice
+SLICE_DESIGN         := designs/tmu_slice.json
+SLICE_RTL             = $(shell $(DESIGN_FILES) $(SLICE_DESIGN))
+SLICE_THREADS        := 6
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SLICE_NETLIST        := $(SLICE_BUILD)/synth/tmu_slice.v
+SLICE_CLOCK_PS       := 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+SLICE_UTILIZATION    := 0.53
+SLICE_ASPECT         := 1.25
+SLICE_ASPECT_MAX     := 1.3
+SLICE_CORE_MARGIN    := 1.08
+SLICE_MACRO_HALO     := 2.16
+SLICE_EVEN_RANK      := *even*
+SLICE_ODD_RANK       := *odd*
+SLICE_ECO_DENSITY    := 0.45
+SLICE_ECO_HEIGHT     := 8.64
+SLICE_MIN_LAYER      := M2
+SLICE_MAX_LAYER      := M6
+SLICE_NORTH_PINS     := req_* wr_* desc_* clk rst_n scan_en
+SLICE_SOUTH_PINS     := beat_* stat_* scan_in* scan_out*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+SLICE_SUPPLY_LAYER   := M6
+SLICE_STRAP_PITCH    := 5.4
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+SLICE_PLACE_DENSITY  := 0.62
+SLICE_ECO_START      := field_value* *u_extractor.value_*
+SLICE_CHAINS         := 28
+SLICE_SDC_FUNC       := constraints/tmu_slice_func.sdc
+SLICE_SDC_SHIFT      := constraints/tmu_slice_shift.sdc
+SLICE_SDC_PIECES      = $(wildcard constraints/tmu_slice_*.sdc)
+
+# ----------------------------------------------------------------------------
+# Stage environment
+# ----------------------------------------------------------------------------
+
+SLICE_ENV = DESIGN_NAME=tmu_slice THREADS=$(SLICE_THREADS) \
+  STAGE_DIR=$(@D) NETLIST=$(SLICE_NETLIST) CLOCK_PERIOD_PS=$(SLICE_CLOCK_PS) \
+  UTILIZATION=$(SLICE_UTILIZATION) ASPECT=$(SLICE_ASPECT) \
+  CORE_MARGIN=$(SLICE_CORE_MARGIN) MACRO_HALO=$(SLICE_MACRO_HALO) \
+  EVEN_RANK='$(SLICE_EVEN_RANK)' ODD_RANK='$(SLICE_ODD_RANK)' \
+  ECO_DENSITY=$(SLICE_ECO_DENSITY) ECO_HEIGHT=$(SLICE_ECO_HEIGHT) \
+  MIN_LAYER=$(SLICE_MIN_LAYER) MAX_LAYER=$(SLICE_MAX_LAYER) \
+  SUPPLY_LAYER=$(SLICE_SUPPLY_LAYER) STRAP_PITCH=$(SLICE_STRAP_PITCH) \
+  PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SCAN_CHAINS=$(SLICE_CHAINS) \
+  SDC_FUNC=$(SLICE_SDC_FUNC) SDC_SHIFT=$(SLICE_SDC_SHIFT) ASPECT_MAX=$(SLICE_ASPECT_MAX) \
+  NORTH_PINS='$(SLICE_NORTH_PINS)' SOUTH_PINS='$(SLICE_SOUTH_PINS)' \
+  SYNC_LIST=$(SLICE_BUILD)/synth/sync_first_stages.txt ECO_START='$(SLICE_ECO_START)'
+
+slice-force:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage hashes what it reads into inputs.sha. The stamp changes only
+# with that content, so an unchanged database upstream stops the rerun.
+
+$(SLICE_BUILD)/synth/inputs.sha: slice-force
+	@$(STAMP) $@ $(SLICE_DESIGN) $(SLICE_RTL) flow/common/synth.tcl flow/common/vt_share.py \
+	  --value 'libs=$(LIBS_SLOW) $(SRAM_LIB) $(FLOP_LIB)' \
+	  --value 'dont_use=$(DONT_USE)' --value 'clock=$(SLICE_CLOCK_PS)' \
+	  --value 'abc=$(ABC_DRIVER) $(ABC_LOAD_FF)' --value 'vt=$(SLVT_SHARE_MAX)'
+
+$(SLICE_NETLIST): $(SLICE_BUILD)/synth/inputs.sha
+	$(SLICE_ENV) SYNTH_FILES='$(SLICE_RTL)' SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/common/synth.tcl
+	$(PYTHON) flow/common/vt_share.py $@ > $(@D)/vt_share.txt
+
+$(SLICE_BUILD)/floorplan/inputs.sha: $(SLICE_NETLIST) slice-force
+	@$(STAMP) $@ $(SLICE_NETLIST) flow/slice/floorplan.py \
+	  --value 'floorplan=$(SLICE_UTILIZATION) $(SLICE_ASPECT) $(SLICE_CORE_MARGIN) $(SLICE_MACRO_HALO) $(SLICE_ECO_DENSITY) $(SLICE_ECO_HEIGHT)' \
+	  --value 'grid=$(GRID_X) $(GRID_Y) $(SITE) $(TAP_CELL) $(TAP_DISTANCE)' \
+	  --value 'pins=$(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) $(SLICE_EVEN_RANK) $(SLICE_ODD_RANK)'
+
+$(SLICE_BUILD)/floorplan/tmu_slice.odb: $(SLICE_BUILD)/floorplan/inputs.sha
+	$(SLICE_ENV) $(OPENROAD_PYTHON) -log $(@D)/floorplan.log flow/slice/floorplan.py
+
+$(SLICE_BUILD)/pdn/inputs.sha: $(SLICE_BUILD)/floorplan/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< flow/slice/pdn.tcl \
+	  --value 'grid=$(SLICE_SUPPLY_LAYER) $(SLICE_STRAP_PITCH) $(RAIL_WIDTH) $(RAIL_PITCH) $(SLICE_MACRO_HALO)'
+
+$(SLICE_BUILD)/pdn/tmu_slice.odb: $(SLICE_BUILD)/pdn/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/pdn.log flow/slice/pdn.tcl
+
+$(SLICE_BUILD)/place/inputs.sha: $(SLICE_BUILD)/pdn/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< $(SLICE_BUILD)/synth/sync_first_stages.txt $(SLICE_SDC_PIECES) \
+	  flow/common/libraries.tcl \
+	  flow/slice/global_place.tcl flow/common/scan.py flow/slice/place.tcl \
+	  flow/common/path_summary.tcl \
+	  --value 'place=$(SLICE_PLACE_DENSITY) $(SLICE_CHAINS) $(SCAN_LENGTH_MAX) $(SCAN_FLOP_MAP) $(SLICE_ECO_START)' \
+	  --value 'tree=$(SCAN_TREE_FANOUT) $(SCAN_TREE_BUFFERS)'
+
+$(SLICE_BUILD)/place/scan.odb: $(SLICE_BUILD)/place/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/global_place.log \
+	  flow/slice/global_place.tcl
+	$(SLICE_ENV) INPUT_DB=$(@D)/global.odb OUTPUT_DB=$@ CHAIN_LIST=$(@D)/chains.txt \
+	  $(OPENROAD_PYTHON) -log $(@D)/scan.log flow/common/scan.py
+
+$(SLICE_BUILD)/place/tmu_slice.odb: $(SLICE_BUILD)/place/scan.odb
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/place.log flow/slice/place.tcl
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_BUILD)/floorplan/tmu_slice.odb
+slice-pdn: $(SLICE_BUILD)/pdn/tmu_slice.odb
+slice-place: $(SLICE_BUILD)/place/tmu_slice.odb
+
+slice-ci: $(SLICE_BUILD)/place/scan.odb
+	$(SLICE_ENV) INPUT_DB=$< SDC=$(SLICE_SDC_FUNC) $(OPENROAD) \
+	  -log $(SLICE_BUILD)/place/ci_func.log flow/slice/ci_checks.tcl
+	$(SLICE_ENV) INPUT_DB=$< SDC=$(SLICE_SDC_SHIFT) $(OPENROAD) \
+	  -log $(SLICE_BUILD)/place/ci_shift.log flow/slice/ci_checks.tcl
+	$(SLICE_ENV) $(OPENROAD_PYTHON) flow/checks/check_slice_floorplan.py \
+	  $(SLICE_BUILD)/floorplan/tmu_slice.odb $< $(SLICE_BUILD)/place/chains.txt
+
+slice-check: $(SLICE_BUILD)/place/tmu_slice.odb
+	$(SLICE_ENV) $(OPENROAD_PYTHON) flow/checks/check_slice_floorplan.py \
+	  $(SLICE_BUILD)/floorplan/tmu_slice.odb $< $(SLICE_BUILD)/place/chains.txt
+
+slice-early: $(SLICE_BUILD)/place/tmu_slice.odb
+	signoff run signoff/tmu_slice.toml --early $< --out $(SLICE_BUILD)/signoff-early

@@ -1,0 +1,171 @@
+# ============================================================================
+# top.mk
+# Flow stages of the top level tmu
+# ============================================================================
+
+include flow/settings.mk
+
+.DELETE_ON_ERROR:
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute-floorplan \
+        top-bumps top-check top-early top-force
+
+TOP_BUILD            := build/top
+TOP_DESIGN           := design.json
+TOP_RTL               = $(shell $(DESIGN_FILES) $(TOP_DESIGN))
+TOP_THREADS          := 4
+
+# The slice's own flow writes its views here. Floorplan work ahead of it
+# points this at a scratch abstract of the planned outline.
+TOP_SLICE_VIEWS      ?= build/slice/views
+TOP_SLICE_LEF        := $(TOP_SLICE_VIEWS)/tmu_slice.lef
+TOP_SLICE_LIB        := $(TOP_SLICE_VIEWS)/tmu_slice_ss.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+TOP_NETLIST          := $(TOP_BUILD)/synth/tmu.v
+TOP_CLOCK_PS         := 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+TOP_DIE_WIDTH        := 470
+TOP_DIE_HEIGHT       := 560
+TOP_NOTCH_WIDTH      := 188
+TOP_NOTCH_HEIGHT     := 252
+TOP_SOUTH_STRIP      := 30
+TOP_CHANNEL_MAX      := 10
+TOP_CORE_MARGIN      := 1.08
+TOP_MIN_LAYER        := M2
+TOP_MAX_LAYER        := M7
+TOP_HUB_CELLS        := u_lane_* u_dispatch.* u_request_repeater.* u_flush_timer.* \
+                        u_build_port.* u_shadow.* u_reset.* head_* dispatch_* req_* \
+                        desc_fields* flush_interval* engine*
+TOP_SOUTH_CELLS      := u_scheduler.* g_response* u_column_merge.* u_stream_* \
+                        u_commit.* u_counters.* u_ahb.* merge_* col0_* col1_* \
+                        snapshot* committed_* commit_* reload_* ahb_*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+TOP_SUPPLY_LAYERS    := M8 M9
+TOP_BUMP_PITCH       := 50
+TOP_BUMP_SIZE        := 16
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+TOP_PLACE_DENSITY    := 0.55
+TOP_CHAINS           := 64
+TOP_CHAIN_FIRST_BIT  := 192
+TOP_FABRIC_CHAINS    := 2
+TOP_CHAIN_BAND       := 30
+TOP_SDC_FUNC         := constraints/tmu_func.sdc
+TOP_SDC_SHIFT        := constraints/tmu_shift.sdc
+TOP_SDC_PIECES        = $(wildcard constraints/tmu_func.sdc constraints/tmu_shift.sdc constraints/tmu_top_*.sdc)
+
+# ----------------------------------------------------------------------------
+# Stage environment
+# ----------------------------------------------------------------------------
+
+TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
+  STAGE_DIR=$(@D) TOP_BUILD=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
+  CLOCK_PERIOD_PS=$(TOP_CLOCK_PS) SYNTH_BLACKBOXES=tmu_slice \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+  DIE_WIDTH=$(TOP_DIE_WIDTH) DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
+  NOTCH_WIDTH=$(TOP_NOTCH_WIDTH) NOTCH_HEIGHT=$(TOP_NOTCH_HEIGHT) \
+  SOUTH_STRIP=$(TOP_SOUTH_STRIP) CHANNEL_MAX=$(TOP_CHANNEL_MAX) CORE_MARGIN=$(TOP_CORE_MARGIN) \
+  HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' \
+  MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
+  BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
+  PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) \
+  SCAN_FIRST_BIT=$(TOP_CHAIN_FIRST_BIT) SCAN_FABRIC_CHAINS=$(TOP_FABRIC_CHAINS) SCAN_BAND=$(TOP_CHAIN_BAND) \
+  SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT)
+
+top-force:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/synth/inputs.sha: top-force
+	@$(STAMP) $@ $(TOP_RTL) flow/common/synth.tcl flow/top/slice_ports.tcl \
+	  --value 'libs=$(LIBS_SLOW) $(SRAM_LIB) $(FLOP_LIB)' \
+	  --value 'dont_use=$(DONT_USE)' --value 'clock=$(TOP_CLOCK_PS)' \
+	  --value 'abc=$(ABC_DRIVER) $(ABC_LOAD_FF)'
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha
+	$(TOP_ENV) SYNTH_FILES='$(TOP_RTL)' SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$(@D)/generic.v \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/common/synth.tcl
+	$(TOP_ENV) SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ \
+	  $(YOSYS) -q -l $(@D)/slice_ports.log -c flow/top/slice_ports.tcl
+
+$(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) top-force
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
+	  flow/top/floorplan.tcl flow/top/floorplan.py \
+	  --value 'die=$(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_NOTCH_WIDTH) $(TOP_NOTCH_HEIGHT)' \
+	  --value 'strips=$(TOP_SOUTH_STRIP) $(TOP_CHANNEL_MAX) $(TOP_CORE_MARGIN) $(GRID_X) $(GRID_Y) $(SITE)' \
+	  --value 'regions=$(TOP_HUB_CELLS) / $(TOP_SOUTH_CELLS)'
+
+$(TOP_BUILD)/floorplan/tmu.odb: $(TOP_BUILD)/floorplan/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/floorplan.log flow/top/floorplan.tcl
+	$(TOP_ENV) $(OPENROAD_PYTHON) -log $(@D)/floorplan_odb.log flow/top/floorplan.py
+
+$(TOP_BUILD)/pdn/inputs.sha: $(TOP_BUILD)/floorplan/tmu.odb top-force
+	@$(STAMP) $@ $< flow/top/pdn.tcl \
+	  --value 'grid=$(TOP_BUMP_PITCH) $(TOP_CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) $(RAIL_WIDTH) $(RAIL_PITCH)'
+
+$(TOP_BUILD)/pdn/tmu.odb: $(TOP_BUILD)/pdn/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/pdn.log flow/top/pdn.tcl
+
+$(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/pdn/tmu.odb top-force
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/libraries.tcl flow/top/global_place.tcl \
+	  --value 'place=$(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)'
+
+$(TOP_BUILD)/place/global.odb: $(TOP_BUILD)/place/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/global_place.log flow/top/global_place.tcl
+
+# The floorplan's global route takes the top's cells where global placement
+# put them, ahead of scan, repair and legalization.
+$(TOP_BUILD)/groute-floorplan/inputs.sha: $(TOP_BUILD)/place/global.odb top-force
+	@$(STAMP) $@ $< flow/top/groute_floorplan.tcl \
+	  --value 'layers=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER)'
+
+$(TOP_BUILD)/groute-floorplan/tmu.odb: $(TOP_BUILD)/groute-floorplan/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/groute.log flow/top/groute_floorplan.tcl
+
+$(TOP_BUILD)/place/scan-inputs.sha: $(TOP_BUILD)/place/global.odb top-force
+	@$(STAMP) $@ $< $(TOP_BUILD)/synth/sync_first_stages.txt flow/top/scan.py flow/top/place.tcl \
+	  --value 'scan=$(SCAN_LENGTH_MAX) $(SCAN_FLOP_MAP) $(SCAN_TREE_FANOUT) $(SCAN_TREE_BUFFERS)' \
+	  --value 'chains=$(TOP_CHAINS) $(TOP_CHAIN_FIRST_BIT) $(TOP_FABRIC_CHAINS) $(TOP_CHAIN_BAND)'
+
+$(TOP_BUILD)/place/tmu.odb: $(TOP_BUILD)/place/scan-inputs.sha
+	$(TOP_ENV) SYNC_LIST=$(TOP_BUILD)/synth/sync_first_stages.txt \
+	  INPUT_DB=$(@D)/global.odb OUTPUT_DB=$(@D)/scan.odb CHAIN_LIST=$(@D)/chains.txt \
+	  $(OPENROAD_PYTHON) -log $(@D)/scan.log flow/top/scan.py
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/place.log flow/top/place.tcl
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/floorplan/tmu.odb
+top-pdn: $(TOP_BUILD)/pdn/tmu.odb
+top-groute-floorplan: $(TOP_BUILD)/groute-floorplan/tmu.odb
+top-place: $(TOP_BUILD)/place/tmu.odb
+
+# Feed points for the [power] table of signoff/tmu.toml
+top-bumps: $(TOP_BUILD)/pdn/tmu.odb
+	$(TOP_ENV) $(OPENROAD_PYTHON) flow/top/bumps.py $< $(TOP_BUILD)/pdn/bumps.toml
+
+top-check: $(TOP_BUILD)/place/tmu.odb
+	$(TOP_ENV) $(OPENROAD_PYTHON) flow/checks/check_top_floorplan.py \
+	  $< $(TOP_BUILD)/place/chains.txt
+
+top-early: $(TOP_BUILD)/place/tmu.odb
+	signoff run signoff/tmu.toml --early $< --out $(TOP_BUILD)/signoff-early

@@ -1,0 +1,253 @@
+# ============================================================================
+# floorplan.py
+# Slices, keep-outs, regions and ports of the top
+# ============================================================================
+
+import fnmatch
+import math
+import os
+import re
+
+import odb
+import openroad
+
+openroad.set_thread_count(int(os.environ["THREADS"]))
+
+stage = os.environ["STAGE_DIR"]
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(f"{stage}/outline.odb")
+block = design.getBlock()
+
+
+def dbu(microns):
+    return block.micronsToDbu(microns)
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+die_width = float(os.environ["DIE_WIDTH"])
+die_height = float(os.environ["DIE_HEIGHT"])
+notch_x = die_width - float(os.environ["NOTCH_WIDTH"])
+notch_y = die_height - float(os.environ["NOTCH_HEIGHT"])
+south_strip = float(os.environ["SOUTH_STRIP"])
+channel = float(os.environ["CHANNEL_MAX"])
+grid_x = float(os.environ["GRID_X"])
+grid_y = float(os.environ["GRID_Y"])
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+slices = {}
+for inst in block.getInsts():
+    match = re.search(r"u_slice_(\d+)$", inst.getName())
+    if inst.getMaster().getName() == "tmu_slice" and match:
+        slices[int(match.group(1))] = inst
+assert sorted(slices) == list(range(8)), f"slice instances found: {sorted(slices)}"
+
+master = slices[0].getMaster()
+slice_width = master.getWidth() / block.getDbUnitsPerMicron()
+slice_height = master.getHeight() / block.getDbUnitsPerMicron()
+
+# Each column and row starts at the last grid point that keeps the channel
+# before it within the limit, so pins on M4 to M7 stay on the top's tracks.
+column_x = [0.0]
+for _ in range(2):
+    column_x.append(snap_down(column_x[-1] + slice_width + channel, grid_x))
+row_y = [snap_down(south_strip, grid_y)]
+for _ in range(3):
+    row_y.append(snap_down(row_y[-1] + slice_height + channel, grid_y))
+
+#            slice  column  row
+arrangement = {0: (0, 0),
+               1: (0, 1),
+               2: (0, 2),
+               3: (0, 3),
+               4: (1, 0),
+               5: (1, 1),
+               6: (2, 0),
+               7: (2, 1)}
+
+for index, (column, row) in arrangement.items():
+    inst = slices[index]
+    x, y = column_x[column], row_y[row]
+    inside_die = x + slice_width <= die_width and y + slice_height <= die_height
+    clear_of_notch = x + slice_width <= notch_x or y + slice_height <= notch_y
+    assert inside_die and clear_of_notch, f"{inst.getName()} at ({x:.3f}, {y:.3f}) leaves the L"
+    inst.setOrient("R0")
+    inst.setLocation(dbu(x), dbu(y))
+    inst.setPlacementStatus("FIRM")
+    print(f"{inst.getName():12s} column {'ABC'[column]} row {row + 1}  x {x:8.3f}  y {y:8.3f}")
+
+slice_top = row_y[1] + slice_height
+column_top = row_y[3] + slice_height
+
+# ----------------------------------------------------------------------------
+# Notch keep-out
+# ----------------------------------------------------------------------------
+
+# The hash unit owns the notch on every layer. The rows already stop at the
+# outline, and routing obstructions close it to the global router, which
+# works on the bounding box. The floorplanner's own placement blockage over
+# the notch is removed, because the global placer charges it against the
+# free area of every fence.
+for blockage in list(block.getBlockages()):
+    blockage.setIsSystemReserved(False)
+    odb.dbBlockage_destroy(blockage)
+for layer in tech.getDB().getTech().getLayers():
+    if layer.getType() == "ROUTING":
+        odb.dbObstruction_create(block, layer, dbu(notch_x), dbu(notch_y),
+                                 dbu(die_width), dbu(die_height))
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# The hub holds the lane and build inputs, dispatch, credits, repeaters,
+# shadow registers and clock entry. The south strip holds the response
+# registers, merge, scheduler, stream outputs and the AHB-Lite slave.
+# Synthesis flattens the top, so a module's registers are found by the
+# prefix of their names, or by the top net's name on a module output.
+regions = {
+    "hub": {
+        "boxes": [(column_x[1], slice_top, notch_x, die_height),
+                  (column_x[0], column_top, column_x[1], die_height),
+                  (column_x[1], slice_top, die_width, notch_y)],
+        "cells": os.environ["HUB_CELLS"].split(),
+    },
+    "south": {
+        "boxes": [(0.0, 0.0, die_width, row_y[0])],
+        "cells": os.environ["SOUTH_CELLS"].split(),
+    },
+}
+
+home = {}
+for inst in block.getInsts():
+    for name, region_spec in regions.items():
+        if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in region_spec["cells"]):
+            home[inst.getName()] = name
+            break
+
+# The global placer keeps every other cell out of a fence, so the gates
+# that synthesis named afresh follow the majority of their neighbours.
+# Nets of high fanout (clocks, resets, scan enable) give no vote. With every
+# cell in one of the two fences, the channels between slices stay free for
+# the request and response buses and need no blockage.
+logic = [inst for inst in block.getInsts() if not inst.isBlock()]
+for _ in range(20):
+    moved = 0
+    for inst in logic:
+        if inst.getName() in home:
+            continue
+        votes = {}
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is None or net.getITermCount() > 32:
+                continue
+            for other in net.getITerms():
+                region_name = home.get(other.getInst().getName())
+                if region_name:
+                    votes[region_name] = votes.get(region_name, 0) + 1
+        if votes:
+            home[inst.getName()] = max(sorted(votes), key=votes.get)
+            moved += 1
+    if not moved:
+        break
+
+for name, region_spec in regions.items():
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    for x1, y1, x2, y2 in region_spec["boxes"]:
+        odb.dbBox_create(region, dbu(x1), dbu(y1), dbu(x2), dbu(y2))
+    group = odb.dbGroup_create(region, name)
+    members = [inst for inst in logic if home.get(inst.getName(), "hub") == name]
+    for inst in members:
+        group.addInst(inst)
+    print(f"region {name:6s} {len(members):6d} cells")
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+
+def bit_order(term):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", term.getName())
+    return (match.group(1), int(match.group(2))) if match else (term.getName(), -1)
+
+
+def terms_matching(patterns):
+    found = [term for term in block.getBTerms()
+             if any(fnmatch.fnmatchcase(term.getName(), pattern) for pattern in patterns)]
+    ranked = {pattern: position for position, pattern in enumerate(patterns)}
+    return sorted(found, key=lambda term: (min(ranked[p] for p in patterns
+                                               if fnmatch.fnmatchcase(term.getName(), p)),
+                                           bit_order(term)))
+
+
+placed = set()
+
+
+def pitch_of(layer_name):
+    return tech.getDB().getTech().findLayer(layer_name).getPitch() / block.getDbUnitsPerMicron()
+
+
+def place_row(terms, layer_name, edge, start, step_tracks):
+    """Puts terms on one edge, every step_tracks tracks from start upward."""
+    axis, position, inward = edge
+    layer = tech.getDB().getTech().findLayer(layer_name)
+    track_grid = block.findTrackGrid(layer)
+    tracks = sorted(track_grid.getGridY() if axis == "x" else track_grid.getGridX())
+    first = min(range(len(tracks)), key=lambda k: abs(tracks[k] - dbu(start)))
+    half_width = layer.getWidth() // 2
+    low, high = sorted((dbu(position), dbu(position + inward * 0.2)))
+    for k, term in enumerate(terms):
+        center = tracks[first + k * step_tracks]
+        pin = odb.dbBPin_create(term)
+        if axis == "x":
+            odb.dbBox_create(pin, layer, low, center - half_width, high, center + half_width)
+        else:
+            odb.dbBox_create(pin, layer, center - half_width, low, center + half_width, high)
+        pin.setPlacementStatus("FIRM")
+        placed.add(term.getName())
+    span = len(terms) * step_tracks * pitch_of(layer_name)
+    print(f"{len(terms):4d} ports on {layer_name}, {axis} = {position:g}, from {start:.3f} over {span:.1f} um")
+
+
+def centred(count, step_tracks, layer_name, middle):
+    return middle - count * step_tracks * pitch_of(layer_name) / 2
+
+
+#          axis  position  inward
+notch_south = ("y", notch_y, -1)
+notch_west  = ("x", notch_x, -1)
+south_edge  = ("y", 0.0, 1)
+west_edge   = ("x", 0.0, 1)
+corner_gap = 3.0
+
+# Hash lanes and clock entry on the notch's south edge, build port on its west
+# edge, both starting at the inner corner.
+lanes = terms_matching(["clk", "rst_n", "hash0_*", "hash1_*"])
+place_row(lanes, "M5", notch_south, notch_x + corner_gap, 4)
+build_port = terms_matching(["build_*"])
+place_row(build_port, "M4", notch_west, notch_y + corner_gap, 4)
+
+# Column-batch streams centred under column B, scan on either side.
+streams = terms_matching(["col0_*", "col1_*"])
+place_row(streams, "M5", south_edge, centred(len(streams), 4, "M5", column_x[1] + slice_width / 2), 4)
+scan_inputs = terms_matching(["scan_en", "scan_in*"])
+place_row(scan_inputs, "M5", south_edge, centred(len(scan_inputs), 3, "M5", column_x[0] + slice_width / 2), 3)
+scan_outputs = terms_matching(["scan_out*"])
+place_row(scan_outputs, "M5", south_edge, centred(len(scan_outputs), 3, "M5", column_x[2] + slice_width / 2), 3)
+
+# AHB-Lite and the fabric clock on the west edge, inside the south strip.
+fabric = terms_matching(["hclk", "hresetn", "ahb_*"])
+fabric_step = math.floor((row_y[0] - 2 * corner_gap) / len(fabric) / pitch_of("M4"))
+place_row(fabric, "M4", west_edge, centred(len(fabric), fabric_step, "M4", row_y[0] / 2), fabric_step)
+
+unplaced = [term.getName() for term in block.getBTerms() if term.getName() not in placed]
+assert not unplaced, f"ports without a place: {unplaced[:10]}"
+
+design.writeDb(f"{stage}/tmu.odb")

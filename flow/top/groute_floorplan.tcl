@@ -1,0 +1,28 @@
+# ============================================================================
+# groute_floorplan.tcl
+# Channel demand of the floorplan by global route
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+read_db $::env(TOP_BUILD)/place/global.odb
+
+source flow/common/libraries.tcl
+read_liberty $::env(SLICE_LIB)
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+
+tee -file $::env(STAGE_DIR)/congestion.rpt -variable log {
+  global_route -allow_congestion -verbose \
+    -congestion_report_file $::env(STAGE_DIR)/congestion_markers.rpt
+}
+
+# A floorplan whose channels overflow is not handed on.
+if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical total]} {
+  error "no congestion table in the global route report"
+}
+puts "global route overflow: $total (horizontal $horizontal, vertical $vertical)"
+if {$total > 0} {
+  error "global route of the floorplan overflows by $total"
+}
+write_db $::env(STAGE_DIR)/tmu.odb

@@ -17,7 +17,7 @@ include flow/settings.mk
 include flow/slice.mk
 include flow/top.mk
 
-.PHONY: all model bench mutants ci signoff-function
+.PHONY: all model bench mutants ci signoff-function reset-xcheck slice-scan-shift
 
 all: slice-place top-place
 
@@ -40,6 +40,26 @@ mutants:
 
 signoff-function:
 	$(SIGNOFF) run signoff/tmu.toml --only function --out build/signoff-function
+
+# ----------------------------------------------------------------------------
+# Project checks beside sign-off
+# ----------------------------------------------------------------------------
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --planted
+
+build/scan/slice/tmu_slice.v: build/slice/place/tmu_slice.odb
+	mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+slice-scan-shift: build/scan/slice/tmu_slice.v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --top tmu_slice \
+	  --chains build/slice/place/chains.txt --clocks clk \
+	  --models tb/models/fakeram_256x64.v --out build/scan/slice
+	! $(PYTHON) scripts/scan_shift.py --netlist $< --top tmu_slice \
+	  --chains build/slice/place/chains.txt --clocks clk \
+	  --models tb/models/fakeram_256x64.v --out build/scan/slice-planted --break-chain 0
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -7,12 +7,13 @@ include flow/settings.mk
 
 .DELETE_ON_ERROR:
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-ci \
-        slice-check slice-early slice-force
+        slice-check slice-early slice-force slice-cts slice-groute \
+        slice-route slice-eco slice-gds slice-views slice-signoff
 
 SLICE_BUILD          := build/slice
 SLICE_DESIGN         := designs/tmu_slice.json
 SLICE_RTL             = $(shell $(DESIGN_FILES) $(SLICE_DESIGN))
-SLICE_THREADS        := 6
+SLICE_THREADS        := 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -58,6 +59,17 @@ SLICE_SDC_SHIFT      := constraints/tmu_slice_shift.sdc
 SLICE_SDC_PIECES      = $(wildcard constraints/tmu_slice_*.sdc)
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+SLICE_CLOCK_PORT     := clk
+SLICE_CLOCK_BUFFERS  := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+SLICE_CLOCK_RC_LAYER := M5
+SLICE_CLOCK_MIN_LAYER := M4
+SLICE_SETUP_MARGIN   := 10
+SLICE_HOLD_MARGIN    := 10
+
+# ----------------------------------------------------------------------------
 # Stage environment
 # ----------------------------------------------------------------------------
 
@@ -72,7 +84,10 @@ SLICE_ENV = DESIGN_NAME=tmu_slice THREADS=$(SLICE_THREADS) \
   PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SCAN_CHAINS=$(SLICE_CHAINS) \
   SDC_FUNC=$(SLICE_SDC_FUNC) SDC_SHIFT=$(SLICE_SDC_SHIFT) ASPECT_MAX=$(SLICE_ASPECT_MAX) \
   NORTH_PINS='$(SLICE_NORTH_PINS)' SOUTH_PINS='$(SLICE_SOUTH_PINS)' \
-  SYNC_LIST=$(SLICE_BUILD)/synth/sync_first_stages.txt ECO_START='$(SLICE_ECO_START)'
+  SYNC_LIST=$(SLICE_BUILD)/synth/sync_first_stages.txt ECO_START='$(SLICE_ECO_START)' \
+  CLOCK_PORT=$(SLICE_CLOCK_PORT) CLOCK_BUFFERS='$(SLICE_CLOCK_BUFFERS)' \
+  CLOCK_RC_LAYER=$(SLICE_CLOCK_RC_LAYER) CLOCK_MIN_LAYER=$(SLICE_CLOCK_MIN_LAYER) \
+  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
 
 slice-force:
 
@@ -127,6 +142,16 @@ $(SLICE_BUILD)/place/scan.odb: $(SLICE_BUILD)/place/inputs.sha
 $(SLICE_BUILD)/place/tmu_slice.odb: $(SLICE_BUILD)/place/scan.odb
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/place.log flow/slice/place.tcl
 
+$(SLICE_BUILD)/cts/inputs.sha: $(SLICE_BUILD)/place/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/common/timing_reports.tcl \
+	  flow/slice/cts.tcl \
+	  --value 'libs=$(LIBS_SLOW) $(LIBS_FAST) $(SRAM_LIB)' \
+	  --value 'tree=$(SLICE_CLOCK_PORT) $(SLICE_CLOCK_BUFFERS) $(SLICE_CLOCK_RC_LAYER) $(SLICE_CLOCK_MIN_LAYER)' \
+	  --value 'repair=$(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN)'
+
+$(SLICE_BUILD)/cts/tmu_slice.odb: $(SLICE_BUILD)/cts/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/cts.log flow/slice/cts.tcl
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -135,6 +160,7 @@ slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_BUILD)/floorplan/tmu_slice.odb
 slice-pdn: $(SLICE_BUILD)/pdn/tmu_slice.odb
 slice-place: $(SLICE_BUILD)/place/tmu_slice.odb
+slice-cts: $(SLICE_BUILD)/cts/tmu_slice.odb
 
 slice-ci: $(SLICE_BUILD)/place/scan.odb
 	$(SLICE_ENV) INPUT_DB=$< SDC=$(SLICE_SDC_FUNC) $(OPENROAD) \

@@ -530,10 +530,19 @@ module tmu
   assign stream_valid = {col1_valid, col0_valid};
 
   // Last beats leaving the ports
-  assign last_taken[0] = stream_transfer[0] && col0_data[BEAT_LAST];
-  assign last_taken[1] = stream_transfer[1] && col1_data[BEAT_LAST];
-  assign last_slice[0] = col0_data[BEAT_SLICE_HI:BEAT_SLICE_LO];
-  assign last_slice[1] = col1_data[BEAT_SLICE_HI:BEAT_SLICE_LO];
+  always_ff @(posedge clk) begin
+    if (!south_rst_n) begin
+      last_taken <= '0;
+    end else begin
+      last_taken[0] <= col0_valid && col0_ready && col0_data[BEAT_LAST];
+      last_taken[1] <= col1_valid && col1_ready && col1_data[BEAT_LAST];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_slice[0] <= col0_data[BEAT_SLICE_HI:BEAT_SLICE_LO];
+    last_slice[1] <= col1_data[BEAT_SLICE_HI:BEAT_SLICE_LO];
+  end
 
   // ==========================================================================
   // Commit, snapshot and counters

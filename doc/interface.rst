@@ -15,7 +15,7 @@ store through the build port, and software programs the field descriptors
 over AHB-Lite. This document gives everything that is visible at the ports
 and registers of the top level ``tmu`` and of the hardened slice
 ``tmu_slice``. Sizes refer to the package ``tmu_pkg``, with F the number of
-extractors (``EXTRACTORS``, 4 in this release).
+extractors (``EXTRACTORS``, 5 in this release).
 
 1. Conventions
 ==============
@@ -351,11 +351,11 @@ therefore delivered without waiting for a later match or for software.
 
 Rows read by one slice leave in the order in which the slice read them,
 across both streams: a slice's batch is not started on one stream until its
-previous batch on the other stream has left the port. Rows from different
-slices leave in any order, on either stream. Two
-matches offered on both lanes in the same cycle for the same slice are taken
-one per cycle, with the lane that waited last time taken first, so their
-relative order is free.
+previous batch on the other stream has left the port. A slice reads the
+matches of one lane in the order in which that lane accepted them. Matches
+of different lanes for one slice are read in a free order, because the two
+lanes are dispatched one per cycle with the lane that waited last time taken
+first. Rows from different slices leave in any order, on either stream.
 
 5. Registers
 ============
@@ -528,7 +528,9 @@ from the write until the handshake has closed. The build port keeps working
 during a commit.
 
 A write to CONTROL while COMMIT_BUSY, SNAPSHOT_BUSY or CORE_RESET is high
-gets an ERROR response and has no effect, whatever its data. The response is
+gets an ERROR response and has no effect, whatever its data. A CONTROL
+write that starts a commit or a snapshot counts as busy from its data phase
+on, so a CONTROL write in the next transfer gets ERROR. The response is
 decided in the address phase, before the write data is on the bus. The
 committed set therefore never changes during a handshake.
 

@@ -194,11 +194,11 @@ module tmu_tb;
   int              commits;
 
   // Outstanding matches
-  match_t      pending      [int unsigned];
-  int unsigned order_probe  [SLICES*LANES][$];
-  int          order_accept [SLICES*LANES][$];
-  bit          slice_order;
+  match_t      pending        [int unsigned];
+  int unsigned order_probe    [SLICES*LANES][$];
+  int          order_accept   [SLICES*LANES][$];
   int          slice_last_out [SLICES];
+  bit          slice_order;
   int          accepted_rows;
   int          delivered_rows;
   int          last_accept_cycle;
@@ -221,24 +221,27 @@ module tmu_tb;
   int                      gate_delay_min;
 
   // Column streams
-  int                   ready_mode   [STREAMS];
-  int                   ready_timer  [STREAMS];
+  int                   ready_mode     [STREAMS];
+  int                   ready_timer    [STREAMS];
   int                   ready_high_max;
   int                   ready_low_max;
-  bit                   in_batch     [STREAMS];
-  int                   batch_column [STREAMS];
-  int                   batch_slice  [STREAMS];
-  int                   batch_rows   [STREAMS];
-  int                   batch_engine [STREAMS];
-  logic [BEAT_BITS-1:0] batch_beats  [STREAMS][MAX_FIELDS];
-  bit                   stalled      [STREAMS];
-  logic [BEAT_BITS-1:0] stalled_beat [STREAMS];
-  int                   ready_run    [STREAMS];
-  bit                   settled      [STREAMS];
-  int                   settled_run  [STREAMS];
-  int                   last_stream  [SLICES];
+  bit                   in_batch       [STREAMS];
+  int                   batch_column   [STREAMS];
+  int                   batch_slice    [STREAMS];
+  int                   batch_rows     [STREAMS];
+  int                   batch_engine   [STREAMS];
+  logic [BEAT_BITS-1:0] batch_beats    [STREAMS][MAX_FIELDS];
+  bit                   stalled        [STREAMS];
+  logic [BEAT_BITS-1:0] stalled_beat   [STREAMS];
+  int                   ready_run      [STREAMS];
+  bit                   settled        [STREAMS];
+  int                   settled_run    [STREAMS];
+  int                   done_cycle     [STREAMS][SLICES];
+  int                   suspect_cycle  [STREAMS][$];
+  logic [SLICES-1:0]    suspect_slices [STREAMS][$];
+  int                   last_stream    [SLICES];
+  int                   visible_rows   [SLICES];
   int                   stream_switches;
-  int                   visible_rows [SLICES];
   int                   pending_run;
   bit                   idle_check;
   batch_start_t         batch_starts [$];
@@ -246,6 +249,7 @@ module tmu_tb;
   bit                   measuring;
   int                   measured_rows;
   int                   armed_cycles;
+  int                   suspects;
   int                   batches;
   int                   partial_batches;
   int                   window_rows;
@@ -716,9 +720,6 @@ module tmu_tb;
     if (!known)
       return;
 
-    if ($test$plusargs("trace"))
-      for (int k = 0; k < count; k++)
-        $display("TRACE %0d stream %0d slice %0d row %0d probe %h lane %0d accepted %0d", cycle, stream, slice, k, rows[k].probe, rows[k].lane, rows[k].accepted);
     for (int k = 0; k < count; k++)
       check_order(stream, rows[k]);
 
@@ -814,6 +815,7 @@ module tmu_tb;
         fail($sformatf("stream %0d slice %0d: row-ID beat without the last flag", stream, batch_slice[stream]));
       if (batch_column[stream] == extractors)
         complete_batch(stream, beat);
+      resolve_suspects(stream, batch_slice[stream]);
       in_batch[stream] = 0;
       visible_rows[batch_slice[stream]] -= batch_rows[stream];
     end else begin
@@ -849,6 +851,8 @@ module tmu_tb;
     for (int n = 0; n < STREAMS; n++) begin
       in_batch[n] = 0;
       stalled[n]  = 0;
+      suspect_cycle[n].delete();
+      suspect_slices[n].delete();
     end
     for (int s = 0; s < SLICES; s++)
       visible_rows[s] = 0;
@@ -992,8 +996,6 @@ module tmu_tb;
     if (core_low == 0 && in_batch[stream] && col_ready[stream] && !col_valid[stream])
       fail($sformatf("stream %0d idle inside a batch of slice %0d while ready is high", stream, batch_slice[stream]));
 
-    if ($test$plusargs("trace") && col_valid[stream] && col_ready[stream] && beat_column(beat) == 0)
-      $display("TRACE %0d stream %0d slice %0d opens rows %0d", cycle, stream, beat_slice(beat), beat_rows(beat));
     if (col_valid[stream] && col_ready[stream])
       take_beat(stream, beat);
   endtask
@@ -1004,24 +1006,33 @@ module tmu_tb;
   //
   // A slice whose previous batch is still inside the other stream's path may
   // not start on this one, and after that stream was held low any number of
-  // slices can be caught there. Such a stream is settled again at its first
-  // idle cycle with ready high, because batches never leave a gap while one
-  // is waiting, so only batches started in the last START_TO_PORT cycles are
+  // slices can be caught there. That stream is settled again at its first
+  // idle cycle with ready high, because batches leave no gap while one is
+  // waiting, so only batches started in the last START_TO_PORT cycles are
   // still on their way. The last of them leaves within START_TO_PORT + F + 1
-  // cycles, and the next batch of its slice takes one batch time and
-  // START_TO_PORT more to reach this stream. Until then only a stream with a
-  // settled partner is judged.
+  // cycles, and the next batch of its slice needs one batch time and
+  // START_TO_PORT more to reach this stream, which gives settle_limit.
+  //
+  // While the other stream is not settled, an idle cycle is kept as a suspect
+  // with the waiting slices that had no batch leave the other stream within
+  // settle_limit. Rows of a slice leave in order, so a slice whose next batch
+  // then leaves on this stream had nothing ahead of it on the other one, and
+  // the idle cycle was a fault.
   task automatic check_stream_idle();
-    int ready_slices;
-    int old_rows;
-    int queue_index;
-    int horizon;
-    int settle_limit;
-    bit judged;
+    logic [SLICES-1:0] waiting;
+    logic [SLICES-1:0] free;
+    int                ready_slices;
+    int                old_rows;
+    int                queue_index;
+    int                horizon;
+    int                settle_limit;
+    int                other;
+    bit                judged;
 
-    horizon = extractors + 8;
+    horizon      = extractors + 8;
     settle_limit = 2 * START_TO_PORT + 2 * (extractors + 1);
     ready_slices = 0;
+    waiting      = '0;
     if (idle_check && core_low == 0 && extractors > 0) begin
       for (int s = 0; s < SLICES; s++) begin
         old_rows = 0;
@@ -1033,8 +1044,10 @@ module tmu_tb;
             old_rows++;
           end
         end
-        if (old_rows - visible_rows[s] >= 2 * ROWS_PER_BATCH)
+        if (old_rows - visible_rows[s] >= 2 * ROWS_PER_BATCH) begin
           ready_slices++;
+          waiting[s] = 1'b1;
+        end
       end
       pending_run = (ready_slices >= 3) ? pending_run + 1 : 0;
     end else begin
@@ -1052,16 +1065,50 @@ module tmu_tb;
 
     judged = 0;
     for (int n = 0; n < STREAMS; n++) begin
-      if (pending_run <= horizon || ready_run[n] <= horizon || settled_run[1 - n] <= settle_limit)
+      other = 1 - n;
+      if (pending_run <= horizon || ready_run[n] <= horizon)
         continue;
       judged = 1;
-      if (!col_valid[n])
+      if (col_valid[n])
+        continue;
+      if (settled_run[other] > settle_limit) begin
         fail($sformatf("stream %0d idle with ready high while at least three slices have held complete batches for %0d cycles and stream %0d has run freely for %0d",
-                       n, horizon, 1 - n, settle_limit));
+                       n, horizon, other, settle_limit));
+        continue;
+      end
+      free = '0;
+      for (int s = 0; s < SLICES; s++)
+        free[s] = waiting[s] && done_cycle[other][s] < cycle - settle_limit
+               && !(in_batch[other] && batch_slice[other] == s)
+               && !(in_batch[n] && batch_slice[n] == s);
+      if (free != '0 && (suspect_cycle[n].size() == 0 || suspect_slices[n][$] != free)) begin
+        suspect_cycle[n].push_back(cycle);
+        suspect_slices[n].push_back(free);
+        suspects++;
+      end
     end
     if (judged)
       armed_cycles++;
   endtask
+
+  // A completed batch settles every suspect idle cycle that holds its slice.
+  function automatic void resolve_suspects(int stream, int slice);
+    for (int n = 0; n < STREAMS; n++) begin
+      for (int i = suspect_cycle[n].size() - 1; i >= 0; i--) begin
+        if (!suspect_slices[n][i][slice])
+          continue;
+        if (stream == n)
+          fail($sformatf("stream %0d idle at cycle %0d with ready high while slice %0d held complete batches and had none ahead on stream %0d",
+                         n, suspect_cycle[n][i], slice, 1 - n));
+        suspect_slices[n][i][slice] = 1'b0;
+        if (suspect_slices[n][i] == '0) begin
+          suspect_cycle[n].delete(i);
+          suspect_slices[n].delete(i);
+        end
+      end
+    end
+    done_cycle[stream][slice] = cycle;
+  endfunction
 
   task automatic count_stalls();
     if (rst_n) begin
@@ -1627,8 +1674,10 @@ module tmu_tb;
         fail($sformatf("stream %0d stopped inside a batch", n));
     $display("run %s: %0d matches accepted, %0d rows delivered, %0d commits, %0d core resets",
              test_name, accepted_rows, delivered_rows, commits, core_resets);
-    $display("run %s: %0d batches, %0d partial, %0d rows inside commit windows, idle check armed %0d cycles",
-             test_name, batches, partial_batches, window_rows, armed_cycles);
+    $display("run %s: %0d batches, %0d partial, %0d rows inside commit windows",
+             test_name, batches, partial_batches, window_rows);
+    $display("run %s: idle check armed %0d cycles, %0d idle cycles judged later, %0d slice moves between streams",
+             test_name, armed_cycles, suspects, stream_switches);
     $display("run %s: %0d valid and %0d invalid fields checked", test_name, valid_fields, invalid_fields);
     if (failures == 0)
       $display("BENCH PASS");
@@ -1802,6 +1851,7 @@ module tmu_tb;
     int slices [3];
     int switches;
     int start;
+    bit found;
     slices   = '{first, second, third};
     switches = stream_switches;
     @(negedge clk);
@@ -1812,10 +1862,13 @@ module tmu_tb;
 
     // The hold begins with a row-ID beat waiting at the port, the last
     // cycle in which its batch has not yet left.
+    found = 0;
     start = cycle;
-    while (!(col_valid[held] && beat_column(col_data[held]) == int'(ROW_ID_COLUMN)) && cycle - start < 500)
+    while (!found && cycle - start < 500) begin
       @(negedge clk);
-    if (!col_valid[held])
+      found = col_valid[held] && beat_column(col_data[held]) == int'(ROW_ID_COLUMN);
+    end
+    if (!found)
       fail($sformatf("stream %0d showed no row-ID beat within 500 cycles", held));
     ready_mode[held]     = READY_LOW;
     ready_mode[1 - held] = READY_HIGH;
@@ -1828,6 +1881,42 @@ module tmu_tb;
     slice_order = 0;
     if (stream_switches == switches)
       fail($sformatf("stream %0d held: no slice sent batches on both streams", held));
+  endtask
+
+  // A batch whose row-ID beat waits at the port has not left, so no later
+  // batch of its slice may pass it on the other stream.
+  task automatic row_id_held(int slice, int lane, int other, int hold_cycles);
+    int held;
+    int start;
+    @(negedge clk);
+    slice_order = 1;
+    for (int k = 0; k < ROWS_PER_BATCH; k++) begin
+      push_slice_match(lane, slice);
+      push_slice_match(1 - lane, other);
+    end
+
+    held  = -1;
+    start = cycle;
+    while (held < 0 && cycle - start < 500) begin
+      @(negedge clk);
+      for (int n = 0; n < STREAMS; n++)
+        if (col_valid[n] && beat_column(col_data[n]) == int'(ROW_ID_COLUMN) && beat_slice(col_data[n]) == slice)
+          held = n;
+    end
+    if (held < 0) begin
+      fail($sformatf("slice %0d: no row-ID beat within 500 cycles", slice));
+      return;
+    end
+    ready_mode[held] = READY_LOW;
+    col_ready[held]  = 1'b0;
+    for (int k = 0; k < 2 * ROWS_PER_BATCH; k++)
+      push_slice_match(lane, slice);
+    wait_core(hold_cycles);
+
+    @(negedge clk);
+    ready_mode[held] = READY_HIGH;
+    wait_quiet(1000, "row-ID beat held");
+    slice_order = 0;
   endtask
 
   task automatic test_burst();
@@ -1845,6 +1934,10 @@ module tmu_tb;
     burst(12, 1);
     one_stream_held(0, 800, 1, 4, 6);
     one_stream_held(1, 800, 0, 3, 5);
+    row_id_held(2, 0, 5, 200);
+    row_id_held(5, 1, 2, 200);
+    row_id_held(3, 0, 6, 200);
+    row_id_held(6, 1, 3, 200);
     two_slices_from_idle(4, 3);
   endtask
 
@@ -1931,7 +2024,7 @@ module tmu_tb;
     list.push_back(make_descriptor(0, 40, 0, 8, 15, 0));
     sweep_descriptors(list, pointers, 3);
 
-    // Row lengths 0 to 8, with fields ending inside, at and past the length
+    // Row lengths 0 to 8
     pointers.delete();
     list.delete();
     @(negedge clk);
@@ -2103,7 +2196,8 @@ module tmu_tb;
     ahb_execute();
   endtask
 
-  // The write comes one idle cycle after the SNAPSHOT, inside the handshake.
+  // An idle cycle separates the two writes, so that the refusal rests on
+  // SNAPSHOT_BUSY and not on the SNAPSHOT write still in its data phase.
   task automatic snapshot_refusal(logic [31:0] data);
     ahb_transfer_t transfer;
     logic [31:0]   status;
@@ -2282,7 +2376,7 @@ module tmu_tb;
     wait_status_clear(32'h2, "snapshot");
     snapshot_check(1, "quiet snapshot", values);
 
-    // Other CONTROL writes while SNAPSHOT_BUSY, one idle cycle after the SNAPSHOT
+    // CONTROL writes while SNAPSHOT_BUSY
     program_staging(random_set(FLUSH_DEFAULT));
     snapshot_refusal(CONTROL_COMMIT);
     snapshot_refusal(CONTROL_NONE);
@@ -2462,6 +2556,13 @@ module tmu_tb;
     snapshot_check(0, "after core reset", values);
     if (values[2] == 0)
       fail("COUNT2 missed the build line held through reload");
+
+    // The counters leave the core reset together, so each misses the same
+    // stall cycles between the rise of rst_n and the end of the reset inside.
+    for (int k = 1; k <= 2; k++)
+      if (int'(stall_count[k]) - int'(values[k]) != int'(stall_count[0]) - int'(values[0]))
+        fail($sformatf("COUNT%0d missed %0d stall cycles after the core reset, COUNT0 missed %0d",
+                       k, int'(stall_count[k]) - int'(values[k]), int'(stall_count[0]) - int'(values[0])));
   endtask
 
   // ==========================================================================
@@ -2528,7 +2629,7 @@ module tmu_tb;
     core_reset_pulse(9, "reset with a commit pending");
     traffic_for(300);
 
-    // A commit held open by a blocked column writer serves as the reload
+    // Commit held open across a core reset
     stop_traffic();
     program_staging(random_set(FLUSH_DEFAULT));
     set_ready(READY_LOW, READY_LOW);
@@ -2549,8 +2650,7 @@ module tmu_tb;
     wait_accepted(1000, "offers held through a core reset");
     traffic_for(300);
 
-    // CONTROL writes during the reset are refused, so the reload brings back
-    // the committed set and not the staged one
+    // Commit refused during a core reset
     assert_core_reset();
     wait_fabric(10);
     expect_status(STATUS_IN_RESET, "core reset with no commit");
@@ -2611,6 +2711,7 @@ module tmu_tb;
 
   task automatic test_fabric_reset();
     logic [31:0] values [COUNTERS];
+
     subset_region  = 1;
     ready_high_max = 30;
     ready_low_max  = 20;
@@ -2743,6 +2844,7 @@ module tmu_tb;
     measuring         = 0;
     measured_rows     = 0;
     armed_cycles      = 0;
+    suspects          = 0;
     batches           = 0;
     partial_batches   = 0;
     window_rows       = 0;
@@ -2800,6 +2902,8 @@ module tmu_tb;
       ready_run[n]    = 0;
       settled[n]      = 1;
       settled_run[n]  = 0;
+      for (int s = 0; s < SLICES; s++)
+        done_cycle[n][s] = -1000;
     end
     for (int s = 0; s < SLICES; s++)
       visible_rows[s] = 0;

@@ -47,7 +47,8 @@ run.
        Credits cover the path from start to port.
      - Workload run (sustained rate), and the RTL's scheduler assertion on
        idle output cycles
-     - Not yet run
+     - Passed: workload run 1.325 rows a cycle against 1.167, no assertion
+       (commit d54c27e)
    * - R2
      - Batches of equal length on both streams end together. With both
        round-robin pointers at slice 2 and slices 2 and 5 waiting, both
@@ -58,7 +59,7 @@ run.
        that is sending or already picked.
      - Scoreboard (no lost or duplicated row), and a directed run that
        starts both streams together from idle with two slices waiting
-     - Not yet run
+     - Passed: burst run and scoreboard (commit d54c27e)
    * - R3
      - After an odd number of commits both handshake toggles were 1. A
        fabric reset alone made an edge, so the core copied reset values. A
@@ -72,7 +73,8 @@ run.
      - Resets of each domain alone in mid-traffic, after odd and even
        numbers of commits and with a commit open, and the crossing check of
        sign-off
-     - Not yet run
+     - Testbench passed: core_reset and fabric_reset runs (commit d54c27e).
+       Crossing check not yet run
    * - R4
      - Pointer 0x1FF (slice 0, line 511) with a 64-byte row read bytes 32
        to 63 from line 0, so a field at offset 40 left valid with another
@@ -83,7 +85,7 @@ run.
      - Directed rows at pointers 511 + 512k, header lengths of 0, 8, 32,
        33, 64 and over 64, fields of widths 1 and 8 at offset 63, and the
        model's self-test
-     - Not yet run
+     - Passed: corners run (commit d54c27e)
    * - R5
      - The last six matches of a join left two rows in the corner turn of
        slice 5. Only a commit flushed, so the rows waited without end.
@@ -93,7 +95,8 @@ run.
        reset), and at every commit.
      - Every run ends with all rows delivered, and a directed run with one
        row per slice followed by idle
-     - Not yet run
+     - Passed: flush run, every run ends with all rows delivered (commit
+       d54c27e)
    * - R6
      - A two-flop synchronizer on ``hresetn`` held the slave in reset for
        one cycle after release. A NONSEQ write in that cycle lost its
@@ -104,7 +107,7 @@ run.
      - Transfers in the first, second and third ``hclk`` cycles after
        ``hresetn`` rises, and matches and build lines in the first cycles
        after ``rst_n`` rises
-     - Not yet run
+     - Passed: registers and core_reset runs (commit d54c27e)
    * - R7
      - The platform's SRAM model ORs each write into the old word. The first
        build write left X where 0 was written, and a second build phase
@@ -115,7 +118,8 @@ run.
        register loads only after a read.
      - A line written twice with different data, and the four-state reset
        simulation
-     - Not yet run
+     - Passed: corners run and the four-state reset simulation (commit
+       d54c27e)
    * - R8
      - Delaying only the top's interface registers by the slice's insertion
        delay (200 to 300 ps) left the other top registers at the trunk
@@ -166,7 +170,8 @@ run.
        domain's reset, with the committed set held apart in the fabric.
      - Resets of each domain alone with a commit open and after odd and
        even numbers of commits, and the four-state reset simulation
-     - Not yet run
+     - Passed: core_reset and fabric_reset runs and the four-state reset
+       simulation (commit d54c27e)
    * - S2
      - The core could copy descriptors that software was changing, or,
        after a core-only reset, a set that no longer existed.
@@ -175,7 +180,7 @@ run.
        and an early second COMMIT gets ERROR.
      - Runs that write the staging registers during a drain and before a
        core-only reset
-     - Not yet run
+     - Passed: core_reset run (commit d54c27e)
    * - S3
      - No rule said when a match is certain to see an accepted build line.
      - Medium
@@ -183,7 +188,7 @@ run.
        line, because the write path has the depth of the match path.
      - Directed case of a match the cycle after a build line, and the
        reference model
-     - Not yet run
+     - Passed: corners run and the reference model selftest (commit d54c27e)
    * - S4
      - The top's IR-drop analysis had no power for the eight slices, which
        draw nearly all of the block's current.

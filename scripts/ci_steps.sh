@@ -27,8 +27,11 @@ step() {
 }
 
 # Sign-off on the sources
-step "signoff-top-function" signoff run signoff/tmu.toml --only lock,design,bench --out build/ci/signoff-top
+step "signoff-top-function" signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top
 step "signoff-slice-function" signoff run signoff/tmu_slice.toml --only lock,design --out build/ci/signoff-slice
+
+# Four-state reset simulation
+step "reset-xcheck" make --no-print-directory reset-xcheck
 
 # Flow of the main partition through global placement
 step "slice-flow" make --no-print-directory slice-ci

@@ -118,6 +118,8 @@ module tmu_scheduler
   end
 
   // Open batches per slice
+  // They count from the registered start, a cycle after the launch, while
+  // sending still keeps the slice from the other stream.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_batches <= '0;
@@ -125,13 +127,11 @@ module tmu_scheduler
     end else begin
       for (int k = 0; k < SLICES; k++) begin
         open_batches[k] <= open_batches[k]
-                           + OPEN_BITS'((launch[0] && launch_slice[0][k]) || (launch[1] && launch_slice[1][k]))
+                           + OPEN_BITS'(beat_start[k])
                            - OPEN_BITS'(last_taken[0] && last_slice[0] == SLICE_BITS'(k))
                            - OPEN_BITS'(last_taken[1] && last_slice[1] == SLICE_BITS'(k));
-        if (launch[1] && launch_slice[1][k]) begin
-          open_stream[k] <= 1'b1;
-        end else if (launch[0] && launch_slice[0][k]) begin
-          open_stream[k] <= 1'b0;
+        if (beat_start[k]) begin
+          open_stream[k] <= start_stream[k];
         end
       end
     end

@@ -58,15 +58,16 @@ set_output_delay {*}$fabric_clock -min 0    $fabric_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The last two top chains hold the fabric domain's flops and are timed on
-# hclk. The mode files set the budgets of both groups.
-set scan_fabric_bits {254 255}
-set scan_core_inputs  [get_ports scan_en]
-set scan_core_outputs {}
+# The top's chains take the last bits of the scan ports, and the last two
+# of them hold the fabric domain's flops, timed on hclk. The mode files set
+# the budgets of both groups.
+set scan_width [llength [get_ports {scan_in[*]}]]
+set scan_core_inputs    [get_ports scan_en]
+set scan_core_outputs   {}
 set scan_fabric_inputs  {}
 set scan_fabric_outputs {}
-for {set bit 0} {$bit < 256} {incr bit} {
-  if {$bit in $scan_fabric_bits} {
+for {set bit 0} {$bit < $scan_width} {incr bit} {
+  if {$bit >= $scan_width - 2} {
     lappend scan_fabric_inputs  [get_ports "scan_in\[$bit\]"]
     lappend scan_fabric_outputs [get_ports "scan_out\[$bit\]"]
   } else {

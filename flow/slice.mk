@@ -66,8 +66,37 @@ SLICE_CLOCK_PORT     := clk
 SLICE_CLOCK_BUFFERS  := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SLICE_CLOCK_RC_LAYER := M5
 SLICE_CLOCK_MIN_LAYER := M4
+SLICE_CLOCK_OPTIONS  := -sink_clustering_size 12 -sink_clustering_max_diameter 25
+SLICE_SRAM_CLOCK_LEVELS := 6
 SLICE_SETUP_MARGIN   := 10
 SLICE_HOLD_MARGIN    := 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+SLICE_ROUTE_ADJUSTMENT := 0.25
+SLICE_ROUTE_ITERATIONS := 64
+# Every flavour's filler is needed, since a gap takes the implant of the
+# cells beside it.
+SLICE_FILL_CELLS     := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Routed fixes, GDS and views
+# ----------------------------------------------------------------------------
+
+SLICE_ECO_HOLD_PINS  :=
+SLICE_ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
+SLICE_FINAL_DB       := $(SLICE_BUILD)/final.odb
+SLICE_FINAL_GDS      := $(SLICE_BUILD)/final.gds
+SLICE_VIEWS          := $(SLICE_BUILD)/views
+SLICE_GDS_FILES      := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT              ?= klayout
+KLAYOUT_TECH         := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SLICE_LIBS_ss        := $(LIBS_SLOW)
+SLICE_LIBS_tt        := $(LIBS_TYPICAL)
+SLICE_LIBS_ff        := $(LIBS_FAST)
 
 # ----------------------------------------------------------------------------
 # Stage environment
@@ -87,7 +116,11 @@ SLICE_ENV = DESIGN_NAME=tmu_slice THREADS=$(SLICE_THREADS) \
   SYNC_LIST=$(SLICE_BUILD)/synth/sync_first_stages.txt ECO_START='$(SLICE_ECO_START)' \
   CLOCK_PORT=$(SLICE_CLOCK_PORT) CLOCK_BUFFERS='$(SLICE_CLOCK_BUFFERS)' \
   CLOCK_RC_LAYER=$(SLICE_CLOCK_RC_LAYER) CLOCK_MIN_LAYER=$(SLICE_CLOCK_MIN_LAYER) \
-  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN)
+  CTS_OPTIONS='$(SLICE_CLOCK_OPTIONS)' SRAM_CLOCK_LEVELS=$(SLICE_SRAM_CLOCK_LEVELS) \
+  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+  ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) \
+  FILL_CELLS='$(SLICE_FILL_CELLS)' ECO_HOLD_PINS='$(SLICE_ECO_HOLD_PINS)' \
+  ECO_HOLD_BUFFER=$(SLICE_ECO_HOLD_BUFFER) FINAL_DB=$(SLICE_FINAL_DB) VIEWS_DIR=$(SLICE_VIEWS)
 
 slice-force:
 
@@ -147,10 +180,60 @@ $(SLICE_BUILD)/cts/inputs.sha: $(SLICE_BUILD)/place/tmu_slice.odb slice-force
 	  flow/slice/cts.tcl \
 	  --value 'libs=$(LIBS_SLOW) $(LIBS_FAST) $(SRAM_LIB)' \
 	  --value 'tree=$(SLICE_CLOCK_PORT) $(SLICE_CLOCK_BUFFERS) $(SLICE_CLOCK_RC_LAYER) $(SLICE_CLOCK_MIN_LAYER)' \
+	  --value 'sram=$(SLICE_CLOCK_OPTIONS) $(SLICE_SRAM_CLOCK_LEVELS)' \
 	  --value 'repair=$(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN)'
 
 $(SLICE_BUILD)/cts/tmu_slice.odb: $(SLICE_BUILD)/cts/inputs.sha
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/cts.log flow/slice/cts.tcl
+
+$(SLICE_BUILD)/groute/inputs.sha: $(SLICE_BUILD)/cts/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/common/timing_reports.tcl \
+	  flow/slice/groute.tcl \
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT)' \
+	  --value 'repair=$(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN)'
+
+$(SLICE_BUILD)/groute/tmu_slice.odb: $(SLICE_BUILD)/groute/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/groute.log flow/slice/groute.tcl
+
+$(SLICE_BUILD)/route/inputs.sha: $(SLICE_BUILD)/groute/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< flow/slice/route.tcl \
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS)'
+
+$(SLICE_BUILD)/route/tmu_slice.odb: $(SLICE_BUILD)/route/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/route.log flow/slice/route.tcl
+
+$(SLICE_BUILD)/eco/inputs.sha: $(SLICE_BUILD)/route/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/slice/eco.tcl \
+	  --value 'eco=$(SLICE_ECO_HOLD_PINS) $(SLICE_ECO_HOLD_BUFFER) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN)'
+
+$(SLICE_BUILD)/eco/tmu_slice.odb: $(SLICE_BUILD)/eco/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/eco.log flow/slice/eco.tcl
+
+$(SLICE_FINAL_DB): $(SLICE_BUILD)/eco/tmu_slice.odb flow/slice/finish.tcl
+	mkdir -p $(SLICE_BUILD)/finish
+	$(SLICE_ENV) STAGE_DIR=$(SLICE_BUILD)/finish $(OPENROAD) \
+	  -log $(SLICE_BUILD)/finish/finish.log flow/slice/finish.tcl
+
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DB) flow/common/stream_gds.py
+	$(KLAYOUT) -zz -rd design=tmu_slice -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
+	  -rd def_file=$(SLICE_BUILD)/finish/tmu_slice.def -rd gds_files='$(SLICE_GDS_FILES)' \
+	  -rd black_boxes='$(SRAM_MASTER)' -rd out_file=$@ \
+	  -r flow/common/stream_gds.py > $(SLICE_BUILD)/finish/stream.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/finish/stream.log; exit 1; }
+
+$(SLICE_BUILD)/slice.png: $(SLICE_FINAL_GDS) flow/common/layout_image.py
+	$(KLAYOUT) -zz -rd gds_file=$< -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd width=600 -rd out_file=$@ -r flow/common/layout_image.py
+
+$(SLICE_VIEWS)/tmu_slice_%.lib: $(SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/slice/views.tcl
+	mkdir -p $(@D)
+	$(SLICE_ENV) VIEW_CORNER=$* VIEW_LIBS='$(SLICE_LIBS_$*)' $(OPENROAD) \
+	  -log $(@D)/views_$*.log flow/slice/views.tcl
+
+$(SLICE_VIEWS)/tmu_slice.lef: $(SLICE_FINAL_DB) flow/slice/abstract.tcl
+	mkdir -p $(@D)
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/abstract.log flow/slice/abstract.tcl
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -161,6 +244,14 @@ slice-floorplan: $(SLICE_BUILD)/floorplan/tmu_slice.odb
 slice-pdn: $(SLICE_BUILD)/pdn/tmu_slice.odb
 slice-place: $(SLICE_BUILD)/place/tmu_slice.odb
 slice-cts: $(SLICE_BUILD)/cts/tmu_slice.odb
+slice-groute: $(SLICE_BUILD)/groute/tmu_slice.odb
+slice-route: $(SLICE_BUILD)/route/tmu_slice.odb
+slice-eco: $(SLICE_BUILD)/eco/tmu_slice.odb
+slice-gds: $(SLICE_FINAL_GDS) $(SLICE_BUILD)/slice.png
+slice-views: $(SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/tmu_slice_$(corner).lib)
+
+slice-signoff: slice-gds slice-views
+	$(SIGNOFF) run signoff/tmu_slice.toml --out $(SLICE_BUILD)/signoff
 
 slice-ci: $(SLICE_BUILD)/place/scan.odb
 	$(SLICE_ENV) INPUT_DB=$< SDC=$(SLICE_SDC_FUNC) $(OPENROAD) \

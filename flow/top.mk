@@ -51,7 +51,6 @@ TOP_SOUTH_CELLS      := u_scheduler.* g_response* u_column_merge.* u_stream_* \
 # Power grid
 # ----------------------------------------------------------------------------
 
-TOP_SUPPLY_LAYERS    := M8 M9
 TOP_BUMP_PITCH       := 50
 TOP_BUMP_SIZE        := 16
 
@@ -61,12 +60,12 @@ TOP_BUMP_SIZE        := 16
 
 TOP_PLACE_DENSITY    := 0.55
 TOP_CHAINS           := 64
-TOP_CHAIN_FIRST_BIT  := 192
-TOP_FABRIC_CHAINS    := 2
 TOP_CHAIN_BAND       := 30
 TOP_SDC_FUNC         := constraints/tmu_func.sdc
-TOP_SDC_SHIFT        := constraints/tmu_shift.sdc
-TOP_SDC_PIECES        = $(wildcard constraints/tmu_func.sdc constraints/tmu_shift.sdc constraints/tmu_top_*.sdc)
+TOP_SDC_PIECES        = $(wildcard constraints/tmu_func.sdc constraints/tmu_top_*.sdc)
+
+# The constraints time the last two top chains on hclk.
+TOP_FABRIC_CHAINS    := 2
 
 # ----------------------------------------------------------------------------
 # Stage environment
@@ -83,8 +82,8 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) \
-  SCAN_FIRST_BIT=$(TOP_CHAIN_FIRST_BIT) SCAN_FABRIC_CHAINS=$(TOP_FABRIC_CHAINS) SCAN_BAND=$(TOP_CHAIN_BAND) \
-  SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT)
+  SCAN_FABRIC_CHAINS=$(TOP_FABRIC_CHAINS) SCAN_BAND=$(TOP_CHAIN_BAND) \
+  SDC_FUNC=$(TOP_SDC_FUNC)
 
 top-force:
 
@@ -141,7 +140,7 @@ $(TOP_BUILD)/groute-floorplan/tmu.odb: $(TOP_BUILD)/groute-floorplan/inputs.sha
 $(TOP_BUILD)/place/scan-inputs.sha: $(TOP_BUILD)/place/global.odb top-force
 	@$(STAMP) $@ $< $(TOP_BUILD)/synth/sync_first_stages.txt flow/top/scan.py flow/top/place.tcl \
 	  --value 'scan=$(SCAN_LENGTH_MAX) $(SCAN_FLOP_MAP) $(SCAN_TREE_FANOUT) $(SCAN_TREE_BUFFERS)' \
-	  --value 'chains=$(TOP_CHAINS) $(TOP_CHAIN_FIRST_BIT) $(TOP_FABRIC_CHAINS) $(TOP_CHAIN_BAND)'
+	  --value 'chains=$(TOP_CHAINS) $(TOP_FABRIC_CHAINS) $(TOP_CHAIN_BAND)'
 
 $(TOP_BUILD)/place/tmu.odb: $(TOP_BUILD)/place/scan-inputs.sha
 	$(TOP_ENV) SYNC_LIST=$(TOP_BUILD)/synth/sync_first_stages.txt \
@@ -164,8 +163,7 @@ top-bumps: $(TOP_BUILD)/pdn/tmu.odb
 	$(TOP_ENV) $(OPENROAD_PYTHON) flow/top/bumps.py $< $(TOP_BUILD)/pdn/bumps.toml
 
 top-check: $(TOP_BUILD)/place/tmu.odb
-	$(TOP_ENV) $(OPENROAD_PYTHON) flow/checks/check_top_floorplan.py \
-	  $< $(TOP_BUILD)/place/chains.txt
+	$(TOP_ENV) $(OPENROAD_PYTHON) flow/checks/check_top_floorplan.py $<
 
 top-early: $(TOP_BUILD)/place/tmu.odb
 	signoff run signoff/tmu.toml --early $< --out $(TOP_BUILD)/signoff-early

@@ -6,6 +6,11 @@
 include = "signoff/tmu.limits.toml"
 design  = "design.json"
 
+# The slice's views, from its own flow; -D slice_views=... points a run at
+# another abstract of the slice
+[vars]
+slice_views = "build/slice/views"
+
 [files]
 synth = "build/top/synth/tmu.v"
 odb   = "build/top/final.odb"
@@ -17,9 +22,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "tmu_slice"
-lef  = "build/slice/views/tmu_slice.lef"
+lef  = "$slice_views/tmu_slice.lef"
 gds  = "build/slice/final.gds"
-lib  = { slow = "build/slice/views/tmu_slice_ss.lib", typical = "build/slice/views/tmu_slice_tt.lib", fast = "build/slice/views/tmu_slice_ff.lib" }
+lib  = { slow = "$slice_views/tmu_slice_ss.lib", typical = "$slice_views/tmu_slice_tt.lib", fast = "$slice_views/tmu_slice_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -83,16 +88,6 @@ load_ff = 4
 # Crossings between clk and hclk
 # ----------------------------------------------------------------------------
 
-# Shift moves every scan flop through its SI input, so no synchronizer
-# structure holds there. The chains never mix the two clocks.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "commit_request", "snapshot_request", "commit_acknowledge",
-          "snapshot_acknowledge", "reload_request", "u_reset.hub_stage",
-          "committed_engine", "committed_flush", "committed_desc", "snapshot"]
-reason = "scan shift, with both clocks from the tester at 100 MHz"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -106,6 +101,14 @@ scheme = "synchroniser"
 from   = ["commit_request", "snapshot_request", "commit_acknowledge",
           "snapshot_acknowledge", "reload_request", "u_reset.hub_stage"]
 reason = "commit and snapshot toggles, reload request and core reset status, each into a tmu_sync"
+
+# hresetn is synchronous to hclk and resets the fabric's own flops directly.
+# Only its copy for the core's snapshot clear crosses.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_counters.u_fabric_reset_sync.stage1"]
+reason = "fabric reset into the core's tmu_sync, which lets a core reset clear the snapshot only while both domains are in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -36,17 +36,15 @@ design = Design(tech)
 design.readDb(sys.argv[1])
 block = design.getBlock()
 scale = block.getDbUnitsPerMicron()
-failures = []
-passes = 0
+rules = {}
 
 
-def check(condition, message):
-    global passes
-    if condition:
-        passes += 1
-    else:
-        failures.append(message)
-        print(f"FAIL {message}")
+def check(rule, condition, message):
+    """Records one item of a rule, which passes when all its items do."""
+    rules.setdefault(rule, True)
+    if not condition:
+        rules[rule] = False
+        print(f"FAIL {rule}: {message}")
 
 
 def microns(value):
@@ -59,21 +57,24 @@ def microns(value):
 
 box = block.getDieArea()
 width, height = microns(box.dx()), microns(box.dy())
-check(box.xMin() == 0 and box.yMin() == 0, "die does not start at the origin")
-check(max(width, height) / min(width, height) <= ASPECT_MAX,
+check("outline", box.xMin() == 0 and box.yMin() == 0, "die does not start at the origin")
+check("outline", max(width, height) / min(width, height) <= ASPECT_MAX,
       f"bounding box {width:.1f} x {height:.1f} um is not near square")
 
-corners = [(microns(point.getX()), microns(point.getY()))
-           for point in block.getDieAreaPolygon().getPoints()]
+corners = []
+for point in block.getDieAreaPolygon().getPoints():
+    corner = (microns(point.getX()), microns(point.getY()))
+    if corner not in corners:
+        corners.append(corner)
 inner = [(x, y) for x, y in corners if 0 < x < width and 0 < y < height]
-check(len(corners) == 6 and len(inner) == 1,
+check("outline", len(corners) == 6 and len(inner) == 1,
       f"die outline has {len(corners)} corners, {len(inner)} of them inner; an L needs 6 and 1")
 notch_x, notch_y = inner[0] if len(inner) == 1 else (width, height)
-check((width, notch_y) in corners and (notch_x, height) in corners,
+check("notch", (width, notch_y) in corners and (notch_x, height) in corners,
       "the notch is not at the north-east corner")
 for share, expected, name in (((width - notch_x) / width, NOTCH_WIDTH_SHARE, "width"),
                               ((height - notch_y) / height, NOTCH_HEIGHT_SHARE, "height")):
-    check(abs(share - expected) <= SHARE_TOLERANCE,
+    check("notch", abs(share - expected) <= SHARE_TOLERANCE,
           f"notch takes {share:.1%} of the {name}, not {expected:.0%}")
 
 
@@ -86,19 +87,19 @@ def in_notch(x1, y1, x2, y2):
 # ----------------------------------------------------------------------------
 
 slices = [inst for inst in block.getInsts() if inst.getMaster().getName() == "tmu_slice"]
-check(len(slices) == 8, f"{len(slices)} slices placed, not 8")
+check("slices", len(slices) == 8, f"{len(slices)} slices placed, not 8")
 outlines = {}
 for inst in slices:
     name = inst.getName()
     x, y = inst.getLocation()
-    check(inst.getOrient() == "R0", f"{name} is {inst.getOrient()}, not R0")
-    check(inst.isFixed(), f"{name} is not fixed")
-    check(x % round(GRID_X * scale) == 0 and y % round(GRID_Y * scale) == 0,
+    check("slices", inst.getOrient() == "R0", f"{name} is {inst.getOrient()}, not R0")
+    check("slices", inst.isFixed(), f"{name} is not fixed")
+    check("origin_grid", x % round(GRID_X * scale) == 0 and y % round(GRID_Y * scale) == 0,
           f"{name} origin ({microns(x):.3f}, {microns(y):.3f}) is off the {GRID_X} x {GRID_Y} um grid")
     outline = inst.getBBox()
     outlines[name] = [microns(value) for value in (outline.xMin(), outline.yMin(),
                                                    outline.xMax(), outline.yMax())]
-    check(not in_notch(*outlines[name]) and outlines[name][2] <= width
+    check("slices", not in_notch(*outlines[name]) and outlines[name][2] <= width
           and outlines[name][3] <= height, f"{name} leaves the L")
 
 # The nearest slice to the east and to the north of each slice, where one
@@ -110,12 +111,12 @@ for name, (x1, y1, x2, y2) in outlines.items():
              if other[1] >= y2 and other[0] < x2 and other[2] > x1]
     for gaps, side in ((east, "east"), (north, "north")):
         if gaps:
-            check(min(gaps) <= CHANNEL_MAX + 1e-6,
+            check("channels", min(gaps) <= CHANNEL_MAX + 1e-6,
                   f"channel {side} of {name} is {min(gaps):.3f} um, over {CHANNEL_MAX}")
 
 columns = sorted({outline[0] for outline in outlines.values()})
 column_b = next((o for o in outlines.values() if len(columns) == 3 and o[0] == columns[1]), None)
-check(column_b is not None, f"slices stand in {len(columns)} columns, not 3")
+check("slices", column_b is not None, f"slices stand in {len(columns)} columns, not 3")
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -126,7 +127,7 @@ for inst in block.getInsts():
         x1, y1, x2, y2 = [microns(v) for v in (inst.getBBox().xMin(), inst.getBBox().yMin(),
                                               inst.getBBox().xMax(), inst.getBBox().yMax())]
         if in_notch(x1, y1, x2, y2):
-            check(False, f"{inst.getName()} is placed in the notch")
+            check("notch", False, f"{inst.getName()} is placed in the notch")
             break
 
 # ----------------------------------------------------------------------------
@@ -144,32 +145,32 @@ for term in block.getBTerms():
     side = next((side for patterns, side in port_sides
                  if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
     pins = list(term.getBPins())
-    check(side is not None, f"port {name} has no side among the targets")
-    check(len(pins) == 1 and len(pins[0].getBoxes()) == 1, f"port {name} has no single pin shape")
+    check("port_sides", side is not None, f"port {name} has no side among the targets")
+    check("port_sides", len(pins) == 1 and len(pins[0].getBoxes()) == 1, f"port {name} has no single pin shape")
     if side is None or len(pins) != 1 or len(pins[0].getBoxes()) != 1:
         continue
     shape = pins[0].getBoxes()[0]
     layer = shape.getTechLayer().getName()
     x1, y1, x2, y2 = [microns(v) for v in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
-    check(layer in SIGNAL_LAYERS, f"port {name} is on {layer}")
+    check("port_layers", layer in SIGNAL_LAYERS, f"port {name} is on {layer}")
     if side == "notch":
         on_west_face = abs(x2 - notch_x) < 1e-6 and y1 >= notch_y
         on_south_face = abs(y2 - notch_y) < 1e-6 and x1 >= notch_x
         reach = max(x1 - notch_x, y1 - notch_y)
-        check((on_west_face or on_south_face) and reach <= CORNER_REACH,
+        check("port_sides", (on_west_face or on_south_face) and reach <= CORNER_REACH,
               f"port {name} at ({x1:.3f}, {y1:.3f}) is not on the notch within {CORNER_REACH} um of its corner")
     elif side == "south":
-        check(y1 == 0, f"port {name} at ({x1:.3f}, {y1:.3f}) is not on the south edge")
+        check("port_sides", y1 == 0, f"port {name} at ({x1:.3f}, {y1:.3f}) is not on the south edge")
         if name.startswith("col"):
             column_pins.append((x1 + x2) / 2)
     else:
-        check(x1 == 0 and y2 <= SOUTH_STRIP,
+        check("port_sides", x1 == 0 and y2 <= SOUTH_STRIP,
               f"port {name} at ({x1:.3f}, {y1:.3f}) is not on the west edge within the south strip")
 
 if column_pins and column_b is not None:
     middle = (min(column_pins) + max(column_pins)) / 2
     column_middle = (column_b[0] + column_b[2]) / 2
-    check(abs(middle - column_middle) <= CENTRE_TOLERANCE,
+    check("column_ports", abs(middle - column_middle) <= CENTRE_TOLERANCE,
           f"column-writer ports centred at x {middle:.1f}, column B at {column_middle:.1f}")
 
 # ----------------------------------------------------------------------------
@@ -177,7 +178,7 @@ if column_pins and column_b is not None:
 # ----------------------------------------------------------------------------
 
 settings = os.environ
-check(settings.get("MIN_LAYER") in SIGNAL_LAYERS and settings.get("MAX_LAYER") == SIGNAL_LAYERS[-1],
+check("layers", settings.get("MIN_LAYER") in SIGNAL_LAYERS and settings.get("MAX_LAYER") == SIGNAL_LAYERS[-1],
       f"flow routes signals on {settings.get('MIN_LAYER')} to {settings.get('MAX_LAYER')}, not M2 to M7")
 high_signals, routed, supply_layers = set(), set(), {layer: set() for layer in SUPPLY_LAYERS}
 for net in block.getNets():
@@ -191,10 +192,10 @@ for net in block.getNets():
                 high_signals.add(net.getName())
     if net.getWire() is not None and not supply:
         routed.add(net.getName())
-check(not high_signals, f"signal nets above {SIGNAL_LAYERS[-1]}: {sorted(high_signals)[:4]}")
-check(not routed, f"{len(routed)} signal nets already routed at placement")
+check("layers", not high_signals, f"signal nets above {SIGNAL_LAYERS[-1]}: {sorted(high_signals)[:4]}")
+check("layers", not routed, f"{len(routed)} signal nets already routed at placement")
 for layer, nets in supply_layers.items():
-    check(nets == {"VDD", "VSS"}, f"{layer} carries {sorted(nets)}, not the two supplies")
+    check("layers", nets == {"VDD", "VSS"}, f"{layer} carries {sorted(nets)}, not the two supplies")
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -248,10 +249,11 @@ def first_stage(name):
     return re.search(r"sync\.stage1(\[\d+\])?$", name) is not None
 
 
-check(all(first_stage(name) for name in plain),
+check("full_scan", all(first_stage(name) for name in plain),
       f"{len(plain)} plain flops, not all synchronizer first stages: {plain[:4]}")
 
-first_bit = int(settings.get("SCAN_FIRST_BIT", "192"))
+width = sum(1 for term in block.getBTerms() if term.getName().startswith("scan_in["))
+first_bit = width - CHAINS_MAX
 chained = set()
 chains = 0
 for bit in range(first_bit, first_bit + CHAINS_MAX):
@@ -273,17 +275,22 @@ for bit in range(first_bit, first_bit + CHAINS_MAX):
         continue
     chains += 1
     chained.update(members)
-    check(ends == [f"scan_out[{bit}]"] and len(found) == 0,
+    check("chains", ends == [f"scan_out[{bit}]"] and len(found) == 0,
           f"chain {bit} ends at {ends or found[:2]}, not at scan_out[{bit}]")
-    check(len(members) <= CHAIN_LENGTH_MAX,
+    check("chain_length", len(members) <= CHAIN_LENGTH_MAX,
           f"chain {bit} has {len(members)} flops, over {CHAIN_LENGTH_MAX}")
-    check(len(clocks) == 1 and clocks <= set(CLOCKS),
+    check("chain_domains", len(clocks) == 1 and clocks <= set(CLOCKS),
           f"chain {bit} mixes or misses clock domains: {sorted(map(str, clocks))}")
-    check(not any(first_stage(name) for name in members),
+    check("chain_domains", not any(first_stage(name) for name in members),
           f"chain {bit} passes a synchronizer first stage")
 
-check(0 < chains <= CHAINS_MAX, f"{chains} top chains, limit {CHAINS_MAX}")
-check(chained == scan_flops, f"{len(scan_flops - chained)} scan flops on no chain")
+check("chain_count", 0 < chains <= CHAINS_MAX, f"{chains} top chains, limit {CHAINS_MAX}")
+asked_chains = int(settings.get("SCAN_CHAINS", "0"))
+asked_length = int(settings.get("SCAN_LENGTH_MAX", "0"))
+check("chain_count", 0 < asked_chains <= CHAINS_MAX and 0 < asked_length <= CHAIN_LENGTH_MAX,
+      f"flow asks for {asked_chains} chains of at most {asked_length} flops")
+check("full_scan", chained == scan_flops, f"{len(scan_flops - chained)} scan flops on no chain")
 
-print(f"check_top_floorplan: {passes} passed, {len(failures)} failed")
-sys.exit(1 if failures else 0)
+passed = sum(rules.values())
+print(f"check_top_floorplan: {passed} passed, {len(rules) - passed} failed")
+sys.exit(0 if all(rules.values()) else 1)

@@ -8,20 +8,20 @@ read_db $::env(TOP_BUILD)/place/global.odb
 
 source flow/common/libraries.tcl
 read_liberty $::env(SLICE_LIB)
+read_sdc $::env(SDC_FUNC)
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 
-tee -file $::env(STAGE_DIR)/congestion.rpt -variable log {
-  global_route -allow_congestion -verbose \
-    -congestion_report_file $::env(STAGE_DIR)/congestion_markers.rpt
-}
+set markers $::env(STAGE_DIR)/congestion_markers.rpt
+tee -file $::env(STAGE_DIR)/congestion.rpt -variable log \
+  "global_route -allow_congestion -verbose -congestion_iterations 5 -congestion_report_file $markers"
 
 # A floorplan whose channels overflow is not handed on.
-if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical total]} {
+if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> worst_horizontal worst_vertical total]} {
   error "no congestion table in the global route report"
 }
-puts "global route overflow: $total (horizontal $horizontal, vertical $vertical)"
+puts "global route overflow: $total (worst edge $worst_horizontal horizontal, $worst_vertical vertical)"
 if {$total > 0} {
   error "global route of the floorplan overflows by $total"
 }

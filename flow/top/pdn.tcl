@@ -37,8 +37,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-# M7 is also the top's signal layer over the slices, so its straps are kept
-# to a twentieth of its tracks.
+# M7 is also the top's signal layer over the slices, so its straps take
+# under a tenth of its tracks.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 3.2
 
 # A VDD and a VSS strap of M8 and of M9 run under every bump row and column,
@@ -73,5 +73,18 @@ define_pdn_grid -macro -cells tmu_slice -name slice -voltage_domains CORE \
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Every supply pin on its net
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are not connected"
+}
 
 write_db $::env(STAGE_DIR)/tmu.odb

@@ -24,10 +24,8 @@ repair_tie_fanout -separation 2 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_H
 # Fences
 # ----------------------------------------------------------------------------
 
-# The fences have put the hub and south logic in place. Repair buffers and
-# the scan enable tree belong to none, and many of them stand over the
-# slices, so the fences are dissolved before legalization moves every cell
-# to its nearest free row.
+# The fences have put the hub and south logic in place. Repair buffers
+# belong to none, so the fences are dissolved before legalization.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   set region [$group getRegion]
@@ -36,14 +34,71 @@ foreach group [$block getGroups] {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers over the slices
+# ----------------------------------------------------------------------------
+
+# Repair spaces buffers evenly along the buses that cross the slices on M7,
+# and most of them land over a slice or the notch, where there are no rows.
+# Moved out to the channels they overfill them, and the detailed placer then
+# fails after half an hour. They are removed instead, so these nets stay
+# unbuffered over the slices until repair after global routing, which sees
+# their M7 wires. The scan enable tree stands at its own flops and is kept.
+set scale   [$block getDbUnitsPerMicron]
+set covered [list [list [expr {round(($::env(DIE_WIDTH) - $::env(NOTCH_WIDTH)) * $scale)}] \
+                        [expr {round(($::env(DIE_HEIGHT) - $::env(NOTCH_HEIGHT)) * $scale)}] \
+                        [expr {round($::env(DIE_WIDTH) * $scale)}] \
+                        [expr {round($::env(DIE_HEIGHT) * $scale)}]]]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set stranded {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]
+      || [string match scan_en_buffer_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach area $covered {
+    lassign $area x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      lappend stranded [$inst getName]
+      break
+    }
+  }
+}
+puts "buffers removed from over the slices and the notch: [llength $stranded]"
+if {[llength $stranded]} {
+  remove_buffers {*}$stranded
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 
-# Repair puts buffers along the nets, many of them over the slices, where
-# there are no rows. The nearest channel can be half a slice away.
-detailed_placement -max_displacement {80 80}
+# A few cells stand in the halo between slices, where the rows stop short,
+# and reach a free site only beyond the default window.
+detailed_placement -max_displacement {40 40}
 optimize_mirroring
 check_placement -verbose
+
+global_connect
+
+# Every supply pin on its net
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are not connected"
+}
 
 # ----------------------------------------------------------------------------
 # Timing at SS

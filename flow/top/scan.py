@@ -14,7 +14,6 @@ from openroad import Design, Tech
 env = os.environ
 openroad.set_thread_count(int(env["THREADS"]))
 
-first_bit = int(env["SCAN_FIRST_BIT"])
 chain_count = int(env["SCAN_CHAINS"])
 fabric_chains = int(env["SCAN_FABRIC_CHAINS"])
 length_max = int(env["SCAN_LENGTH_MAX"])
@@ -125,6 +124,9 @@ def serpentine(inst):
     return (row, x if row % 2 == 0 else -x, inst.getName())
 
 
+# The top's chains take the last bits of the scan ports, after the slices'.
+width = sum(1 for term in block.getBTerms() if term.getName().startswith("scan_in["))
+first_bit = width - chain_count
 bits = {"clk": list(range(first_bit, first_bit + chain_count - fabric_chains)),
         "hclk": list(range(first_bit + chain_count - fabric_chains, first_bit + chain_count))}
 chains = []
@@ -156,13 +158,21 @@ def output_net(inst):
 
 
 def remove_dangling(net):
-    """Removes the tie cell that held a scan output low in the RTL."""
-    if net is None or net.getBTermCount() or any(t.isInputSignal() for t in net.getITerms()):
-        return
-    drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
-    odb.dbNet_destroy(net)
-    for inst in drivers:
-        odb.dbInst_destroy(inst)
+    """Removes the buffer and tie cell that held a scan output low in the RTL."""
+    while net is not None and not net.getBTermCount():
+        if any(term.isInputSignal() for term in net.getITerms()):
+            return
+        drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        if any(inst.getMaster().getName().partition("_")[0] not in ("BUFx2", "TIELOx1")
+               for inst in drivers):
+            fail(f"scan output net {net.getName()} is driven by logic, not a tie cell")
+        odb.dbNet_destroy(net)
+        net = None
+        for inst in drivers:
+            sources = [term.getNet() for term in inst.getITerms()
+                       if term.isInputSignal() and term.getNet() is not None]
+            odb.dbInst_destroy(inst)
+            net = sources[0] if sources else None
 
 
 for bit, clock, members in chains:
@@ -185,9 +195,11 @@ for bit, clock, members in chains:
 # ----------------------------------------------------------------------------
 
 # The enable is timed at the core clock in functional mode. Its loads are
-# split by recursive bisection into groups under buffers at their centres,
-# level by level up to one root, because a repair pass would string its
-# thousands of loads along a chain of buffers instead.
+# split by recursive bisection into groups under buffers, level by level up
+# to one root, because a repair pass would string its thousands of loads
+# along a chain of buffers instead. Each buffer stands at the flop or
+# buffer nearest its group's centre, since the centre itself or a slice's
+# pin may lie over a slice, where there are no rows.
 fanout = int(env["SCAN_TREE_FANOUT"])
 tree_masters = [db.findMaster(name) for name in env["SCAN_TREE_BUFFERS"].split()]
 
@@ -218,7 +230,10 @@ while len(sinks) > 1:
     for number, group in enumerate(bisect(sinks)):
         x = sum(item[0] for item in group) // len(group)
         y = sum(item[1] for item in group) // len(group)
-        buffer = odb.dbInst_create(block, master, f"scan_en_tree_{level}_{number}")
+        cells = [item for item in group if not item[2].getInst().isBlock()] or group
+        x, y = min(((item[0], item[1]) for item in cells),
+                   key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        buffer = odb.dbInst_create(block, master, f"scan_en_buffer_{level}_{number}")
         buffer.setLocation(x, y)
         buffer.setPlacementStatus("PLACED")
         net = odb.dbNet_create(block, f"scan_en_tree_{level}_{number}")

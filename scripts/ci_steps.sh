@@ -35,8 +35,8 @@ step "reset-xcheck" make --no-print-directory reset-xcheck
 
 # Flow of the main partition through global placement
 step "slice-flow" make --no-print-directory slice-ci
-step "slice-early" signoff run signoff/tmu_slice.toml --early build/slice/place/tmu_slice.odb --out build/ci/early-slice
 step "slice-floorplan-targets" make --no-print-directory slice-check
+step "slice-early" signoff run signoff/tmu_slice.toml --early build/slice/place/tmu_slice.odb --out build/ci/early-slice
 
 # Top level on its synthesized netlist
 step "top-synth" make --no-print-directory top-synth

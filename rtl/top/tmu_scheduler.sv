@@ -72,10 +72,9 @@ module tmu_scheduler
   // stream is held back from the other stream, so that a batch on a free
   // stream never passes an older batch of the same slice on a stalled one.
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int k = 0; k < SLICES; k++) begin
-        order_hold[s][k] = (open_batches[k] != '0) && (open_stream[k] != s[0]);
-      end
+    for (int k = 0; k < SLICES; k++) begin
+      order_hold[0][k] = (open_batches[k] != '0) && open_stream[k];
+      order_hold[1][k] = (open_batches[k] != '0) && !open_stream[k];
     end
   end
 

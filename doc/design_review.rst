@@ -132,7 +132,7 @@ run.
        insertion delay.
      - Clocks check of the top's sign-off, and the latency and skew report
        across levels from flat timing
-     - Not yet run
+     - Not yet run: the top has no clock tree yet
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
@@ -142,7 +142,8 @@ run.
        top 560 um tall so that the strip under the notch is 28 um, and
        row-1 slices fed on M7 over the slice above.
      - Global route of the top's floorplan with no overflow
-     - Not yet run
+     - Failed: the floorplan route of run 005 overflows by 2,894,065, mostly
+       over the slices. Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%
@@ -151,7 +152,8 @@ run.
      - The split is 0.5% in the slice and 2.0% at the top, and sign-off
        takes each bump as the points on the straps under its 16 um pad.
      - The ir check at each level with those sources
-     - Not yet run
+     - Not yet run: the ir check needs the routed layouts. The top has its
+       bump sources
    * - R11
      - Slice pins on M4 and M5 use the same pitch at both levels. Origins at
        x 160 and y 160 or 290 put six slices' pins 8 to 16 nm off the top's
@@ -161,7 +163,8 @@ run.
        0.192 um in y, where the pin layers' tracks coincide at both levels.
      - Routing check of the top's sign-off, and the origin check of the
        top's floorplan script
-     - Not yet run
+     - Origin check passed on the placed top (run 005). Routing check not yet
+       run
    * - S1
      - The commit handshake toggles had no defined reset value, and a reset
        of one side alone made a false edge.
@@ -198,4 +201,5 @@ run.
        figure.
      - The ir check at the top, and the project check that the top's total
        power is at least the sum of both levels
-     - Not yet run
+     - Fix in place (macro_mw.tmu_slice = 22 in the top configuration). The
+       ir check is not yet run

@@ -173,14 +173,15 @@ The block has full scan on the ports listed in the following table.
      - Shift enable, and the test enable of every clock gate. Low in
        functional mode.
    * - ``scan_in``
-     - 288
+     - 296
      - Chain inputs
    * - ``scan_out``
-     - 288
+     - 296
      - Chain outputs
 
 Bits 0 to 223 carry the slices' chains, chain j of slice k on bit
-``k*28 + j``, and bits 224 to 287 carry the top's own chains. Chains hold at
+``k*28 + j``. Bits 224 to 295 carry the top's own chains, and bits 294 and
+295 hold the fabric clock's flops. Chains hold at
 most 250 flops and never mix ``clk`` and ``hclk``. Shift runs at 100 MHz on
 both clocks with ``scan_en`` high. The ASAP7 scan flop has only an inverted
 output, so a chain may invert the shifted data, and test patterns must take

@@ -205,9 +205,10 @@ listed below.
 --------
 
 The scan ports are listed below. ``SCAN_PORTS`` is ``TOP_CHAINS`` plus
-``SLICES`` times ``SLICE_CHAINS`` (64 + 8 x 28 = 288). Bits 0 to 223 carry
-the slices' chains, chain j of slice k on bit ``k*SLICE_CHAINS + j``, and
-bits 224 to 287 carry the top's own chains.
+``SLICES`` times ``SLICE_CHAINS`` (72 + 8 x 28 = 296). Bits 0 to 223 carry
+the slices' chains, chain j of slice k on bit ``k*SLICE_CHAINS + j``. Bits
+224 to 295 carry the top's own chains, of which bits 294 and 295 hold the
+fabric clock's flops.
 In the RTL the scan outputs are tied low, and scan insertion connects them.
 
 .. list-table::
@@ -224,11 +225,11 @@ In the RTL the scan outputs are tied low, and scan insertion connects them.
        clock gate.
    * - ``scan_in``
      - in
-     - 288
+     - 296
      - Chain inputs.
    * - ``scan_out``
      - out
-     - 288
+     - 296
      - Chain outputs.
 
 3. Row Store and Row Format

@@ -942,7 +942,7 @@ The design has full scan. Every flop outside the synchronizers' first stages
 is replaced by a scan flop and stitched by location into chains of at most
 250 flops, which never mix clock domains and never end on a synchronizer's
 first stage. The slice has 28 chains, for up to 7,000 scan flops (6,174 at F = 5), and
-the top has 64 chains, for up to 16,000. The ASAP7 scan flop has only an inverted
+the top has 72 chains, for up to 18,000 (16,465 at the first placement). The ASAP7 scan flop has only an inverted
 output, so a chain may invert the shifted data. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``tmu_clock_gate``, with SE driven by
 ``scan_en``.

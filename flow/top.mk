@@ -59,7 +59,7 @@ TOP_BUMP_SIZE        := 16
 # ----------------------------------------------------------------------------
 
 TOP_PLACE_DENSITY    := 0.55
-TOP_CHAINS           := 64
+TOP_CHAINS           := 72
 TOP_CHAIN_BAND       := 30
 TOP_SDC_FUNC         := constraints/tmu_func.sdc
 TOP_SDC_PIECES        = $(wildcard constraints/tmu_func.sdc constraints/tmu_top_*.sdc)

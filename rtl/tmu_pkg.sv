@@ -26,7 +26,7 @@ package tmu_pkg;
 
   // Scan
   localparam int SLICE_CHAINS   = 28;
-  localparam int TOP_CHAINS     = 64;
+  localparam int TOP_CHAINS     = 72;
   localparam int SCAN_PORTS     = TOP_CHAINS + SLICES * SLICE_CHAINS;
 
   // Descriptor of one extractor

@@ -24,7 +24,7 @@ CENTRE_TOLERANCE   = 5.0
 LAYERS             = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SIGNAL_LAYERS      = ["M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS      = ["M8", "M9"]
-CHAINS_MAX         = 64
+CHAINS_MAX         = 72
 CHAIN_LENGTH_MAX   = 250
 CLOCKS             = ["clk", "hclk"]
 

@@ -40,12 +40,8 @@ set named [expr {[info exists ::env(ECO_HOLD_PINS)] ? $::env(ECO_HOLD_PINS) : ""
 set needed [expr {$setup_slack < 0 || $hold_slack < 0 || [llength $named]}]
 
 if {$needed} {
-  set placed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-  }
   remove_fillers
+  set existing [$block getInsts]
   global_route -start_incremental
 
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -58,9 +54,9 @@ if {$needed} {
   }
   # Only new cells may move. A full legalization moved about 3,000 nets'
   # cells, and the incremental global route then stalled in congestion.
-  dict for {name record} $placed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+  set locked {}
+  foreach inst $existing {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -70,29 +66,20 @@ if {$needed} {
     $inst setPlacementStatus PLACED
   }
 
-  # Every net on a new or resized cell loses its wires, since the router
-  # otherwise keeps stale segments that no longer reach the pins.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]
-        || [dict get $placed $name] ne [list [$inst getMaster] [$inst getLocation]]} {
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets rerouted"
+  # The incremental global route gives new guides to more nets than the
+  # changed ones, and the detailed router then left pins of untouched nets
+  # unvisited. So every signal wire is removed and the whole block is
+  # routed again on the kept guides.
   global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+  set rerouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets rerouted"
 
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

@@ -593,24 +593,30 @@ produced each.
      - Run
    * - F
      - 4
-     - not yet measured
-     -
+     - 5
+     - Run 001
    * - Slice cells at the first synthesis
      - 26,000
-     - not yet measured
-     -
+     - 22,928 (19,191 at F = 4)
+     - Run 001
    * - Slice cell area (um2)
      - 3,900
-     - not yet measured
-     -
+     - 3,338
+     - Run 001
    * - Top cells at the first synthesis
      - 15,000
-     - not yet measured
-     -
+     - 41,732
+     - Run 005
    * - Block cells, all levels
      - 223,000
-     - not yet measured
-     -
+     - 225,156
+     - Runs 001 and 005
+
+The slice came in under the estimate, because an extractor maps to about
+2,050 cells, so F was raised to 5. The top came in far over it, because the
+two stream FIFOs, the response registers and the column merge registers
+hold about 12,000 flops. Both estimates are replaced by these counts. No
+function was added or removed to reach a size.
 
 6. Floorplan
 ============

@@ -121,15 +121,25 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 005
-   * - 006
+   * - 006a
+     - slice, F = 5
+     - clock tree and repair
+     - +12.9
+     - 0
+     - +5.3 (FF)
+     - \-
+     - \-
+     - 10,179
+     - 006
+   * - 006b
      - slice, F = 5
      - detailed route
-     - see record
-     - see record
-     - see record
+     - no violation (extracted)
      - 0
-     - see record
-     - see record
+     - 193 endpoints before ECO
+     - 0
+     - 0
+     - 10,338
      - 006
 
 2. Figures

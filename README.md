@@ -13,30 +13,46 @@ slice (`tmu_slice`, eight 256x64 SRAMs each).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow of both levels through placement are in place; the
-slice's back end (clock tree, routing, GDS, views) and the top's back end are
-open. RTL freeze has not been declared. Every sign-off miss that is known
+The design is **not signed off**, and RTL freeze has not been declared.
+
+Closed: the RTL of both levels at full size (F = 5), the reference and
+performance models, the self-checking testbench with its sustained-rate
+run, coverage and mutants, the four-state reset simulation, the constraints
+of both modes at both levels, and the slice's flow through placement with
+its floorplan, scan and early sign-off checks. The slice has also been taken
+through its clock tree and detailed routing with no router violation.
+
+Open: the slice's GDS, views and whole sign-off run; the top's floorplan,
+whose global route overflows and whose placed timing misses by 5.2 ns at SS
+because its south strip is too small for the response logic; everything of
+the top after placement; flat timing; the IR split; the ECO. Each open item
 stands in `signoff/pending` with its figure.
 
-The figures below come from commit STATUS_COMMIT unless a row says otherwise.
-Each names the run that produced it; the records are in `runs/`.
+The figures below name the run that produced each (records in `runs/`).
+The RTL, testbench and top-flow figures come from commit 82dbc7b and the
+slice back-end figures from commit 504ceb9. Figures that rest on the
+typical-only SRAM model or on the top's planned-outline slice view are
+estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, uniform random pointers | >= 7/(F+1) = 1.167 rows/cycle at F = 5 | 1.325 rows/cycle | testbench workload run |
 | Extractors F | 3 to 5, nearest 26,000 cells per slice | 5 (22,928 cells) | run 001 |
-| Match to read-data register | <= 7 cycles | 5 cycles | testbench and model |
-| Slice beat to output port | <= 5 cycles | 3 cycles | testbench and model |
-| Slice cells | <= 52,000 (locked ceiling) | 22,928 at synthesis, 22,909 placed | runs 001, 003 |
-| Slice starting utilization | 53% | 52.8% (outline 148.0 x 118.5 um) | run 003 |
+| Match to read-data register | <= 7 cycles | 5 cycles | testbench, model |
+| Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
+| Slice starting utilization | 53% | 52.8% (148.0 x 118.5 um) | run 003 |
 | Slice aspect | <= 1.3 | 1.25 | run 003 |
-| Slice placed setup WNS at SS (ideal clocks) | >= -50 ps at this stage | 0 ps (worst +67 ps) | run 003 |
-| Scan chains | <= 250 flops | slice 28 chains, longest 221 | run 003 |
+| Slice placed setup WNS at SS, ideal clocks | >= -50 ps at this stage | 0 ps (worst +67 ps) | run 003 |
+| Slice setup and hold after clock tree (SRAM estimate) | >= 0 ps | +12.9 ps at SS, +5.3 ps at FF | run 006 |
+| Slice routing | no violation, M1 to M6 | 0 violations, 0 overflow | run 006 |
+| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232 | runs 003, 005 |
 | SLVT share | <= 28% of cells | slice 0.5% placed | run 003 |
+| Top outline and notch | L, notch 40% x 45% | 470 x 560 um, notch 188 x 252 um | run 005 |
+| Top floorplan route | no overflow | 2,894,065 overflow | run 005 (open) |
+| Top placed setup WNS at SS (estimate) | closed by routing | -5,150 ps | run 005 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
-| Top placed timing, IR drop, DRC, LVS, flat timing | see specification | open | `signoff/pending` |
+| IR drop, DRC, LVS, flat timing | see specification | not yet run | `signoff/pending` |
 
 ## Tools
 
@@ -55,8 +71,10 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make model` | Reference-model selftest and the performance model |
 | `make bench` | The testbench on the RTL through sign-off |
 | `make slice-place`, `make top-place` | The flow of each level through placement |
+| `make slice-route`, `make slice-gds` | The slice's clock tree, routing and GDS |
 | `make slice-scan-shift` | Shift simulation through every chain of the placed slice |
 | `make reset-xcheck` | Four-state reset simulation in Icarus |
+| `make top-picture` | The layout picture above, from the placed top |
 
 `build/` holds every result and is rebuilt from the committed files.
 

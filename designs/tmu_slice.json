@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tmu_tb",
-    "files": ["rtl/top/*.sv", "tb/tmu_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/tmu_tb_pkg.sv", "tb/tmu_tb.sv"],
     "inc": [],
     "instance": "dut.u_slice_0",
     "seconds": 40,

@@ -70,3 +70,17 @@ written, so no sign-off figure is given here.
      - 0
      - 0
      - 10,338
+
+The scripted ECO then removed every signal wire, kept the guides and routed
+the block again, which ended with no violation. The slice's first whole
+sign-off run (``make slice-signoff``) passed slack in every mode and
+corner (setup +38.9 ps at SS, hold +4.6 ps at FF), routing, DRC, LVS,
+placement, grid, equivalence, RTL match, crossings and the constraint
+checks. It failed port skew (75.8 ps at SS against 50, because a free
+``scan_en`` makes every flop a port register), clock slew at TT (70.1 ps
+against 60), data slew on 36 pins (365 ps against 320), 29 unbuffered
+ports, and 266 port nets read as partly extracted. The function checks did
+not run because the slice's design file left the testbench package out of
+its bench files, which is now fixed. Each miss stands in the pending list.
+``figures/tmu_slice_routed.png`` is the routed slice, drawn by
+``flow/common/layout_image.py`` from its GDS (``make slice-gds``).

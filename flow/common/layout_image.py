@@ -11,14 +11,25 @@ view.load_layer_props(layer_properties)  # noqa: F821
 view.max_hier()
 view.set_config("background-color", "#000000")
 
-# Only the routing layers M2 to M6 are drawn, solid and half transparent.
-# The M1 rails would cover the whole core at this size.
+# Only the routing layers M2 to M6 are drawn, in solid colours of their
+# own. The kit's palette is too pale at this size, and the M1 rails would
+# cover the whole core.
 view.set_config("text-visible", "false")
-metals = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0)}
+colours = {
+    (20, 0): 0x3050C0,
+    (30, 0): 0x30A050,
+    (40, 0): 0xC04040,
+    (50, 0): 0xD0B030,
+    (60, 0): 0xA040C0,
+}
 for layer in view.each_layer():
-    layer.visible = (layer.source_layer, layer.source_datatype) in metals
-    layer.dither_pattern = 0
-    layer.transparent = True
+    colour = colours.get((layer.source_layer, layer.source_datatype))
+    layer.visible = colour is not None
+    if colour is not None:
+        layer.fill_color = colour
+        layer.frame_color = colour
+        layer.dither_pattern = 0
+        layer.transparent = False
 
 # The picture keeps the layout's aspect at the given width.
 box = view.active_cellview().cell.dbbox()

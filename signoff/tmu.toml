@@ -28,7 +28,7 @@ lib  = { slow = "$slice_views/tmu_slice_ss.lib", typical = "$slice_views/tmu_sli
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/tmu_func.sdc"]
+sdc  = ["constraints/tmu_func.sdc", "constraints/func_scan_off.sdc"]
 
 [[mode]]
 name = "shift"

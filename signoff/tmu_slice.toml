@@ -17,7 +17,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/tmu_slice_func.sdc"]
+sdc  = ["constraints/tmu_slice_func.sdc", "constraints/func_scan_off.sdc"]
 
 [[mode]]
 name = "shift"

@@ -40,6 +40,16 @@ module tmu_ahb_slave
   input  logic                      core_rst_n
 );
 
+  // Assertions are armed by the first reset, since the design comes up in
+  // any state at power-on.
+  bit reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [9:0]  INDEX_ID      = 10'h000;
   localparam logic [9:0]  INDEX_CONTROL = 10'h001;
   localparam logic [9:0]  INDEX_STATUS  = 10'h002;
@@ -319,7 +329,7 @@ module tmu_ahb_slave
   // ==========================================================================
 
   always @(posedge hclk) begin
-    if (hresetn) begin
+    if (reset_seen && hresetn) begin
       assert (!(pending_control && ahb_hwdata[CONTROL_COMMIT] && !commit_idle))
         else $error("COMMIT accepted while the commit handshake was open");
       assert (!(snapshot_start && (snapshot_request || snapshot_acknowledge_seen)))

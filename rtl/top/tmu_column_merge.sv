@@ -21,6 +21,16 @@ module tmu_column_merge
   output logic [3:0]                       rows_delivered
 );
 
+  // Assertions are armed by the first reset, since the design comes up in
+  // any state at power-on.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [1:0][2:0]                column_valid;
   logic [1:0][2:0][BEAT_BITS-1:0] column_data;
   logic [SLICES-1:0][2:0]         rows_of_slice;
@@ -44,7 +54,7 @@ module tmu_column_merge
     assign column_data[s][2]  = beat[6] | beat[7];
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert ((sender & (sender - SLICES'(1))) == '0)
           else $error("two slices on stream %0d in one cycle", s);
       end

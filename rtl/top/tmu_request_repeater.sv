@@ -24,6 +24,16 @@ module tmu_request_repeater
   output logic [SLICES-1:0]                     req_flush
 );
 
+  // Assertions are armed by the first reset, since the design comes up in
+  // any state at power-on.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [SLICES-1:0]            from_lane0;
   logic [SLICES-1:0]            from_lane1;
   logic [SLICES-1:0]            hit;
@@ -70,7 +80,7 @@ module tmu_request_repeater
 
   // Dispatch sends each slice at most one match a cycle
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(|(from_lane0 & from_lane1)))
         else $error("both lanes dispatched to one slice in one cycle");
     end

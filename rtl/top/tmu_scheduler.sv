@@ -21,6 +21,16 @@ module tmu_scheduler
   input  logic [1:0][SLICE_BITS-1:0]       last_slice
 );
 
+  // Assertions are armed by the first reset, since the design comes up in
+  // any state at power-on.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BATCH_BEATS = EXTRACTORS + 1;
   localparam int CREDITS     = OUTPUT_DEPTH + 1;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -238,7 +248,7 @@ module tmu_scheduler
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(beat_expected[s][START_TO_PORT-1] && !stream_valid[s]))
           else $error("stream %0d idle while a slice had a batch ready and the stream had credit", s);
       end
@@ -246,7 +256,7 @@ module tmu_scheduler
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(|((sending[0] | pick[0]) & (sending[1] | pick[1]))))
         else $error("both streams picked one slice");
     end

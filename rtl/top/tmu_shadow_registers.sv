@@ -59,8 +59,15 @@ module tmu_shadow_registers
     end
   end
 
+  // Checked only after the first reset, since the reset pipeline and the
+  // load come up in any state at power-on.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && load) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && load) begin
       assert (rows_in_flight == '0)
         else $error("shadow registers loaded with %0d rows in flight", rows_in_flight);
     end

@@ -23,6 +23,16 @@ module tmu_stream_output
   output logic                      stall
 );
 
+  // Assertions are armed by the first reset, since the design comes up in
+  // any state at power-on.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int INDEX_BITS = $clog2(OUTPUT_DEPTH);
 
   logic                  incoming_valid;
@@ -106,7 +116,7 @@ module tmu_stream_output
 
   // Scheduler credits bound the FIFO
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(queue_write && !queue_read && queue_count == (INDEX_BITS + 1)'(OUTPUT_DEPTH)))
         else $error("stream FIFO overflow");
     end

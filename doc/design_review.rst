@@ -139,11 +139,11 @@ run.
        through a 17 um neck under the notch (about 112%).
      - Medium
      - Request pins on the slices' north edges, every slice upright, the
-       top 560 um tall so that the strip under the notch is 28 um, and
-       row-1 slices fed on M7 over the slice above.
+       top 580 um tall with a 50 um south strip and a 22 um strip under the
+       notch, and row-1 slices fed on M7 over the slice above.
      - Global route of the top's floorplan with no overflow
-     - Failed: the floorplan route of run 005 overflows by 2,894,065, mostly
-       over the slices. Open
+     - Failed: the floorplan route overflows by 2,894,065 (run 005) and
+       2,941,232 (run 007), vertically over the slices of rows 1 and 2. Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%

@@ -647,13 +647,15 @@ scan-chain pins are on its south edge, 320 pins. All are on M4 and M5.
 6.2 Top outline
 ---------------
 
-The top is an L inside a bounding box of 470 x 560 um (aspect 1.19). Its
+The top is an L inside a bounding box of 470 x 580 um (aspect 1.23). Its
 width is three slice columns and two channels, 3 x 150 + 2 x 10 = 470 um.
 Its height is the south strip, four slice rows, three channels and a north
-strip, 30 + 4 x 120 + 3 x 10 + 20 = 560 um. The notch at the northeast
-corner is 40% of the width and 45% of the height, 188 x 252 um from x 282
-and y 308, and is kept for the engine's hash unit. The L covers
-470 x 560 - 188 x 252 = 215,824 um2, of which the slices take 144,000 um2.
+strip, 50 + 4 x 120 + 3 x 10 + 20 = 580 um. The notch at the northeast
+corner is 40% of the width and 45% of the height, 188 x 261 um from x 282
+and y 319, and is kept for the engine's hash unit. The L covers
+470 x 580 - 188 x 261 = 223,532 um2, of which the slices take 144,000 um2.
+The south strip was first planned at 30 um. The top's first placement put
+33,699 cells there, so it was raised to 50 um and the box to 580 um.
 
 6.3 Slice placement
 -------------------
@@ -674,44 +676,44 @@ the following table, with rows counted from the south.
      - A
      - 1
      - 0
-     - 30
+     - 50
    * - ``u_slice_1``
      - A
      - 2
      - 0
-     - 160
+     - 180
    * - ``u_slice_2``
      - A
      - 3
      - 0
-     - 290
+     - 310
    * - ``u_slice_3``
      - A
      - 4
      - 0
-     - 420
+     - 440
    * - ``u_slice_4``
      - B
      - 1
      - 160
-     - 30
+     - 50
    * - ``u_slice_5``
      - B
      - 2
      - 160
-     - 160
+     - 180
    * - ``u_slice_6``
      - C
      - 1
      - 320
-     - 30
+     - 50
    * - ``u_slice_7``
      - C
      - 2
      - 320
-     - 160
+     - 180
 
-The slices of columns B and C end at y 280, which leaves a strip 28 um tall
+The slices of columns B and C end at y 297, which leaves a strip 22 um tall
 below the notch.
 
 6.4 Origin grid
@@ -739,12 +741,12 @@ following table shows.
      - Place
      - Contents
    * - Hub
-     - x 160 to 282 and y 290 to 560, a 20 um strip north of column A, and
-       the 28 um strip (y 280 to 308) over columns B and C under the notch
+     - x 160 to 282 and y 297 to 580, a 26 um strip north of column A, and
+       the 22 um strip (y 297 to 319) over columns B and C under the notch
      - Lane and build inputs, dispatch, credit counters, repeaters, shadow
        registers, clock entry
    * - South strip
-     - y 0 to 30, full width
+     - y 0 to 50, full width
      - Response registers and column merge, scheduler, stream outputs, and
        the AHB-Lite slave and crossings at the west end
 
@@ -774,7 +776,7 @@ The top's ports are placed on the edges given in the following table.
 
 Slices of rows 2 to 4 take their requests from the hub across the channel or
 strip at their north edge. Slices of row 1 take theirs on M7 over the slice
-above, down into the row channel at y 150 to 160. Responses run south on M7
+above, down into the row channel at y 170 to 180. Responses run south on M7
 over the slices below and land in the south strip. There each column is
 merged first, so that at most two 273-bit beats of column A run east to
 column B and two of column C run west, instead of the slices' 2,200 response
@@ -789,19 +791,19 @@ blockages and power straps.
      - Wires
      - Tracks
      - Use
-   * - Strip under the notch, x 282 to 320, 28 um on M4 and M6
+   * - Strip under the notch, x 282 to 320, 22 um on M4 and M6
      - 762 (requests of ``u_slice_6`` and ``u_slice_7``)
-     - 1,020
-     - 75%
+     - 802
+     - 95%
    * - M7 over ``u_slice_1``, 150 um
      - 1,021 (requests of ``u_slice_0``, responses of ``u_slice_2`` and
        ``u_slice_3``)
      - 2,343
      - 44%
-   * - South strip on either side of column B, 30 um on M4 and M6
+   * - South strip on either side of column B, 50 um on M4 and M6
      - 546 (one column's merged beats)
-     - 1,093
-     - 50%
+     - 1,823
+     - 30%
 
 These are estimates. The global route of the top's floorplan, run before
 detailed work on the top, judges the channels and must show no overflow.

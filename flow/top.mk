@@ -12,7 +12,7 @@ include flow/settings.mk
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
 TOP_RTL               = $(shell $(DESIGN_FILES) $(TOP_DESIGN))
-TOP_THREADS          := 4
+TOP_THREADS          := 8
 
 # The slice's own flow writes its views here. Floorplan work ahead of it
 # points this at a scratch abstract of the planned outline.
@@ -32,10 +32,10 @@ TOP_CLOCK_PS         := 1000
 # ----------------------------------------------------------------------------
 
 TOP_DIE_WIDTH        := 470
-TOP_DIE_HEIGHT       := 560
+TOP_DIE_HEIGHT       := 580
 TOP_NOTCH_WIDTH      := 188
-TOP_NOTCH_HEIGHT     := 252
-TOP_SOUTH_STRIP      := 30
+TOP_NOTCH_HEIGHT     := 261
+TOP_SOUTH_STRIP      := 50
 TOP_CHANNEL_MAX      := 10
 TOP_CORE_MARGIN      := 1.08
 TOP_MIN_LAYER        := M2
@@ -128,9 +128,9 @@ $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/pdn/tmu.odb top-force
 $(TOP_BUILD)/place/global.odb: $(TOP_BUILD)/place/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/global_place.log flow/top/global_place.tcl
 
-# The floorplan's global route takes the top's cells where global placement
-# put them, ahead of scan, repair and legalization.
-$(TOP_BUILD)/groute-floorplan/inputs.sha: $(TOP_BUILD)/place/global.odb top-force
+# The floorplan's global route takes the legal placement, since global
+# placement leaves some cells over the slices, where no layer runs east-west.
+$(TOP_BUILD)/groute-floorplan/inputs.sha: $(TOP_BUILD)/place/tmu.odb top-force
 	@$(STAMP) $@ $< flow/top/groute_floorplan.tcl \
 	  --value 'layers=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER)'
 

@@ -141,6 +141,26 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 0
      - 10,338
      - 006
+   * - 007a
+     - top, 470 x 580 um
+     - placement
+     - -2,972
+     - -1,173,712
+     - -7.4
+     - \-
+     - \-
+     - 152,076 with slices
+     - 007
+   * - 007b
+     - top, 470 x 580 um
+     - global route of the legal placement
+     - \-
+     - \-
+     - \-
+     - 2,941,232
+     - \-
+     - \-
+     - 007
 
 2. Figures
 ==========

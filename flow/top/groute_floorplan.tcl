@@ -4,7 +4,7 @@
 # ============================================================================
 
 set_thread_count $::env(THREADS)
-read_db $::env(TOP_BUILD)/place/global.odb
+read_db $::env(TOP_BUILD)/place/tmu.odb
 
 source flow/common/libraries.tcl
 read_liberty $::env(SLICE_LIB)

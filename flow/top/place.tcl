@@ -15,6 +15,9 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(
 # Repair
 # ----------------------------------------------------------------------------
 
+# The buses between the strips and the slices run on M7 over the slices, so
+# repair sizes their repeaters for M7 and puts about one on each slice row.
+set_wire_rc -signal -layer M7
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
@@ -34,54 +37,12 @@ foreach group [$block getGroups] {
 }
 
 # ----------------------------------------------------------------------------
-# Buffers over the slices
-# ----------------------------------------------------------------------------
-
-# Repair spaces buffers evenly along the buses that cross the slices on M7,
-# and most of them land over a slice or the notch, where there are no rows.
-# Moved out to the channels they overfill them, and the detailed placer then
-# fails after half an hour. They are removed instead, so these nets stay
-# unbuffered over the slices until repair after global routing, which sees
-# their M7 wires. The scan enable tree stands at its own flops and is kept.
-set scale   [$block getDbUnitsPerMicron]
-set covered [list [list [expr {round(($::env(DIE_WIDTH) - $::env(NOTCH_WIDTH)) * $scale)}] \
-                        [expr {round(($::env(DIE_HEIGHT) - $::env(NOTCH_HEIGHT)) * $scale)}] \
-                        [expr {round($::env(DIE_WIDTH) * $scale)}] \
-                        [expr {round($::env(DIE_HEIGHT) * $scale)}]]]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set box [$inst getBBox]
-    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-set stranded {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]
-      || [string match scan_en_buffer_* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach area $covered {
-    lassign $area x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      lappend stranded [$inst getName]
-      break
-    }
-  }
-}
-puts "buffers removed from over the slices and the notch: [llength $stranded]"
-if {[llength $stranded]} {
-  remove_buffers {*}$stranded
-}
-
-# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 
-# A few cells stand in the halo between slices, where the rows stop short,
-# and reach a free site only beyond the default window.
-detailed_placement -max_displacement {40 40}
+# Repeaters over a slice move to the channel beside it, and the few cells
+# that global placement leaves in the notch move to the hub, up to 130 um.
+detailed_placement -max_displacement {140 140}
 optimize_mirroring
 check_placement -verbose
 

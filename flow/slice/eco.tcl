@@ -37,13 +37,72 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_
 # Hold pins named in ECO_HOLD_PINS get a delay buffer each, for endpoints
 # that repair_timing leaves behind (RSZ-0064).
 set named [expr {[info exists ::env(ECO_HOLD_PINS)] ? $::env(ECO_HOLD_PINS) : ""}]
-set needed [expr {$setup_slack < 0 || $hold_slack < 0 || [llength $named]}]
+
+# Clock leaf nets whose far sinks see too slow an edge
+set slow_leaves {}
+foreach inst [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set slew [get_property $pin slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+    lappend loads $pin
+  }
+  if {$worst > $::env(CLOCK_SLEW_SS_PS) && [llength $loads] > 1} {
+    lappend slow_leaves [list $inst $loads]
+  }
+}
+puts "eco: [llength $slow_leaves] clock leaf nets over $::env(CLOCK_SLEW_SS_PS) ps at SS"
+
+# Output ports driven straight from a flop or gate
+set unbuffered 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$term getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr unbuffered
+    }
+  }
+}
+puts "eco: $unbuffered output ports without a buffer"
+
+set needed [expr {$setup_slack < 0 || $hold_slack < 0 || [llength $named]
+                  || [llength $slow_leaves] || $unbuffered || $::env(ECO_REPAIR_DESIGN)}]
 
 if {$needed} {
   remove_fillers
   set existing [$block getInsts]
   global_route -start_incremental
 
+  # The far half of each slow leaf, by distance from its driver, gets a
+  # buffer of its own. Both halves stay on one level of the tree.
+  set index 0
+  foreach leaf $slow_leaves {
+    lassign $leaf inst loads
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x0 y0
+    set ranked {}
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $pin]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far {}
+    foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
+      lappend far [lindex $entry 1]
+    }
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $far \
+      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+    incr index
+  }
+
+  if {$unbuffered} {
+    buffer_ports -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+  }
+
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
   set index 0

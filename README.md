@@ -19,20 +19,25 @@ Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
 run, coverage and mutants, the four-state reset simulation, the constraints
 of both modes at both levels, and the slice's flow through placement with
-its floorplan, scan and early sign-off checks. The slice has also been taken
-through its clock tree and detailed routing with no router violation.
+its floorplan, scan and early sign-off checks. The slice has reached GDS,
+views and a whole sign-off run, in which slack, routing, DRC, LVS,
+equivalence and crossings pass. Its bench, coverage, mutant, gate-level and
+port-skew checks now pass as well (commit ebc5e93).
 
-Open: the slice's GDS, views and whole sign-off run; the top's floorplan,
-whose global route overflows and whose placed timing misses by 5.2 ns at SS
-because its south strip is too small for the response logic; everything of
-the top after placement; flat timing; the IR split; the ECO. Each open item
-stands in `signoff/pending` with its figure.
+Open: the slice's clock slew on 14 pins, data slew on 36 pins, port buffers
+on its scan outputs and the reading of its output-port parasitics, which
+also stops the power and IR checks (a routed ECO stage for the first three
+is written and not yet through sign-off); the top, whose floorplan route
+still overflows over the slices and whose placed timing misses by 3.0 ns at
+SS because three control paths need pipelining (run 007); everything of the
+top after placement; flat timing; skew across levels; the IR split; RTL
+freeze; the ECO. Each open item stands in `signoff/pending` with its figure.
 
 The figures below name the run that produced each (records in `runs/`).
-The RTL, testbench and top-flow figures come from commit 82dbc7b and the
-slice back-end figures from commit 504ceb9. Figures that rest on the
-typical-only SRAM model or on the top's planned-outline slice view are
-estimates.
+The RTL and testbench figures come from commit ebc5e93, the slice back-end
+figures from commit 49382fb and the top figures from commit 176369b.
+Figures that rest on the typical-only SRAM model are estimates, and so is
+every top figure, since the top is timed through the slice's views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,17 +47,18 @@ estimates.
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
 | Slice starting utilization | 53% | 52.8% (148.0 x 118.5 um) | run 003 |
 | Slice aspect | <= 1.3 | 1.25 | run 003 |
-| Slice placed setup WNS at SS, ideal clocks | >= -50 ps at this stage | 0 ps (worst +67 ps) | run 003 |
-| Slice setup and hold after clock tree (SRAM estimate) | >= 0 ps | +12.9 ps at SS, +5.3 ps at FF | run 006 |
+| Slice setup and hold, extracted (SRAM estimate) | >= 0 ps | +77 ps at SS, +4.6 ps at FF | sign-off of run 006 |
+| Slice port skew | <= 50 ps | pass | sign-off of run 006 |
+| Slice clock slew at TT | <= 60 ps | 70.1 ps on 14 pins | sign-off of run 006 (open) |
 | Slice routing | no violation, M1 to M6 | 0 violations, 0 overflow | run 006 |
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232 | runs 003, 005 |
 | SLVT share | <= 28% of cells | slice 0.5% placed | run 003 |
-| Top outline and notch | L, notch 40% x 45% | 470 x 560 um, notch 188 x 252 um | run 005 |
-| Top floorplan route | no overflow | 2,894,065 overflow | run 005 (open) |
-| Top placed setup WNS at SS (estimate) | closed by routing | -5,150 ps | run 005 (open) |
+| Top outline and notch | L, notch 40% x 45% | 470 x 580 um, notch 188 x 261 um | run 007 |
+| Top floorplan route | no overflow | 2,941,232 overflow | run 007 (open) |
+| Top placed setup WNS at SS | closed by routing | -2,972 ps | run 007 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
-| IR drop, DRC, LVS, flat timing | see specification | not yet run | `signoff/pending` |
+| IR drop, flat timing, skew across levels | see specification | not yet run | `signoff/pending` |
 
 ## Tools
 

@@ -166,7 +166,9 @@ the last column give the tool's own lines, the diagnosis and the fix.
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of ``build/top/place/tmu.odb`` (run 005b). It shows the L-shaped top
+the DEF of ``build/top/place/tmu.odb`` (run 007a, repeated on the RTL of
+commit ebc5e93, placed WNS -2,684 ps). The response logic and the stream
+FIFOs form the dense area under column B. It shows the L-shaped top
 with the eight slices in three columns, the notch at the north-east, the
 hub under the notch and the south strip, with the top's power grid drawn
 over them.

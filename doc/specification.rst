@@ -223,9 +223,12 @@ One scheduler in the south strip serves both streams. When a batch starts
 on a stream, the scheduler picks that stream's next slice among the slices
 with a batch waiting, never one that is sending or already picked for the
 other stream, and sends a registered ``beat_start`` to it exactly F+1
-cycles after the previous start on that stream. The path from a start to the
-output port has a fixed depth, so batches on a stream follow each other with
-no idle cycle. This matters because the required rate is 87.5% of the peak.
+cycles after the previous start on that stream. The choice is held in a pick
+register, and a start is sent only from that register, so a slice whose
+batch becomes waiting on an idle stream starts two cycles after the
+scheduler sees its ``beat_ready``. Choice and start then take one cycle
+each. The path from a start to the output port has a fixed depth, so
+batches on a stream follow each other with no idle cycle. This matters because the required rate is 87.5% of the peak.
 One idle cycle at each handover would give 8/(F+2) rows a cycle, which is
 1.33 at F = 4 against the required 1.4.
 
@@ -233,8 +236,9 @@ Each stream has credits for the beat slots of the FIFO behind its output
 register (``OUTPUT_DEPTH``). The credits cover the whole path from a start
 to the port, so a low ``colN_ready`` never drops a beat and a high one never
 leaves an idle cycle. The RTL carries two assertions, checked in every
-testbench run. One fails on an idle output cycle while a slice has a batch
-waiting that is not picked and the stream has credit. The other fails when
+testbench run. One fails on an idle output cycle while a slice has had a
+batch waiting since the cycle before, in time for the pick register, that is
+not picked, and the stream has credit. The other fails when
 both streams pick the same slice.
 
 2.5 Partial batches and flush

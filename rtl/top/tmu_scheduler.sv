@@ -51,15 +51,12 @@ module tmu_scheduler
   logic [1:0]                  credit_ok;
   logic [1:0][CREDIT_BITS-1:0] credit_kept;
   logic [1:0][CREDIT_BITS-1:0] credit_spent;
-  logic [1:0]                  launch_held;
-  logic [1:0]                  launch_direct;
   logic [1:0]                  launch;
   logic [1:0]                  want;
   logic [1:0]                  any;
   logic [1:0][SLICES-1:0]      request;
   logic [1:0][SLICES-1:0]      grant;
   logic [1:0][SLICES-1:0]      above_grant;
-  logic [1:0][SLICES-1:0]      launch_slice;
   logic [1:0][SLICES-1:0]      order_hold;
   logic [SLICES-1:0][OPEN_BITS-1:0] open_batches;
   logic [SLICES-1:0]           open_stream;
@@ -70,10 +67,12 @@ module tmu_scheduler
   assign eligible = ready_seen & ~sending[0] & ~sending[1] & ~pick[0] & ~pick[1];
 
   // Launch conditions
+  // A batch starts only from the pick register, so the choice among the
+  // slices and the start fall in different cycles.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      launch_held[s] = pick_valid[s] && due[s] && credit_ok[s];
-      want[s]        = !pick_valid[s] || launch_held[s];
+      launch[s] = pick_valid[s] && due[s] && credit_ok[s];
+      want[s]   = !pick_valid[s] || launch[s];
     end
   end
 
@@ -90,9 +89,9 @@ module tmu_scheduler
 
   // Next slice for each stream
   // Stream 0 chooses first and stream 1 chooses among the rest, so the two
-  // streams never hold one slice.
-  assign request[0] = want[0] ? eligible & ~order_hold[0] : '0;
-  assign request[1] = want[1] ? eligible & ~grant[0] & ~order_hold[1] : '0;
+  // streams never hold one slice. A choice is kept only where want is set.
+  assign request[0] = eligible & ~order_hold[0];
+  assign request[1] = eligible & ~order_hold[1] & ~(want[0] ? grant[0] : '0);
 
   tmu_round_robin u_choice_0 (
     .request     (request[0]),
@@ -109,15 +108,6 @@ module tmu_scheduler
     .above_grant (above_grant[1]),
     .any         (any[1])
   );
-
-  // Batch starts
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      launch_direct[s] = !pick_valid[s] && due[s] && credit_ok[s] && any[s];
-      launch[s]        = launch_held[s] || launch_direct[s];
-      launch_slice[s]  = pick_valid[s] ? pick[s] : grant[s];
-    end
-  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -161,22 +151,22 @@ module tmu_scheduler
       credit_ok    <= '1;
     end else begin
       ready_seen   <= beat_ready;
-      beat_start   <= (launch[0] ? launch_slice[0] : '0) | (launch[1] ? launch_slice[1] : '0);
-      start_stream <= launch[1] ? launch_slice[1] : '0;
+      beat_start   <= (launch[0] ? pick[0] : '0) | (launch[1] ? pick[1] : '0);
+      start_stream <= launch[1] ? pick[1] : '0;
 
       for (int s = 0; s < 2; s++) begin
         if (launch[s]) begin
-          sending[s] <= launch_slice[s];
+          sending[s] <= pick[s];
         end else if (since_start[s] == GAP_BITS'(EXTRACTORS - 1)) begin
           sending[s] <= '0;
         end
 
-        if (want[s] && !launch_direct[s]) begin
+        if (want[s]) begin
           pick[s]       <= grant[s];
           pick_valid[s] <= any[s];
         end
 
-        if (any[s]) begin
+        if (want[s] && any[s]) begin
           above_last[s] <= above_grant[s];
         end
 
@@ -207,6 +197,7 @@ module tmu_scheduler
   // slice start and beat registers, response, merge and output registers.
   localparam int START_TO_PORT = 5;
 
+  logic [1:0][SLICES-1:0]        eligible_seen;
   logic [1:0][SLICES-1:0]        eligible_before;
   logic [1:0]                    credit_ok_before;
   logic [1:0]                    pick_valid_before;
@@ -215,8 +206,8 @@ module tmu_scheduler
   logic [1:0][START_TO_PORT-1:0] beat_expected;
 
   // A slot is wasted when the stream was due with credit one cycle earlier
-  // and held a pick, or a slice was eligible for it then and is still free
-  // of the other stream now.
+  // and held a pick, or a slice was eligible for it one cycle before that,
+  // in time for the pick register, and is still free of the other stream.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       slot_covered[s] = since_start[s] < GAP_BITS'(BATCH_BEATS);
@@ -227,12 +218,14 @@ module tmu_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      eligible_seen      <= '0;
       eligible_before    <= '0;
       credit_ok_before   <= '0;
       pick_valid_before  <= '0;
     end else begin
-      eligible_before[0] <= eligible & ~order_hold[0];
-      eligible_before[1] <= eligible & ~order_hold[1];
+      eligible_seen[0]   <= eligible & ~order_hold[0];
+      eligible_seen[1]   <= eligible & ~order_hold[1];
+      eligible_before    <= eligible_seen;
       credit_ok_before   <= credit_ok;
       pick_valid_before  <= pick_valid;
     end

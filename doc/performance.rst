@@ -82,7 +82,9 @@ with ``colN_ready`` high 75% of the time when the rule is removed.
 1.4 Stream outputs
 ------------------
 
-Each stream has a FIFO of OUTPUT_DEPTH beats ahead of its output register.
+Each stream has OUTPUT_DEPTH beat slots ahead of its output register. In
+the RTL they are a FIFO of OUTPUT_DEPTH - 1 entries and a skid register that
+keeps ``colN_ready`` off the FIFO, which the model treats as one FIFO.
 A start reserves F+1 credits of its stream, and each beat returns one credit
 when it is taken at the port. Beats between a start and the FIFO cannot be
 held, so the credits make sure that every beat in flight has a FIFO entry.

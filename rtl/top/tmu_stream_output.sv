@@ -33,11 +33,21 @@ module tmu_stream_output
     end
   end
 
-  localparam int INDEX_BITS = $clog2(OUTPUT_DEPTH);
+  // The skid register is one of the OUTPUT_DEPTH beat slots behind the
+  // output register, so the scheduler's credits still count every slot.
+  localparam int ENTRIES    = OUTPUT_DEPTH - 1;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   logic                  incoming_valid;
   logic [BEAT_BITS-1:0]  incoming_data;
   logic                  output_free;
+  logic                  skid_valid;
+  logic [BEAT_BITS-1:0]  skid_data;
+  logic                  skid_clk;
+  logic                  offer_ready;
+  logic                  offer_valid;
+  logic [BEAT_BITS-1:0]  offer_data;
+  logic                  take;
   logic                  queue_empty;
   logic                  queue_write;
   logic                  queue_read;
@@ -45,27 +55,42 @@ module tmu_stream_output
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [BEAT_BITS-1:0]  queue_head;
-  logic [BEAT_BITS-1:0]  entry [OUTPUT_DEPTH];
+  logic [BEAT_BITS-1:0]  entry [ENTRIES];
 
   // Merge registers are zero when not valid
   assign incoming_valid = |column_valid;
   assign incoming_data  = column_data[0] | column_data[1] | column_data[2];
 
-  assign output_free    = !stream_valid || stream_ready;
+  // Offer to the output stage
+  // The output stage takes a beat whenever its skid register is empty, so
+  // the FIFO and its count never see stream_ready.
+  assign offer_ready    = !skid_valid;
   assign queue_empty    = queue_count == '0;
-  assign queue_write    = incoming_valid && (!queue_empty || !output_free);
-  assign queue_read     = !queue_empty && output_free;
+  assign offer_valid    = !queue_empty || incoming_valid;
+  assign offer_data     = queue_empty ? incoming_data : queue_head;
+  assign take           = offer_ready && offer_valid;
+  assign queue_write    = incoming_valid && !(offer_ready && queue_empty);
+  assign queue_read     = offer_ready && !queue_empty;
   assign queue_head     = entry[read_index];
 
-  // Output register
+  // Output register and skid register
+  // stream_ready reaches only the output register's enable and the skid
+  // valid flag. A beat taken while the port stalls waits in the skid
+  // register and goes out next.
+  assign output_free    = !stream_valid || stream_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_valid <= 1'b0;
+      skid_valid   <= 1'b0;
       transfer     <= 1'b0;
       stall        <= 1'b0;
     end else begin
       if (output_free) begin
-        stream_valid <= !queue_empty || incoming_valid;
+        stream_valid <= skid_valid || take;
+        skid_valid   <= 1'b0;
+      end else if (take) begin
+        skid_valid   <= 1'b1;
       end
       transfer <= stream_valid && stream_ready;
       stall    <= stream_valid && !stream_ready;
@@ -74,8 +99,19 @@ module tmu_stream_output
 
   always_ff @(posedge clk) begin
     if (output_free) begin
-      stream_data <= queue_empty ? incoming_data : queue_head;
+      stream_data <= skid_valid ? skid_data : offer_data;
     end
+  end
+
+  tmu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= offer_data;
   end
 
   // FIFO pointers
@@ -86,17 +122,17 @@ module tmu_stream_output
       queue_count <= '0;
     end else begin
       if (queue_write) begin
-        write_index <= write_index == INDEX_BITS'(OUTPUT_DEPTH - 1) ? '0 : write_index + INDEX_BITS'(1);
+        write_index <= write_index == INDEX_BITS'(ENTRIES - 1) ? '0 : write_index + INDEX_BITS'(1);
       end
       if (queue_read) begin
-        read_index <= read_index == INDEX_BITS'(OUTPUT_DEPTH - 1) ? '0 : read_index + INDEX_BITS'(1);
+        read_index <= read_index == INDEX_BITS'(ENTRIES - 1) ? '0 : read_index + INDEX_BITS'(1);
       end
       queue_count <= queue_count + (INDEX_BITS + 1)'(queue_write) - (INDEX_BITS + 1)'(queue_read);
     end
   end
 
   // FIFO entries, gated per entry
-  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                 gated_clk;
     logic [BEAT_BITS-1:0] beat;
 
@@ -117,7 +153,7 @@ module tmu_stream_output
   // Scheduler credits bound the FIFO
   always @(posedge clk) begin
     if (reset_seen && rst_n) begin
-      assert (!(queue_write && !queue_read && queue_count == (INDEX_BITS + 1)'(OUTPUT_DEPTH)))
+      assert (!(queue_write && !queue_read && queue_count == (INDEX_BITS + 1)'(ENTRIES)))
         else $error("stream FIFO overflow");
     end
   end

@@ -119,7 +119,6 @@ module tmu_ahb_slave
   logic       control_blocked;
   logic       count_blocked;
   logic       error;
-  logic       accepted;
 
   // Data phase of an accepted write
   logic                  pending_control;
@@ -159,7 +158,6 @@ module tmu_ahb_slave
               || (ahb_hwrite && hit_control && control_blocked)
               || (!ahb_hwrite && hit_count && count_blocked);
 
-  assign accepted = address_phase && !error;
 
   // ==========================================================================
   // Response
@@ -167,30 +165,54 @@ module tmu_ahb_slave
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      ahb_hreadyout   <= 1'b1;
-      ahb_hresp       <= 1'b0;
-      pending_control <= 1'b0;
-      pending_engine  <= 1'b0;
-      pending_flush   <= 1'b0;
-      pending_desc    <= '0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else if (!ahb_hreadyout) begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b1;
+    end else if (address_phase && error) begin
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp     <= 1'b1;
     end else begin
-      if (!ahb_hreadyout) begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b1;
-      end else if (address_phase && error) begin
-        ahb_hreadyout <= 1'b0;
-        ahb_hresp     <= 1'b1;
-      end else begin
-        ahb_hreadyout <= 1'b1;
-        ahb_hresp     <= 1'b0;
-      end
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end
+  end
 
-      pending_control <= accepted && ahb_hwrite && hit_control;
-      pending_engine  <= accepted && ahb_hwrite && hit_engine;
-      pending_flush   <= accepted && ahb_hwrite && hit_flush;
-      for (int i = 0; i < EXTRACTORS; i++) begin
-        pending_desc[i] <= accepted && ahb_hwrite && hit_desc && select == 3'(i);
-      end
+  // ==========================================================================
+  // Data phase decode
+  // ==========================================================================
+
+  logic       data_phase;
+  logic       data_write;
+  logic [9:0] data_index;
+  logic       data_okay;
+
+  // Only the response is decided in the address phase. The write strobes
+  // are decoded from the registered address, and HRESP, high in the first
+  // cycle of an ERROR, cancels them.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+      data_write <= 1'b0;
+    end else begin
+      data_phase <= address_phase;
+      data_write <= ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    data_index <= index;
+  end
+
+  assign data_okay       = data_phase && data_write && !ahb_hresp;
+  assign pending_control = data_okay && data_index == INDEX_CONTROL;
+  assign pending_engine  = data_okay && data_index == INDEX_ENGINE;
+  assign pending_flush   = data_okay && data_index == INDEX_FLUSH;
+
+  always_comb begin
+    for (int i = 0; i < EXTRACTORS; i++) begin
+      pending_desc[i] = data_okay && data_index == INDEX_DESC + 10'(i);
     end
   end
 
@@ -240,7 +262,7 @@ module tmu_ahb_slave
   // so that its data phase still finds the handshake idle.
   assign commit_idle     = !commit_request && !commit_acknowledge_seen;
   assign commit_write    = pending_control && ahb_hwdata[CONTROL_COMMIT] && commit_idle;
-  assign control_claim   = accepted && ahb_hwrite && hit_control;
+  assign control_claim   = address_phase && ahb_hwrite && hit_control;
   assign commit_start    = commit_write || (commit_idle && reload_seen && !control_claim);
   assign committed_reset = !hresetn && core_in_reset;
 
@@ -291,35 +313,49 @@ module tmu_ahb_slave
   // ==========================================================================
 
   logic [31:0] read_value;
+  logic [1:0]  group;
+  logic        count_group;
 
-  // A COUNTk read is accepted only while the snapshot handshake is closed
-  // and the core is out of reset, which holds the snapshot registers still.
+  // The read multiplexer looks only at index bits 4:0. An address that the
+  // full decode does not map gets ERROR, and its read data is not used.
+  assign group       = index[4:3];
+  assign count_group = group == INDEX_COUNT[4:3];
+
   always_comb begin
     read_value = '0;
-    if (hit_id) begin
-      read_value = ID_VALUE;
-    end
-    if (hit_status) begin
-      read_value = {28'd0, core_in_reset, reload_seen, snapshot_busy, commit_busy};
-    end
-    if (hit_engine) begin
-      read_value = 32'(engine_next);
-    end
-    if (hit_flush) begin
-      read_value = 32'(flush_next);
-    end
-    if (hit_desc) begin
-      read_value = 32'(desc_next[select]);
-    end
-    if (hit_count) begin
-      read_value = snapshot[select];
-    end
+    case (group)
+      INDEX_ID[4:3]: begin
+        case (select)
+          INDEX_ID[2:0]:     read_value = ID_VALUE;
+          INDEX_STATUS[2:0]: read_value = {28'd0, core_in_reset, reload_seen, snapshot_busy, commit_busy};
+          INDEX_ENGINE[2:0]: read_value = 32'(engine_next);
+          INDEX_FLUSH[2:0]:  read_value = 32'(flush_next);
+          default:           read_value = '0;
+        endcase
+      end
+      INDEX_DESC[4:3]: begin
+        for (int i = 0; i < EXTRACTORS; i++) begin
+          if (select == 3'(i)) begin
+            read_value = 32'(desc_next[i]);
+          end
+        end
+      end
+      INDEX_COUNT[4:3]: begin
+        read_value = snapshot[select];
+      end
+      default: begin
+        read_value = '0;
+      end
+    endcase
   end
 
+  // Read data loads on every read, ERROR or not. A read in the COUNTk group
+  // while the snapshot handshake is open or the core is in reset does not
+  // load, so the snapshot registers are sampled only while they hold still.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ahb_hrdata <= '0;
-    end else if (accepted && !ahb_hwrite) begin
+    end else if (address_phase && !ahb_hwrite && !(count_group && count_blocked)) begin
       ahb_hrdata <= read_value;
     end
   end

@@ -161,6 +161,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 007
+   * - 008
+     - top
+     - synthesis, zero wire load, stub slice Liberty
+     - +210.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,997 cells (39,265)
+     - 008
 
 2. Figures
 ==========

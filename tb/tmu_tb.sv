@@ -25,6 +25,7 @@ module tmu_tb;
   localparam int  WRITE_HAZARD      = 16;
   localparam int  HISTORY           = 64;
   localparam int  SNAPSHOT_LAG      = 4;
+  localparam int  EVENT_LAG         = 8;   // match or build line at the port to its slice stall counted, 5, margin 3
   localparam int  DRAIN_LIMIT       = 6000;
   localparam int  BUSY_LIMIT        = 6000;
   localparam int  READY_LIMIT       = 1000;
@@ -271,6 +272,10 @@ module tmu_tb;
   int unsigned snapshot_low  [PORT_STALLS];
   int unsigned last_snapshot [COUNTERS];
   bit          counters_kept;
+  int unsigned slice_limit         [SLICE_STALLS];
+  int unsigned slice_limit_history [HISTORY][SLICE_STALLS];
+  int unsigned slice_limit_low     [SLICE_STALLS];
+  int unsigned slice_limit_base    [SLICE_STALLS];
 
   // AHB-Lite manager
   ahb_transfer_t ahb_transfers [$];
@@ -861,6 +866,7 @@ module tmu_tb;
     for (int h = 0; h < HISTORY; h++)
       for (int k = 0; k < PORT_STALLS; k++)
         stall_history[h][k] = 0;
+    clear_slice_limits();
     counters_kept = 0;
     set_low       = set_high;
     if (core_judged)
@@ -1130,6 +1136,34 @@ module tmu_tb;
       stall_history[cycle % HISTORY][k] = stall_count[k];
   endtask
 
+  function automatic bit slice_holds_rows(int slice);
+    return order_probe[slice * LANES].size() + order_probe[slice * LANES + 1].size() > 0;
+  endfunction
+
+  function automatic void clear_slice_limits();
+    for (int j = 0; j < SLICE_STALLS; j++) begin
+      slice_limit[j]      = 0;
+      slice_limit_low[j]  = 0;
+      slice_limit_base[j] = 0;
+      for (int h = 0; h < HISTORY; h++)
+        slice_limit_history[h][j] = 0;
+    end
+  endfunction
+
+  // Counter 6 can count a slice only in a cycle in which the slice holds a
+  // match, and a build write defers at most one read, of its own slice. A
+  // match counts from its acceptance to its row-ID beat, and a write only if
+  // its slice then holds a match, so both limits stay above the design.
+  task automatic limit_slice_stalls();
+    for (int s = 0; s < SLICES; s++)
+      if (slice_holds_rows(s))
+        slice_limit[0]++;
+    if (last_build_cycle == cycle && slice_holds_rows(pointer_slice(last_build_line)))
+      slice_limit[1]++;
+    for (int j = 0; j < SLICE_STALLS; j++)
+      slice_limit_history[cycle % HISTORY][j] = slice_limit[j];
+  endtask
+
   task automatic drive_build();
     logic [POINTER_BITS-1:0] line;
     if (!build_offered) begin
@@ -1221,6 +1255,7 @@ module tmu_tb;
     check_core_outputs();
     observe_build();
     observe_lanes();
+    limit_slice_stalls();
     for (int n = 0; n < STREAMS; n++)
       observe_stream(n);
     check_stream_idle();
@@ -1284,6 +1319,9 @@ module tmu_tb;
     past = cycle - SNAPSHOT_LAG;
     for (int k = 0; k < PORT_STALLS; k++)
       snapshot_low[k] = stall_history[((past % HISTORY) + HISTORY) % HISTORY][k];
+    past = cycle - EVENT_LAG;
+    for (int j = 0; j < SLICE_STALLS; j++)
+      slice_limit_low[j] = slice_limit_history[((past % HISTORY) + HISTORY) % HISTORY][j];
   endfunction
 
   // Effects of a completed write on the bench's register model
@@ -1694,12 +1732,17 @@ module tmu_tb;
   // bench's counts exactly, and a busy one must fall between the counts at
   // the SNAPSHOT write and at the end of the handshake. After a core reset
   // the design starts counting up to RESET_ACTED cycles after the bench, so
-  // the lower bound of a busy snapshot is lowered by that much.
+  // the lower bound of a busy snapshot is lowered by that much. Counters 6
+  // and 7 may rise by no more than their limits between the SNAPSHOT write
+  // of the last snapshot, less EVENT_LAG, and the end of this handshake.
   task automatic snapshot_check(bit exact, string what, output logic [31:0] values [COUNTERS]);
     logic [31:0] value;
-    int unsigned low  [PORT_STALLS];
-    int unsigned high [PORT_STALLS];
+    int unsigned low   [PORT_STALLS];
+    int unsigned high  [PORT_STALLS];
+    int unsigned limit [SLICE_STALLS];
+    int unsigned rise;
     int unsigned slack;
+    int          j;
 
     ahb_transfers.delete();
     ahb_transfers.push_back(ahb_make(ADDR_CONTROL, 1, CONTROL_SNAPSHOT, EXPECT_OKAY));
@@ -1713,6 +1756,7 @@ module tmu_tb;
 
     wait_status_clear(32'h2, what);
     high  = stall_count;
+    limit = slice_limit;
     slack = (core_resets > 0) ? RESET_ACTED : 0;
     for (int k = 0; k < PORT_STALLS; k++)
       low[k] = (low[k] > slack) ? low[k] - slack : 0;
@@ -1726,11 +1770,18 @@ module tmu_tb;
           fail($sformatf("%s: COUNT%0d is %0d, outside %0d to %0d", what, k, value, low[k], high[k]));
       end else if (counters_kept && value < last_snapshot[k]) begin
         fail($sformatf("%s: COUNT%0d fell from %0d to %0d without a core reset", what, k, last_snapshot[k], value));
+      end else if (k >= SLICE_STALL0) begin
+        j    = k - SLICE_STALL0;
+        rise = counters_kept ? value - last_snapshot[k] : value;
+        if (rise > limit[j] - slice_limit_base[j])
+          fail($sformatf("%s: COUNT%0d rose by %0d since the last snapshot or core reset, over its limit of %0d",
+                         what, k, rise, limit[j] - slice_limit_base[j]));
       end
     end
     for (int k = 0; k < COUNTERS; k++)
       last_snapshot[k] = values[k];
-    counters_kept = 1;
+    slice_limit_base = slice_limit_low;
+    counters_kept    = 1;
   endtask
 
   // The snapshot registers are cleared only by both resets together.
@@ -2916,6 +2967,7 @@ module tmu_tb;
         stall_history[h][k] = 0;
     for (int k = 0; k < COUNTERS; k++)
       last_snapshot[k] = 0;
+    clear_slice_limits();
   endfunction
 
   initial begin

@@ -8,14 +8,16 @@ package tmu_tb_pkg;
   import tmu_pkg::*;
 
   // Sizes
-  localparam int STORE_LINES = SLICES * SLICE_LINES;
-  localparam int LAST_LINE   = SLICE_LINES - 1;
-  localparam int MAX_FIELDS  = 8;
-  localparam int LANES       = 2;
-  localparam int STREAMS     = 2;
-  localparam int PORT_STALLS = 5;
-  localparam int ROW_BYTES   = ROW_BITS / 8;
-  localparam int LINE_BYTES  = LINE_BITS / 8;
+  localparam int STORE_LINES  = SLICES * SLICE_LINES;
+  localparam int LAST_LINE    = SLICE_LINES - 1;
+  localparam int MAX_FIELDS   = 8;
+  localparam int LANES        = 2;
+  localparam int STREAMS      = 2;
+  localparam int PORT_STALLS  = 5;
+  localparam int SLICE_STALL0 = 6;
+  localparam int SLICE_STALLS = 2;
+  localparam int ROW_BYTES    = ROW_BITS / 8;
+  localparam int LINE_BYTES   = LINE_BITS / 8;
 
   // AHB-Lite encodings
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;

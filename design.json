@@ -24,7 +24,8 @@
       "+test=core_reset +seed=8",
       "+test=fabric_reset +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11 +ready=always"
+      "+test=random +seed=11 +ready=always",
+      "+test=slice +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

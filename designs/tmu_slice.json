@@ -10,7 +10,7 @@
     "inc": [],
     "instance": "dut.u_slice_0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=slice +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tmu_model.py",

@@ -2864,6 +2864,134 @@ module tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: one slice's field limits, batch order and stall counters
+  // ==========================================================================
+
+  // Every byte outside the header is one, so that no bit of an invalid field
+  // can pass as zero by chance.
+  function automatic logic [LINE_BITS-1:0] solid_line(int length, int nulls);
+    logic [LINE_BITS-1:0] data;
+    data                            = '1;
+    data[8*HEADER_LENGTH +: 8]      = 8'(length);
+    data[8*HEADER_NULLS +: 16]      = 16'(nulls);
+    data[8*(HEADER_SLOTS + 0) +: 8] = 8'd28;
+    data[8*(HEADER_SLOTS + 1) +: 8] = 8'd57;
+    data[8*(HEADER_SLOTS + 2) +: 8] = 8'd60;
+    data[8*(HEADER_SLOTS + 3) +: 8] = 8'd25;
+    return data;
+  endfunction
+
+  // Every descriptor of the list meets every row in every column.
+  task automatic rotate_descriptors(logic [DESC_BITS-1:0] list [$], logic [POINTER_BITS-1:0] pointers [$], int engine);
+    descriptor_set_t set;
+    for (int turn = 0; turn < list.size(); turn++) begin
+      set        = '0;
+      set.engine = ENGINE_BITS'(engine + turn);
+      set.flush  = 16'(FLUSH_DEFAULT);
+      for (int i = 0; i < extractors; i++)
+        set.desc[i] = list[(turn + i) % list.size()];
+      program_and_commit(set, "rotated set");
+      @(negedge clk);
+      for (int i = 0; i < pointers.size(); i++)
+        push_match(i % LANES, pointers[i]);
+      wait_quiet(1000, "rotated rows");
+    end
+  endtask
+
+  task automatic test_slice();
+    logic [DESC_BITS-1:0]    list     [$];
+    logic [POINTER_BITS-1:0] pointers [$];
+    logic [POINTER_BITS-1:0] first;
+    logic [31:0]             values   [COUNTERS];
+    logic [31:0]             previous [COUNTERS];
+
+    subset_region = 1;
+    fill_store();
+    snapshot_check(1, "before any match", values);
+
+    // Wide fields past byte 32, the row length and byte 64
+    // Line 0 is written too, because the row at line 511 has no second line.
+    @(negedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      first = {SLICE_BITS'(s), LINE_ADDR_BITS'(0)};
+      void'(push_line(first, solid_line(255, 0), 0));
+      void'(push_line(first + 2, solid_line(40, 0), 0));
+      void'(push_line(first + 3, solid_line(255, 0), 0));
+      void'(push_line(first + 4, solid_line(255, 'hFFFF), 0));
+      void'(push_line(first + 5, solid_line(255, 0), 0));
+      void'(push_line(first + 510, solid_line(255, 0), 0));
+      void'(push_line(first + 511, solid_line(64, 0), 0));
+      pointers.push_back(first + 511);
+      pointers.push_back(first + 510);
+      pointers.push_back(first + 2);
+      pointers.push_back(first + 3);
+      pointers.push_back(first + 4);
+    end
+    wait_accepted(1000, "solid rows");
+
+    list.push_back(make_descriptor(0, 28, 0, 8, 0, 0));
+    list.push_back(make_descriptor(0, 25, 0, 7, 1, 0));
+    list.push_back(make_descriptor(0, 57, 0, 7, 2, 1));
+    list.push_back(make_descriptor(0, 60, 0, 8, 3, 0));
+    list.push_back(make_descriptor(1, 0, 0, 8, 4, 0));
+    list.push_back(make_descriptor(1, 0, 1, 8, 5, 1));
+    list.push_back(make_descriptor(0, 33, 0, 8, 6, 0));
+    list.push_back(make_descriptor(1, 0, 3, 7, 7, 0));
+    rotate_descriptors(list, pointers, 1);
+
+    // Batches of slice 0 under stalls of every length up to 2(F+1)
+    // Each slice takes its matches from one lane, so its rows must leave in
+    // the order of acceptance.
+    program_and_commit(random_set(FLUSH_DEFAULT), "stall set");
+    @(negedge clk);
+    slice_order = 1;
+    for (int k = 0; k < 96; k++) begin
+      push_slice_match(0, 0);
+      push_slice_match(1, 1 + k % (SLICES - 1));
+    end
+    for (int hold = 1; hold <= 2 * (extractors + 1); hold++) begin
+      ready_mode[hold % STREAMS] = READY_LOW;
+      if (hold % 3 == 0)
+        ready_mode[(hold + 1) % STREAMS] = READY_LOW;
+      wait_core(hold);
+      ready_mode[0] = READY_HIGH;
+      ready_mode[1] = READY_HIGH;
+      wait_core(extractors + hold % 3);
+    end
+    wait_quiet(3000, "stalls on slice 0");
+    slice_order = 0;
+    snapshot_check(1, "after the stalls", values);
+
+    // Slice 0 behind a full corner turn, then build writes among its reads
+    set_ready(READY_LOW, READY_LOW);
+    @(negedge clk);
+    for (int k = 0; k < 3 * QUEUE_DEPTH; k++)
+      push_slice_match(0, 0);
+    wait_core(300);
+    set_ready(READY_HIGH, READY_HIGH);
+    wait_quiet(1000, "full corner turn");
+    previous = values;
+    snapshot_check(1, "full corner turn", values);
+    if (values[SLICE_STALL0] == previous[SLICE_STALL0])
+      fail("COUNT6 stayed still while slice 0 held matches behind a full corner turn");
+
+    @(negedge clk);
+    for (int k = 0; k < 16; k++) begin
+      void'(push_build({SLICE_BITS'(0), region_line(100 + k)}));
+      push_match(k % LANES, {SLICE_BITS'(0), region_line(2 * k)});
+    end
+    wait_quiet(1000, "build writes on slice 0");
+    previous = values;
+    snapshot_check(1, "build writes on slice 0", values);
+    if (values[SLICE_STALL0 + 1] == previous[SLICE_STALL0 + 1])
+      fail("COUNT7 stayed still while build writes met the reads of slice 0");
+
+    // A quiet interval, over which counters 6 and 7 may not move
+    wait_core(200);
+    snapshot_check(1, "quiet interval", values);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3016,6 +3144,7 @@ module tmu_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "random":       test_random(ready != "always");
+      "slice":        test_slice();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -25,6 +25,7 @@ module tmu_tb;
   localparam int  WRITE_HAZARD      = 16;
   localparam int  HISTORY           = 64;
   localparam int  SNAPSHOT_LAG      = 4;
+  localparam int  EVENT_LAG         = 8;   // match or build line at the port to its slice stall counted, 5, margin 3
   localparam int  DRAIN_LIMIT       = 6000;
   localparam int  BUSY_LIMIT        = 6000;
   localparam int  READY_LIMIT       = 1000;
@@ -271,6 +272,10 @@ module tmu_tb;
   int unsigned snapshot_low  [PORT_STALLS];
   int unsigned last_snapshot [COUNTERS];
   bit          counters_kept;
+  int unsigned slice_limit         [SLICE_STALLS];
+  int unsigned slice_limit_history [HISTORY][SLICE_STALLS];
+  int unsigned slice_limit_low     [SLICE_STALLS];
+  int unsigned slice_limit_base    [SLICE_STALLS];
 
   // AHB-Lite manager
   ahb_transfer_t ahb_transfers [$];
@@ -861,6 +866,7 @@ module tmu_tb;
     for (int h = 0; h < HISTORY; h++)
       for (int k = 0; k < PORT_STALLS; k++)
         stall_history[h][k] = 0;
+    clear_slice_limits();
     counters_kept = 0;
     set_low       = set_high;
     if (core_judged)
@@ -1130,6 +1136,34 @@ module tmu_tb;
       stall_history[cycle % HISTORY][k] = stall_count[k];
   endtask
 
+  function automatic bit slice_holds_rows(int slice);
+    return order_probe[slice * LANES].size() + order_probe[slice * LANES + 1].size() > 0;
+  endfunction
+
+  function automatic void clear_slice_limits();
+    for (int j = 0; j < SLICE_STALLS; j++) begin
+      slice_limit[j]      = 0;
+      slice_limit_low[j]  = 0;
+      slice_limit_base[j] = 0;
+      for (int h = 0; h < HISTORY; h++)
+        slice_limit_history[h][j] = 0;
+    end
+  endfunction
+
+  // Counter 6 can count a slice only in a cycle in which the slice holds a
+  // match, and a build write defers at most one read, of its own slice. A
+  // match counts from its acceptance to its row-ID beat, and a write only if
+  // its slice then holds a match, so both limits stay above the design.
+  task automatic limit_slice_stalls();
+    for (int s = 0; s < SLICES; s++)
+      if (slice_holds_rows(s))
+        slice_limit[0]++;
+    if (last_build_cycle == cycle && slice_holds_rows(pointer_slice(last_build_line)))
+      slice_limit[1]++;
+    for (int j = 0; j < SLICE_STALLS; j++)
+      slice_limit_history[cycle % HISTORY][j] = slice_limit[j];
+  endtask
+
   task automatic drive_build();
     logic [POINTER_BITS-1:0] line;
     if (!build_offered) begin
@@ -1221,6 +1255,7 @@ module tmu_tb;
     check_core_outputs();
     observe_build();
     observe_lanes();
+    limit_slice_stalls();
     for (int n = 0; n < STREAMS; n++)
       observe_stream(n);
     check_stream_idle();
@@ -1284,6 +1319,9 @@ module tmu_tb;
     past = cycle - SNAPSHOT_LAG;
     for (int k = 0; k < PORT_STALLS; k++)
       snapshot_low[k] = stall_history[((past % HISTORY) + HISTORY) % HISTORY][k];
+    past = cycle - EVENT_LAG;
+    for (int j = 0; j < SLICE_STALLS; j++)
+      slice_limit_low[j] = slice_limit_history[((past % HISTORY) + HISTORY) % HISTORY][j];
   endfunction
 
   // Effects of a completed write on the bench's register model
@@ -1694,12 +1732,17 @@ module tmu_tb;
   // bench's counts exactly, and a busy one must fall between the counts at
   // the SNAPSHOT write and at the end of the handshake. After a core reset
   // the design starts counting up to RESET_ACTED cycles after the bench, so
-  // the lower bound of a busy snapshot is lowered by that much.
+  // the lower bound of a busy snapshot is lowered by that much. Counters 6
+  // and 7 may rise by no more than their limits between the SNAPSHOT write
+  // of the last snapshot, less EVENT_LAG, and the end of this handshake.
   task automatic snapshot_check(bit exact, string what, output logic [31:0] values [COUNTERS]);
     logic [31:0] value;
-    int unsigned low  [PORT_STALLS];
-    int unsigned high [PORT_STALLS];
+    int unsigned low   [PORT_STALLS];
+    int unsigned high  [PORT_STALLS];
+    int unsigned limit [SLICE_STALLS];
+    int unsigned rise;
     int unsigned slack;
+    int          j;
 
     ahb_transfers.delete();
     ahb_transfers.push_back(ahb_make(ADDR_CONTROL, 1, CONTROL_SNAPSHOT, EXPECT_OKAY));
@@ -1713,6 +1756,7 @@ module tmu_tb;
 
     wait_status_clear(32'h2, what);
     high  = stall_count;
+    limit = slice_limit;
     slack = (core_resets > 0) ? RESET_ACTED : 0;
     for (int k = 0; k < PORT_STALLS; k++)
       low[k] = (low[k] > slack) ? low[k] - slack : 0;
@@ -1726,11 +1770,18 @@ module tmu_tb;
           fail($sformatf("%s: COUNT%0d is %0d, outside %0d to %0d", what, k, value, low[k], high[k]));
       end else if (counters_kept && value < last_snapshot[k]) begin
         fail($sformatf("%s: COUNT%0d fell from %0d to %0d without a core reset", what, k, last_snapshot[k], value));
+      end else if (k >= SLICE_STALL0) begin
+        j    = k - SLICE_STALL0;
+        rise = counters_kept ? value - last_snapshot[k] : value;
+        if (rise > limit[j] - slice_limit_base[j])
+          fail($sformatf("%s: COUNT%0d rose by %0d since the last snapshot or core reset, over its limit of %0d",
+                         what, k, rise, limit[j] - slice_limit_base[j]));
       end
     end
     for (int k = 0; k < COUNTERS; k++)
       last_snapshot[k] = values[k];
-    counters_kept = 1;
+    slice_limit_base = slice_limit_low;
+    counters_kept    = 1;
   endtask
 
   // The snapshot registers are cleared only by both resets together.
@@ -2813,6 +2864,134 @@ module tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: one slice's field limits, batch order and stall counters
+  // ==========================================================================
+
+  // Every byte outside the header is one, so that no bit of an invalid field
+  // can pass as zero by chance.
+  function automatic logic [LINE_BITS-1:0] solid_line(int length, int nulls);
+    logic [LINE_BITS-1:0] data;
+    data                            = '1;
+    data[8*HEADER_LENGTH +: 8]      = 8'(length);
+    data[8*HEADER_NULLS +: 16]      = 16'(nulls);
+    data[8*(HEADER_SLOTS + 0) +: 8] = 8'd28;
+    data[8*(HEADER_SLOTS + 1) +: 8] = 8'd57;
+    data[8*(HEADER_SLOTS + 2) +: 8] = 8'd60;
+    data[8*(HEADER_SLOTS + 3) +: 8] = 8'd25;
+    return data;
+  endfunction
+
+  // Every descriptor of the list meets every row in every column.
+  task automatic rotate_descriptors(logic [DESC_BITS-1:0] list [$], logic [POINTER_BITS-1:0] pointers [$], int engine);
+    descriptor_set_t set;
+    for (int turn = 0; turn < list.size(); turn++) begin
+      set        = '0;
+      set.engine = ENGINE_BITS'(engine + turn);
+      set.flush  = 16'(FLUSH_DEFAULT);
+      for (int i = 0; i < extractors; i++)
+        set.desc[i] = list[(turn + i) % list.size()];
+      program_and_commit(set, "rotated set");
+      @(negedge clk);
+      for (int i = 0; i < pointers.size(); i++)
+        push_match(i % LANES, pointers[i]);
+      wait_quiet(1000, "rotated rows");
+    end
+  endtask
+
+  task automatic test_slice();
+    logic [DESC_BITS-1:0]    list     [$];
+    logic [POINTER_BITS-1:0] pointers [$];
+    logic [POINTER_BITS-1:0] first;
+    logic [31:0]             values   [COUNTERS];
+    logic [31:0]             previous [COUNTERS];
+
+    subset_region = 1;
+    fill_store();
+    snapshot_check(1, "before any match", values);
+
+    // Wide fields past byte 32, the row length and byte 64
+    // Line 0 is written too, because the row at line 511 has no second line.
+    @(negedge clk);
+    for (int s = 0; s < SLICES; s++) begin
+      first = {SLICE_BITS'(s), LINE_ADDR_BITS'(0)};
+      void'(push_line(first, solid_line(255, 0), 0));
+      void'(push_line(first + 2, solid_line(40, 0), 0));
+      void'(push_line(first + 3, solid_line(255, 0), 0));
+      void'(push_line(first + 4, solid_line(255, 'hFFFF), 0));
+      void'(push_line(first + 5, solid_line(255, 0), 0));
+      void'(push_line(first + 510, solid_line(255, 0), 0));
+      void'(push_line(first + 511, solid_line(64, 0), 0));
+      pointers.push_back(first + 511);
+      pointers.push_back(first + 510);
+      pointers.push_back(first + 2);
+      pointers.push_back(first + 3);
+      pointers.push_back(first + 4);
+    end
+    wait_accepted(1000, "solid rows");
+
+    list.push_back(make_descriptor(0, 28, 0, 8, 0, 0));
+    list.push_back(make_descriptor(0, 25, 0, 7, 1, 0));
+    list.push_back(make_descriptor(0, 57, 0, 7, 2, 1));
+    list.push_back(make_descriptor(0, 60, 0, 8, 3, 0));
+    list.push_back(make_descriptor(1, 0, 0, 8, 4, 0));
+    list.push_back(make_descriptor(1, 0, 1, 8, 5, 1));
+    list.push_back(make_descriptor(0, 33, 0, 8, 6, 0));
+    list.push_back(make_descriptor(1, 0, 3, 7, 7, 0));
+    rotate_descriptors(list, pointers, 1);
+
+    // Batches of slice 0 under stalls of every length up to 2(F+1)
+    // Each slice takes its matches from one lane, so its rows must leave in
+    // the order of acceptance.
+    program_and_commit(random_set(FLUSH_DEFAULT), "stall set");
+    @(negedge clk);
+    slice_order = 1;
+    for (int k = 0; k < 96; k++) begin
+      push_slice_match(0, 0);
+      push_slice_match(1, 1 + k % (SLICES - 1));
+    end
+    for (int hold = 1; hold <= 2 * (extractors + 1); hold++) begin
+      ready_mode[hold % STREAMS] = READY_LOW;
+      if (hold % 3 == 0)
+        ready_mode[(hold + 1) % STREAMS] = READY_LOW;
+      wait_core(hold);
+      ready_mode[0] = READY_HIGH;
+      ready_mode[1] = READY_HIGH;
+      wait_core(extractors + hold % 3);
+    end
+    wait_quiet(3000, "stalls on slice 0");
+    slice_order = 0;
+    snapshot_check(1, "after the stalls", values);
+
+    // Slice 0 behind a full corner turn, then build writes among its reads
+    set_ready(READY_LOW, READY_LOW);
+    @(negedge clk);
+    for (int k = 0; k < 3 * QUEUE_DEPTH; k++)
+      push_slice_match(0, 0);
+    wait_core(300);
+    set_ready(READY_HIGH, READY_HIGH);
+    wait_quiet(1000, "full corner turn");
+    previous = values;
+    snapshot_check(1, "full corner turn", values);
+    if (values[SLICE_STALL0] == previous[SLICE_STALL0])
+      fail("COUNT6 stayed still while slice 0 held matches behind a full corner turn");
+
+    @(negedge clk);
+    for (int k = 0; k < 16; k++) begin
+      void'(push_build({SLICE_BITS'(0), region_line(100 + k)}));
+      push_match(k % LANES, {SLICE_BITS'(0), region_line(2 * k)});
+    end
+    wait_quiet(1000, "build writes on slice 0");
+    previous = values;
+    snapshot_check(1, "build writes on slice 0", values);
+    if (values[SLICE_STALL0 + 1] == previous[SLICE_STALL0 + 1])
+      fail("COUNT7 stayed still while build writes met the reads of slice 0");
+
+    // A quiet interval, over which counters 6 and 7 may not move
+    wait_core(200);
+    snapshot_check(1, "quiet interval", values);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2916,6 +3095,7 @@ module tmu_tb;
         stall_history[h][k] = 0;
     for (int k = 0; k < COUNTERS; k++)
       last_snapshot[k] = 0;
+    clear_slice_limits();
   endfunction
 
   initial begin
@@ -2964,6 +3144,7 @@ module tmu_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "random":       test_random(ready != "always");
+      "slice":        test_slice();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

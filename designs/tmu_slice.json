@@ -17,6 +17,6 @@
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.mk", "sdc": ["constraints/tmu_slice_func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
+  "goal": {"figure": "die_area_um2", "claimed": 17536.5},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1065,11 +1065,41 @@ project's own checks, listed in the following table.
 10. RTL Freeze
 ==============
 
-RTL freeze has not yet been declared. It is declared when the RTL of both
-levels is complete, the testbench passes on it, and F is set from the
-measured cell count. The slice outline is then fixed from the measured area
-at 53% utilization, and the outline joins the locked sign-off limits.
-Coverage is judged from that point on.
+RTL freeze is declared at commit d3fe8a3. From that commit on, an RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit. The last changes before the freeze pipelined three
+top-level paths that run 007 found too long at placement: the scheduler's
+pick and start, the column writer's ready at the stream output, and the
+AHB-Lite address decode. The slice's RTL was not changed by them.
+
+The slice's outline is fixed from its area at freeze, measured on the
+synthesized netlist of that commit as the floorplan stage reads it. The
+measured figures and the derived outline are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Slice standard cells
+     - 22,932 (0.059 SLVT)
+   * - Standard-cell area
+     - 3,428.2 um2
+   * - Macro area, 8 x ``fakeram_256x64``
+     - 5,617.9 um2
+   * - Core area at 53% utilization
+     - (3,428.2 + 5,617.9) / 0.53 = 17,068 um2
+   * - Core at aspect 1.25
+     - 146.1 x 116.9 um
+   * - Die with the 1.08 um core margin, on the grid of section 6.4
+     - 148.032 x 118.464 um
+   * - Die area
+     - 17,536.5 um2
+
+Snapping to the origin grid leaves a core of 145.854 x 116.100 um, so the
+starting utilization is 53.4%. The die area of 17,536.5 um2 is the goal on
+``die_area_um2`` in the slice's sign-off configuration. Coverage is judged
+in every landing from the freeze on.
 
 11. ECO
 =======

@@ -17,7 +17,8 @@ include flow/settings.mk
 include flow/slice.mk
 include flow/top.mk
 
-.PHONY: all model bench mutants ci signoff-function reset-xcheck slice-scan-shift top-picture
+.PHONY: all model bench mutants ci signoff signoff-function reset-xcheck slice-scan-shift \
+        top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture
 
 all: slice-place top-place
 
@@ -60,6 +61,120 @@ slice-scan-shift: build/scan/slice/tmu_slice.v
 	! $(PYTHON) scripts/scan_shift.py --netlist $< --top tmu_slice \
 	  --chains build/slice/place/chains.txt --clocks clk \
 	  --models tb/models/fakeram_256x64.v --out build/scan/slice-planted --break-chain 0
+
+# ----------------------------------------------------------------------------
+# Checks across levels
+# ----------------------------------------------------------------------------
+
+SLICE_COPIES         := 8
+STA                  ?= sta -no_init -no_splash -exit
+CHECK_THREADS        := 2
+
+# Scan shift of the top with its eight slices
+
+TOP_SCAN_NETLIST     ?= build/scan/top/tmu.v
+SLICE_SCAN_NETLIST   ?= build/scan/slice/tmu_slice.v
+TOP_SCAN_CHAINS      ?= $(TOP_BUILD)/place/chains.txt
+SLICE_SCAN_CHAINS    ?= $(SLICE_BUILD)/place/chains.txt
+TOP_SCAN_OUT         ?= build/scan/top
+
+TOP_SCAN = $(PYTHON) scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --top tmu \
+  --chains $(TOP_SCAN_CHAINS) --block-chains $(SLICE_SCAN_CHAINS) --copies $(SLICE_COPIES) \
+  --clocks clk,hclk --models $(SLICE_SCAN_NETLIST) --models tb/models/fakeram_256x64.v
+
+build/scan/top/tmu.v: $(TOP_BUILD)/place/tmu.odb
+	mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+top-scan-shift: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
+	$(TOP_SCAN) --out $(TOP_SCAN_OUT)
+	! $(TOP_SCAN) --out $(TOP_SCAN_OUT)-planted --break-chain -1
+
+# Flat timing of both levels, one session a mode and corner
+
+FLAT_OUT             ?= build/flat
+FLAT_TOP_NETLIST     ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF_ss     ?= $(TOP_BUILD)/final.spef
+FLAT_TOP_SPEF_ff     ?= $(TOP_BUILD)/final.spef
+FLAT_SLICE_NETLIST   ?= $(SLICE_FINAL_NETLIST)
+FLAT_SLICE_SPEF_ss   ?= $(SLICE_VIEWS)/tmu_slice_ss.spef
+FLAT_SLICE_SPEF_ff   ?= $(SLICE_VIEWS)/tmu_slice_ff.spef
+FLAT_SDC_func        ?= constraints/tmu_func.sdc constraints/func_scan_off.sdc
+FLAT_SDC_shift       ?= constraints/tmu_shift.sdc
+FLAT_LIBS_ss         := $(LIBS_SLOW)
+FLAT_LIBS_ff         := $(LIBS_FAST)
+FLAT_SESSIONS        := func-ss func-ff shift-ss shift-ff
+FLAT_CLOCK_OFFSET_MAX_PS := 30
+
+flat_session = THREADS=$(CHECK_THREADS) FLAT_OUT=$(FLAT_OUT) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_PLANT=$(3) FLAT_SDC='$(FLAT_SDC_$(1))' FLAT_LIBS='$(FLAT_LIBS_$(2))' \
+  FLAT_TOP=tmu FLAT_SLICE=tmu_slice FLAT_SLICE_COUNT=$(SLICE_COPIES) FLAT_CLOCK=clk \
+  FLAT_CLOCK_OFFSET_MAX_PS=$(FLAT_CLOCK_OFFSET_MAX_PS) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) \
+  $(STA) scripts/flat_timing.tcl
+
+flat-timing: $(addprefix flat-,$(FLAT_SESSIONS)) flat-planted
+
+.PHONY: $(addprefix flat-,$(FLAT_SESSIONS))
+$(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
+	mkdir -p $(FLAT_OUT)
+	$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > $(FLAT_OUT)/$*.log 2>&1 || \
+	  { grep -v '^Warning' $(FLAT_OUT)/$*.log | tail -30; exit 1; }
+	cat $(FLAT_OUT)/$(subst -,_,$*).summary.txt
+
+# One copy of the slice read without parasitics, and the slices' clock
+# cells three times as slow
+flat-planted:
+	mkdir -p $(FLAT_OUT)
+	! $(call flat_session,func,ss,spef) > $(FLAT_OUT)/planted_spef.log 2>&1
+	grep '^FLAT FAIL.*unannotated' $(FLAT_OUT)/planted_spef.log
+	! $(call flat_session,func,ss,clock) > $(FLAT_OUT)/planted_clock.log 2>&1
+	grep '^FLAT FAIL.*clk arrival' $(FLAT_OUT)/planted_clock.log
+
+# SLVT share of the final netlists
+
+SLVT_NETLISTS        ?= $(SLICE_FINAL_NETLIST) $(TOP_BUILD)/final.v
+SLVT_OUT             ?= build/slvt
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_NETLISTS)
+	mkdir -p $(SLVT_OUT)
+	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(firstword $(SLVT_NETLISTS)) > $(SLVT_OUT)/planted.v
+	! $(PYTHON) scripts/slvt_share.py $(SLVT_OUT)/planted.v
+
+# IR split and power across levels, from the sign-off reports
+
+SLICE_SIGNOFF_REPORT ?= $(SLICE_BUILD)/signoff/report.json
+TOP_SIGNOFF_REPORT   ?= $(TOP_BUILD)/signoff/report.json
+LEVELS_OUT           ?= build/levels
+
+LEVEL_BUDGETS = SLICE_COPIES=$(SLICE_COPIES) IR_SLICE_MAX_PCT=0.5 IR_TOP_MAX_PCT=2.0 IR_TOTAL_MAX_PCT=2.5 \
+  $(PYTHON) scripts/level_budgets.py --slice $(SLICE_SIGNOFF_REPORT) --top $(TOP_SIGNOFF_REPORT)
+
+level-budgets:
+	mkdir -p $(LEVELS_OUT)
+	$(LEVEL_BUDGETS)
+	! $(LEVEL_BUDGETS) --plant ir > $(LEVELS_OUT)/planted_ir.log
+	grep '^FAIL slice drop' $(LEVELS_OUT)/planted_ir.log
+	! $(LEVEL_BUDGETS) --plant power > $(LEVELS_OUT)/planted_power.log
+	grep '^FAIL top power' $(LEVELS_OUT)/planted_power.log
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# The top's flow ends at placement for now, so its run is made only once a
+# final database exists. The project's checks run on regardless, and fail
+# on whatever input is missing.
+signoff: slice-signoff
+	if [ -f $(TOP_BUILD)/final.odb ]; then \
+	  $(SIGNOFF) run signoff/tmu.toml --out $(TOP_BUILD)/signoff; \
+	else \
+	  echo "signoff: $(TOP_BUILD)/final.odb is missing, the top's run is left out"; \
+	fi
+	$(MAKE) -k reset-xcheck slice-check top-check slice-scan-shift top-scan-shift \
+	  flat-timing slvt-share level-budgets
 
 # ----------------------------------------------------------------------------
 # Layout picture of the placed top for the README

@@ -5,12 +5,15 @@
 # ============================================================================
 """Usage: scan_shift.py --netlist V --top NAME --chains FILE [--chains FILE ...]
                         --clocks clk[,hclk] --out DIR [--models V ...] [--break-chain N]
+                        [--block-chains FILE --copies N]
 
 Writes a testbench that holds scan_en high, shifts a pseudo-random stream into
 every listed chain and checks that each scan output repeats its input exactly
 the listed length later (inverted or not, as the chain's parity gives), then
 runs it in Icarus. --break-chain lengthens the expected length of one chain by
-one, which the check must report as a failure."""
+one, which the check must report as a failure. --block-chains gives the chains
+of a hardened block whose N copies take the first scan port bits in order,
+each copy as many bits as the block has chains."""
 
 import argparse
 import random
@@ -37,6 +40,20 @@ def read_chains(paths):
     if not chains:
         sys.exit("scan shift: no chain in " + " ".join(paths))
     return chains
+
+
+def block_chains(path, copies):
+    """The block's chains as the top's ports see them, copy after copy."""
+    chains = read_chains([path])
+    bits = sorted(int(re.search(r"\[(\d+)\]$", chain["scan_in"])[1]) for chain in chains)
+    if bits != list(range(len(chains))):
+        sys.exit(f"scan shift: the chains of {path} do not use scan port bits 0 to {len(chains) - 1}")
+    found = []
+    for copy in range(copies):
+        for chain in chains:
+            bit = copy * len(chains) + int(re.search(r"\[(\d+)\]$", chain["scan_in"])[1])
+            found.append(chain | {"scan_in": f"scan_in[{bit}]", "scan_out": f"scan_out[{bit}]"})
+    return found
 
 
 def port_widths(netlist, top):
@@ -127,6 +144,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--models", action="append", default=[])
     parser.add_argument("--break-chain", type=int)
+    parser.add_argument("--block-chains")
+    parser.add_argument("--copies", type=int, default=0)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -136,6 +155,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     chains = read_chains(args.chains)
+    if args.block_chains:
+        chains = block_chains(args.block_chains, args.copies) + chains
+    ports_used = [chain["scan_in"] for chain in chains]
+    if len(set(ports_used)) != len(ports_used):
+        sys.exit("scan shift: two chains share a scan input")
     if args.break_chain is not None:
         chains[args.break_chain]["length"] += 1
     ports = port_widths(args.netlist, args.top)

@@ -1,6 +1,6 @@
 # ============================================================================
 # finish.tcl
-# Slice final database and DEF for streaming
+# Slice final database, DEF and netlist
 # ============================================================================
 
 set build [file dirname $::env(STAGE_DIR)]
@@ -11,3 +11,6 @@ report_design_area
 
 write_db $::env(FINAL_DB)
 write_def $::env(STAGE_DIR)/tmu_slice.def
+
+# Logical netlist for flat timing at the top
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $::env(FINAL_NETLIST)

@@ -80,6 +80,11 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make slice-route`, `make slice-gds` | The slice's clock tree, routing and GDS |
 | `make slice-scan-shift` | Shift simulation through every chain of the placed slice |
 | `make reset-xcheck` | Four-state reset simulation in Icarus |
+| `make top-scan-shift` | Shift simulation through every chain of the placed top, with the eight slices' chains |
+| `make flat-timing` | Both levels' final netlists and parasitics in one sta session a mode and corner, with the clock arrival at each level |
+| `make slvt-share` | SLVT share of each level's final netlist |
+| `make level-budgets` | IR split and power across levels, from both levels' sign-off reports |
+| `make signoff` | The slice's sign-off run, the top's once it has a final database, then every project check |
 | `make top-picture` | The layout picture above, from the placed top |
 
 `build/` holds every result and is rebuilt from the committed files.

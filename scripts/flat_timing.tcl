@@ -47,6 +47,12 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 link_design $::env(FLAT_TOP)
 log_end
 
+set link_log [read [set handle [open $stem.link.log]]][close $handle]
+set black_boxes [regexp -all -line {Creating black box} $link_log]
+if {$black_boxes} {
+  fail "$black_boxes instances link as black boxes, see $stem.link.log"
+}
+
 set slices [lsort [lmap cell [get_cells * -filter "ref_name == $::env(FLAT_SLICE)"] {get_full_name $cell}]]
 if {[llength $slices] != $::env(FLAT_SLICE_COUNT)} {
   fail "[llength $slices] copies of $::env(FLAT_SLICE) linked, $::env(FLAT_SLICE_COUNT) expected"

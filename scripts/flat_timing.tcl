@@ -15,6 +15,17 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
+proc text_of {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
 foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF SRAM_LIB} {
   if {![file readable $::env($name)]} {
     puts "FAIL missing input $name = $::env($name)"
@@ -47,8 +58,7 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 link_design $::env(FLAT_TOP)
 log_end
 
-set link_log [read [set handle [open $stem.link.log]]][close $handle]
-set black_boxes [regexp -all -line {Creating black box} $link_log]
+set black_boxes [regexp -all -line {Creating black box} [text_of $stem.link.log]]
 if {$black_boxes} {
   fail "$black_boxes instances link as black boxes, see $stem.link.log"
 }
@@ -80,14 +90,13 @@ foreach slice $annotated {
 }
 log_end
 
-set spef_log [read [set handle [open $stem.spef.log]]][close $handle]
-set spef_warnings [regexp -all -line {^Warning} $spef_log]
+set spef_warnings [regexp -all -line {^Warning} [text_of $stem.spef.log]]
 if {$spef_warnings} {
   fail "$spef_warnings SPEF reader warnings, see $stem.spef.log"
 }
 
 report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
-set annotation [read [set handle [open $stem.annotation.rpt]]][close $handle]
+set annotation [text_of $stem.annotation.rpt]
 foreach kind {unannotated "partially unannotated"} {
   if {![regexp "Found (\\d+) $kind drivers" $annotation -> count]} {
     fail "no count of $kind drivers in $stem.annotation.rpt"
@@ -111,7 +120,6 @@ foreach sdc $::env(FLAT_SDC) {
 # The slice's own constraints double it, because the SRAM has a typical
 # view only, and the same is done here.
 set sram_cells [get_lib_cells -quiet */$::env(SRAM_MASTER)]
-set srams [get_cells -quiet -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)"]
 if {[llength $sram_cells]} {
   set_timing_derate -early 0.90 -cell_delay $sram_cells
   set_timing_derate -late  1.10 -cell_delay $sram_cells
@@ -215,6 +223,7 @@ dict for {name levels} $balance {
 if {[info exists offset]} {
   lappend lines [format "%-24s %12.1f ps" "$clock top minus slice" $offset]
 }
+set srams [get_cells -quiet -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)"]
 if {[llength $srams]} {
   lappend lines "note: $::env(SRAM_MASTER) has a typical view only, so its paths at $corner are estimates"
 }

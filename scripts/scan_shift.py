@@ -13,7 +13,8 @@ the listed length later (inverted or not, as the chain's parity gives), then
 runs it in Icarus. --break-chain lengthens the expected length of one chain by
 one, which the check must report as a failure. --block-chains gives the chains
 of a hardened block whose N copies take the first scan port bits in order,
-each copy as many bits as the block has chains."""
+each copy as many bits as the block has chains. A chain over SCAN_LENGTH_MAX
+flops fails before any simulation."""
 
 import argparse
 import random
@@ -157,6 +158,11 @@ def main():
     chains = read_chains(args.chains)
     if args.block_chains:
         chains = block_chains(args.block_chains, args.copies) + chains
+    length_max = int(os.environ.get("SCAN_LENGTH_MAX") or sys.exit("scan shift: SCAN_LENGTH_MAX is not set"))
+    longest = max(chain["length"] for chain in chains)
+    print(f"SCAN chains {len(chains)}, longest {longest}, limit {length_max}")
+    if longest > length_max:
+        sys.exit(f"scan shift: a chain of {longest} flops is over {length_max}")
     ports_used = [chain["scan_in"] for chain in chains]
     if len(set(ports_used)) != len(ports_used):
         sys.exit("scan shift: two chains share a scan input")

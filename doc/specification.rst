@@ -232,20 +232,22 @@ batches on a stream follow each other with no idle cycle. This matters because t
 One idle cycle at each handover would give 8/(F+2) rows a cycle, which is
 1.33 at F = 4 against the required 1.4.
 
-Each stream has credits for the ``OUTPUT_DEPTH`` beat slots behind its
-output register, which are a FIFO of ``OUTPUT_DEPTH`` - 1 entries and a skid
-register. The credits cover the whole path from a start to the port, so a
-low ``colN_ready`` never drops a beat and a high one never leaves an idle
-cycle. The output stage takes a beat from the FIFO or the merge register in
-every cycle in which its skid register is empty, and a beat taken while the
-port stalls waits there. ``colN_ready`` therefore reaches only the output
+Each stream has ``OUTPUT_DEPTH`` + 1 credits, one for the output register
+and one for each of the ``OUTPUT_DEPTH`` beat slots behind it, which are a
+FIFO of ``OUTPUT_DEPTH`` - 1 entries and a skid register. A credit is taken
+for each beat when its batch starts and comes back when the beat leaves the
+port. The credits cover the whole path from a start to the port, so a low
+``colN_ready`` never drops a beat and a high one never leaves an idle cycle.
+The output stage takes a beat from the FIFO or the merge register in every
+cycle in which its skid register is empty, and a beat taken while the port
+stalls waits there. ``colN_ready`` therefore reaches only the output
 register's enable and the skid register's valid flag, never the FIFO or its
 count, which keeps the 500 ps input budget of the column writer's ready
-within one cycle. The RTL carries two assertions, checked in every
-testbench run. One fails on an idle output cycle while a slice has had a
-batch waiting since the cycle before, in time for the pick register, that is
-not picked, and the stream has credit. The other fails when
-both streams pick the same slice.
+within one cycle. The RTL carries two assertions, checked in every testbench
+run. One fails on an idle output cycle while a slice has had a batch waiting
+since the cycle before, in time for the pick register, that is not picked,
+and the stream has credit. The other fails when both streams pick the same
+slice.
 
 2.5 Partial batches and flush
 -----------------------------

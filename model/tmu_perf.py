@@ -28,7 +28,7 @@ PICK_TO_START  = 2
 START_TO_BEAT  = 2
 BEAT_TO_PORT   = 3
 FLUSH_TO_SLICE = 4
-OUTPUT_RETURN  = 1
+OUTPUT_RETURN  = 2
 
 # Stall counter indices as in the register map
 COUNT_DISPATCH = 5
@@ -133,7 +133,8 @@ def simulate(extractors=4, queue_depth=8, output_depth=16, cycles=20000,
     picked       = [None, None]
     pick_cycle   = [0, 0]
     stream_start = [-1000, -1000]
-    out_credits  = [output_depth, output_depth]
+    # Output register and the OUTPUT_DEPTH slots behind it
+    out_credits  = [output_depth + 1, output_depth + 1]
     out_returns  = [deque(), deque()]
     fifos        = [deque(), deque()]
     pick_first   = 0

@@ -39,7 +39,7 @@ Slice beat register                         Stream output register        3
 Read issued                                 Credit usable at dispatch     3
 ``beat_ready`` at the slice                 Seen by the scheduler         1
 Pick of a slice                             Earliest ``beat_start``       2
-Beat taken at the port                      Stream credit usable          1
+Beat taken at the port                      Stream credit usable          2
 ==========================================  ============================  ======
 
 1.2 Lanes and dispatch
@@ -84,9 +84,12 @@ with ``colN_ready`` high 75% of the time when the rule is removed.
 
 Each stream has OUTPUT_DEPTH beat slots ahead of its output register. In
 the RTL they are a FIFO of OUTPUT_DEPTH - 1 entries and a skid register that
-keeps ``colN_ready`` off the FIFO, which the model treats as one FIFO.
-A start reserves F+1 credits of its stream, and each beat returns one credit
-when it is taken at the port. Beats between a start and the FIFO cannot be
+keeps ``colN_ready`` off the FIFO, which the model treats as one FIFO. The
+stream has OUTPUT_DEPTH + 1 credits, one for each slot and one for the output
+register. A start reserves F+1 credits of its stream, and each beat returns
+one credit when it is taken at the port. The RTL registers the transfer
+before it updates the credit count, so a returned credit can be used two
+cycles after its beat leaves. Beats between a start and the FIFO cannot be
 held, so the credits make sure that every beat in flight has a FIFO entry.
 ``colN_ready`` is high in every cycle unless a figure states otherwise.
 
@@ -106,7 +109,7 @@ path.
 The sustained rate is measured on uniformly random pointers with both lanes
 valid in every cycle and both streams ready. Each figure is the lowest of
 three seeds of 100,000 cycles, counted after 2,000 cycles of warm-up, with
-QUEUE_DEPTH 8 and OUTPUT_DEPTH 16. The results are listed below in rows per
+QUEUE_DEPTH 8 and OUTPUT_DEPTH 14. The results are listed below in rows per
 cycle.
 
 ===  ======  ======  ===================  ===================  ==============
@@ -132,7 +135,7 @@ A request's credit returns to dispatch 6 cycles after dispatch used it, so
 a slice that receives a match in every cycle needs 6 credits. The queue also
 holds the matches of a slice whose corner turn is full while its batches
 wait for a stream. The rate for each QUEUE_DEPTH is given below, as the
-lowest of two seeds of 40,000 cycles at OUTPUT_DEPTH 16.
+lowest of two seeds of 40,000 cycles at OUTPUT_DEPTH 14.
 
 =====  =======  =======  =======  =======  =======  =======
 Depth  F=3      F=3      F=4      F=4      F=5      F=5
@@ -159,20 +162,21 @@ when both spare request stages are used. A queue of 8 entries of 41 bits
 ====================
 
 A start reserves its credits one cycle before ``beat_start`` is set, its
-beats reach the port 5 cycles after the start, and a credit is usable one
-cycle after its beat leaves. The credit loop is therefore 7 cycles long.
+beats reach the port 5 cycles after the start, and a credit is usable two
+cycles after its beat leaves. The credit loop is therefore 8 cycles long.
 Batches follow each other without a gap only if the F+1 credits of the next
-batch are free while 6 beats of earlier batches are still on their way, so
-OUTPUT_DEPTH must be at least F+7. Each stage added to the beat path adds
-one. The sweep below confirms this, with QUEUE_DEPTH 8 and 20,000 cycles.
+batch are free while 7 beats of earlier batches are still on their way. A
+stream then needs F+8 credits, so OUTPUT_DEPTH must be at least F+7. Each
+stage added to the beat path adds one. The sweep below confirms this, with
+QUEUE_DEPTH 8 and 20,000 cycles.
 
 =====  =======  =======  =======  =======  =======  =======
 Depth  F=3      F=3      F=4      F=4      F=5      F=5
        planned  spare    planned  spare    planned  spare
 =====  =======  =======  =======  =======  =======  =======
-9      1.763    1.443    1.117    0.815    0.812    0.641
+9      1.763    1.443    1.317    1.113    0.812    0.641
 10     1.865    1.581    1.441    1.204    0.948    0.718
-11     1.865    1.742    1.585    1.321    1.111    0.812
+11     1.865    1.796    1.585    1.321    1.213    1.017
 12     1.865    1.845    1.585    1.434    1.314    1.115
 13     1.865    1.845    1.585    1.573    1.314    1.208
 14     1.865    1.845    1.585    1.573    1.314    1.309
@@ -180,10 +184,10 @@ Depth  F=3      F=3      F=4      F=4      F=5      F=5
 =====  =======  =======  =======  =======  =======  =======
 
 The rate saturates at F+7 as planned and at F+9 with the spare stages, so
-14 beats serve every F from 3 to 5. The chosen OUTPUT_DEPTH is 16. The two
-beats above 14 cover one register on ``beat_start`` and one on the credit
-return, which the 400 um from the south strip to the farthest slices may
-need. Each beat of depth costs 273 flip-flops in each stream.
+14 beats serve every F from 3 to 5. The chosen OUTPUT_DEPTH is 14. At F = 5
+it leaves no beat for a register on ``beat_start`` or on the credit return
+beyond the two spare stages of the beat path, and each such register would
+need one more beat. Each beat of depth costs 273 flip-flops in each stream.
 
 5. Latency and Idle Flush
 =========================
@@ -226,10 +230,10 @@ With ``colN_ready`` random, the rate follows the fraction of ready cycles.
 The rate at F = 4 is listed below for three output depths.
 
 =============  ======  ======  ======  ==================
-Ready cycles   12      16      24      Peak times ready
+Ready cycles   12      14      24      Peak times ready
 =============  ======  ======  ======  ==================
-90%            1.420   1.419   1.415   1.440
-75%            1.167   1.162   1.153   1.200
+90%            1.425   1.421   1.415   1.440
+75%            1.165   1.167   1.155   1.200
 =============  ======  ======  ======  ==================
 
 A deeper FIFO does not raise the rate here, because the ready fraction

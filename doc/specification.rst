@@ -443,10 +443,13 @@ handshake levels are low and the core is not seen in reset, which makes the
 read a qualified crossing. A SNAPSHOT write or a ``COUNTk`` read while
 SNAPSHOT_BUSY or CORE_RESET is high gets an ERROR response.
 
-A core reset clears the snapshot registers, and the fabric sees CORE_RESET
-up to four ``hclk`` cycles later. A ``COUNTk`` read within that window can
-return a mix of old and cleared bits. The crossing check does not judge
-this case, and software reads the counters only while the core runs.
+A core reset clears the stall counters and keeps the snapshot registers,
+which are cleared only while both domains are in reset together
+(Preshow-TMU Interface, section 6.2). The fabric sees CORE_RESET up to four
+``hclk`` cycles after the core enters reset, and a ``COUNTk`` read within
+that window returns the snapshot taken before the reset. The crossing check
+does not judge this case, and software reads the counters only while the
+core runs.
 
 3.7 Crossing list
 -----------------

@@ -18,9 +18,30 @@ include flow/slice.mk
 include flow/top.mk
 
 .PHONY: all model bench mutants ci signoff signoff-function reset-xcheck slice-scan-shift \
-        top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture
+        top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture \
+        handoff top-signoff
 
-all: slice-place top-place
+all: handoff
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+handoff: slice-gds slice-views top-gds
+	mkdir -p $(HANDOFF)/tmu_slice $(HANDOFF)/tmu
+	cp $(SLICE_FINAL_GDS) $(HANDOFF)/tmu_slice/tmu_slice.gds
+	cp $(SLICE_FINAL_NETLIST) $(HANDOFF)/tmu_slice/tmu_slice.v
+	cp $(SLICE_VIEWS)/tmu_slice.lef $(SLICE_VIEWS)/tmu_slice_*.lib $(SLICE_VIEWS)/tmu_slice_*.spef \
+	  $(HANDOFF)/tmu_slice/
+	cat $(SLICE_SDC_FUNC) constraints/func_scan_off.sdc > $(HANDOFF)/tmu_slice/tmu_slice_func.sdc
+	cp $(SLICE_SDC_SHIFT) $(HANDOFF)/tmu_slice/
+	cp $(TOP_FINAL_GDS) $(HANDOFF)/tmu/tmu.gds
+	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/tmu/tmu.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tmu/tmu.spef
+	cp constraints/tmu_func.sdc constraints/tmu_top_*.sdc constraints/tmu_shift.sdc \
+	  constraints/func_scan_off.sdc $(HANDOFF)/tmu/
 
 # ----------------------------------------------------------------------------
 # Reference and performance model
@@ -167,12 +188,10 @@ level-budgets:
 # The top's flow ends at placement for now, so its run is made only once a
 # final database exists. The project's checks run on regardless, and fail
 # on whatever input is missing.
-signoff: slice-signoff
-	if [ -f $(TOP_BUILD)/final.odb ]; then \
-	  $(SIGNOFF) run signoff/tmu.toml --out $(TOP_BUILD)/signoff; \
-	else \
-	  echo "signoff: $(TOP_BUILD)/final.odb is missing, the top's run is left out"; \
-	fi
+top-signoff: top-gds
+	$(SIGNOFF) run signoff/tmu.toml --out $(TOP_BUILD)/signoff
+
+signoff: slice-signoff top-signoff
 	$(MAKE) -k reset-xcheck slice-check top-check slice-scan-shift top-scan-shift \
 	  flat-timing slvt-share level-budgets
 

@@ -7,7 +7,7 @@ include flow/settings.mk
 
 .DELETE_ON_ERROR:
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute-floorplan \
-        top-bumps top-check top-early top-force
+        top-bumps top-check top-early top-force top-cts top-groute top-route top-gds
 
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
@@ -19,6 +19,8 @@ TOP_THREADS          := 8
 TOP_SLICE_VIEWS      ?= build/slice/views
 TOP_SLICE_LEF        := $(TOP_SLICE_VIEWS)/tmu_slice.lef
 TOP_SLICE_LIB        := $(TOP_SLICE_VIEWS)/tmu_slice_ss.lib
+TOP_SLICE_LIB_FF     := $(TOP_SLICE_VIEWS)/tmu_slice_ff.lib
+TOP_SLICE_INSERTION  := $(TOP_SLICE_VIEWS)/tmu_slice_ss.insertion
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -68,6 +70,41 @@ TOP_SDC_PIECES        = $(wildcard constraints/tmu_func.sdc constraints/tmu_top_
 TOP_FABRIC_CHAINS    := 2
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+TOP_CLOCK_PORT       := clk
+TOP_CLOCK_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CLOCK_RC_LAYER   := M5
+TOP_CLOCK_OPTIONS    := -sink_clustering_size 16 -sink_clustering_max_diameter 40
+TOP_CLOCK_WIRE_MAX   := 150
+TOP_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+TOP_CLOCK_TOLERANCE  := 10
+TOP_CLOCK_DELAY_STEPS := 40
+TOP_SETUP_MARGIN     := 10
+TOP_HOLD_MARGIN      := 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+TOP_GUARD_LAYER      := M8
+TOP_ROUTE_ADJUSTMENT := 0.15
+TOP_ROUTE_ADJUSTMENT_TOP := 0
+TOP_ROUTE_CONGESTION_ITERATIONS := 30
+TOP_ROUTE_ITERATIONS := 64
+TOP_FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+TOP_FINAL_DB         := $(TOP_BUILD)/final.odb
+TOP_FINAL_GDS        := $(TOP_BUILD)/final.gds
+TOP_FINAL_NETLIST    := $(TOP_BUILD)/final.v
+TOP_SLICE_GDS        ?= build/slice/final.gds
+
+# ----------------------------------------------------------------------------
 # Stage environment
 # ----------------------------------------------------------------------------
 
@@ -83,7 +120,16 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) \
   SCAN_FABRIC_CHAINS=$(TOP_FABRIC_CHAINS) SCAN_BAND=$(TOP_CHAIN_BAND) \
-  SDC_FUNC=$(TOP_SDC_FUNC)
+  SDC_FUNC=$(TOP_SDC_FUNC) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
+  SLICE_INSERTION=$(TOP_SLICE_INSERTION) CLOCK_PORT=$(TOP_CLOCK_PORT) \
+  CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER) \
+  CTS_OPTIONS='$(TOP_CLOCK_OPTIONS)' CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) \
+  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_TARGET_TOLERANCE=$(TOP_CLOCK_TOLERANCE) \
+  CLOCK_DELAY_STEPS_MAX=$(TOP_CLOCK_DELAY_STEPS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) GUARD_LAYER=$(TOP_GUARD_LAYER) \
+  ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_TOP=$(TOP_ROUTE_ADJUSTMENT_TOP) ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) \
+  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) FILL_CELLS='$(TOP_FILL_CELLS)' FINAL_DB=$(TOP_FINAL_DB) \
+  FINAL_NETLIST=$(TOP_FINAL_NETLIST) TAP_CELL=$(TAP_CELL)
 
 top-force:
 
@@ -132,7 +178,7 @@ $(TOP_BUILD)/place/global.odb: $(TOP_BUILD)/place/inputs.sha
 # placement leaves some cells over the slices, where no layer runs east-west.
 $(TOP_BUILD)/groute-floorplan/inputs.sha: $(TOP_BUILD)/place/tmu.odb top-force
 	@$(STAMP) $@ $< flow/top/groute_floorplan.tcl \
-	  --value 'layers=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER)'
+	  --value 'layers=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP)'
 
 $(TOP_BUILD)/groute-floorplan/tmu.odb: $(TOP_BUILD)/groute-floorplan/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/groute.log flow/top/groute_floorplan.tcl
@@ -148,6 +194,46 @@ $(TOP_BUILD)/place/tmu.odb: $(TOP_BUILD)/place/scan-inputs.sha
 	  $(OPENROAD_PYTHON) -log $(@D)/scan.log flow/top/scan.py
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/place.log flow/top/place.tcl
 
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/tmu.odb top-force
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) \
+	  flow/common/corners.tcl flow/common/timing_reports.tcl flow/top/cts.tcl \
+	  --value 'libs=$(LIBS_SLOW) $(LIBS_FAST) $(SRAM_LIB)' \
+	  --value 'tree=$(TOP_CLOCK_PORT) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_RC_LAYER) $(TOP_CLOCK_OPTIONS) $(TOP_CLOCK_WIRE_MAX)' \
+	  --value 'target=$(TOP_CLOCK_DELAY_BUFFER) $(TOP_CLOCK_TOLERANCE) $(TOP_CLOCK_DELAY_STEPS)' \
+	  --value 'repair=$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)'
+
+$(TOP_BUILD)/cts/tmu.odb: $(TOP_BUILD)/cts/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/groute/inputs.sha: $(TOP_BUILD)/cts/tmu.odb top-force
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/corners.tcl flow/common/timing_reports.tcl \
+	  flow/top/groute.tcl \
+	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP) $(TOP_ROUTE_CONGESTION_ITERATIONS)' \
+	  --value 'repair=$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)'
+
+$(TOP_BUILD)/groute/tmu.odb: $(TOP_BUILD)/groute/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/groute.log flow/top/groute.tcl
+
+$(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/groute/tmu.odb top-force
+	@$(STAMP) $@ $< flow/top/route.tcl \
+	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
+
+$(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
+	$(TOP_ENV) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
+
+$(TOP_FINAL_DB): $(TOP_BUILD)/route/tmu.odb flow/top/finish.tcl
+	mkdir -p $(TOP_BUILD)/finish
+	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish $(OPENROAD) \
+	  -log $(TOP_BUILD)/finish/finish.log flow/top/finish.tcl
+
+$(TOP_FINAL_GDS): $(TOP_FINAL_DB) $(TOP_SLICE_GDS) flow/common/stream_gds.py
+	$(KLAYOUT) -zz -rd design=tmu -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TOP_SLICE_LEF)' \
+	  -rd def_file=$(TOP_BUILD)/finish/tmu.def -rd gds_files='$(SLICE_GDS_FILES) $(TOP_SLICE_GDS)' \
+	  -rd black_boxes='$(SRAM_MASTER)' -rd out_file=$@ \
+	  -r flow/common/stream_gds.py > $(TOP_BUILD)/finish/stream.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/finish/stream.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -157,6 +243,10 @@ top-floorplan: $(TOP_BUILD)/floorplan/tmu.odb
 top-pdn: $(TOP_BUILD)/pdn/tmu.odb
 top-groute-floorplan: $(TOP_BUILD)/groute-floorplan/tmu.odb
 top-place: $(TOP_BUILD)/place/tmu.odb
+top-cts: $(TOP_BUILD)/cts/tmu.odb
+top-groute: $(TOP_BUILD)/groute/tmu.odb
+top-route: $(TOP_BUILD)/route/tmu.odb
+top-gds: $(TOP_FINAL_GDS)
 
 # Feed points for the [power] table of signoff/tmu.toml
 top-bumps: $(TOP_BUILD)/pdn/tmu.odb

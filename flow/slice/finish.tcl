@@ -6,6 +6,25 @@
 set build [file dirname $::env(STAGE_DIR)]
 read_db $build/eco/tmu_slice.odb
 
+# ----------------------------------------------------------------------------
+# Port-named registers
+# ----------------------------------------------------------------------------
+
+# A register named after the port that it drives shares its name with that
+# port's net, and a SPEF reader then takes the net's nodes (beat_data[0]:1)
+# for pins of the register, dropping the net's parasitics. Such registers
+# get a _reg suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach port [$block getBTerms] {
+  set inst [$block findInst [$port getName]]
+  if {$inst ne "NULL"} {
+    $inst rename "[$port getName]_reg"
+    incr renamed
+  }
+}
+puts "finish: $renamed port-named registers renamed"
+
 check_placement -verbose
 report_design_area
 

@@ -36,3 +36,19 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tmu_slice_$::env(VIEW_CORNER) -cell_name tmu_slice \
   $::env(VIEWS_DIR)/tmu_slice_$::env(VIEW_CORNER).lib
 report_clock_min_period
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# The top clocks its own registers at the slice pin's latency plus this
+# mean, the clock arrival at the slice's registers.
+set sum 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set insertion [open $::env(VIEWS_DIR)/tmu_slice_$::env(VIEW_CORNER).insertion w]
+puts $insertion [format %.1f [expr {$sum / $count}]]
+close $insertion

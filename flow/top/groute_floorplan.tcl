@@ -10,8 +10,12 @@ source flow/common/libraries.tcl
 read_liberty $::env(SLICE_LIB)
 read_sdc $::env(SDC_FUNC)
 
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
+# The guard layer keeps M7 open over the slices, as in the flow's global
+# route.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(GUARD_LAYER) -clock M4-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT_TOP)
+set_global_routing_layer_adjustment $::env(GUARD_LAYER) 1.0
 
 set markers $::env(STAGE_DIR)/congestion_markers.rpt
 tee -file $::env(STAGE_DIR)/congestion.rpt -variable log \

@@ -1,0 +1,61 @@
+# ============================================================================
+# groute.tcl
+# Top global route on M2 to M7, repair and congestion
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+read_db $::env(TOP_BUILD)/cts/tmu.odb
+source flow/common/corners.tcl
+read_liberty -corner ss $::env(SLICE_LIB)
+read_liberty -corner ff $::env(SLICE_LIB_FF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# The global router closes its top layer over any macro that obstructs the
+# layer below, which would leave no vertical layer over a slice. M8 is
+# therefore given to it as the top layer with no capacity, so M7 stays open
+# and no signal takes M8. The router still halves M7 over the slices, where
+# it expects fat vias down to M6 that the top never places, so M7 gets no
+# further margin.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(GUARD_LAYER) -clock M4-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT_TOP)
+set_global_routing_layer_adjustment $::env(GUARD_LAYER) 1.0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose \
+  -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+global_route -start_incremental
+detailed_placement -max_displacement {140 140}
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+source flow/common/timing_reports.tcl
+timing_reports $::env(STAGE_DIR)
+
+write_guides $::env(STAGE_DIR)/route.guide
+write_db $::env(STAGE_DIR)/tmu.odb

@@ -1,0 +1,35 @@
+# ============================================================================
+# route.tcl
+# Top detailed route, antennas and fill
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+read_db $::env(TOP_BUILD)/groute/tmu.odb
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(GUARD_LAYER) -clock M4-$::env(MAX_LAYER)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
+  -output_maze $::env(STAGE_DIR)/maze.log \
+  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+report_design_area
+write_db $::env(STAGE_DIR)/tmu.odb
+write_def $::env(STAGE_DIR)/tmu.def

@@ -74,7 +74,8 @@ run.
        numbers of commits and with a commit open, and the crossing check of
        sign-off
      - Testbench passed: core_reset and fabric_reset runs (commit d54c27e).
-       Crossing check not yet run
+       The slice's crossing check passed (run 009). The top's crossing
+       check is not yet run
    * - R4
      - Pointer 0x1FF (slice 0, line 511) with a 64-byte row read bytes 32
        to 63 from line 0, so a field at offset 40 left valid with another
@@ -132,7 +133,9 @@ run.
        insertion delay.
      - Clocks check of the top's sign-off, and the latency and skew report
        across levels from flat timing
-     - Not yet run: the top has no clock tree yet
+     - Open: the top's first tree met the target within 1.3 ps on the mean
+       of its core registers, but their latency spreads from 441 to 987 ps
+       and 17,233 hold endpoints miss (run 011). Flat timing not yet run
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
@@ -143,7 +146,9 @@ run.
        notch, and row-1 slices fed on M7 over the slice above.
      - Global route of the top's floorplan with no overflow
      - Failed: the floorplan route overflows by 2,894,065 (run 005) and
-       2,941,232 (run 007), vertically over the slices of rows 1 and 2. Open
+       2,941,232 (run 007), vertically over the slices of rows 1 and 2. The
+       global router closed M7 over the slices. With M8 as a guard layer
+       the overflow is 1,521,090 (run 010). Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%
@@ -152,8 +157,9 @@ run.
      - The split is 0.5% in the slice and 2.0% at the top, and sign-off
        takes each bump as the points on the straps under its 16 um pad.
      - The ir check at each level with those sources
-     - Not yet run: the ir check needs the routed layouts. The top has its
-       bump sources
+     - Failed in the slice: 0.674% on VSS against 0.5%, at 37.7 mW instead
+       of the 22 mW of the budget (run 009). The top's ir check is not yet
+       run
    * - R11
      - Slice pins on M4 and M5 use the same pitch at both levels. Origins at
        x 160 and y 160 or 290 put six slices' pins 8 to 16 nm off the top's
@@ -201,5 +207,6 @@ run.
        figure.
      - The ir check at the top, and the project check that the top's total
        power is at least the sum of both levels
-     - Fix in place (macro_mw.tmu_slice = 22 in the top configuration). The
-       ir check is not yet run
+     - Fix in place, now with the slice's own signed-off power
+       (macro_mw.tmu_slice = 37.7, run 009). The top's ir check is not yet
+       run

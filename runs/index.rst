@@ -171,14 +171,59 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 6,997 cells (39,265)
      - 008
+   * - 009
+     - slice, F = 5
+     - routed ECO, GDS, views, whole sign-off
+     - +82.8
+     - 0
+     - -20.6 (FF)
+     - 0
+     - 0
+     - 17,536 die, 4,679 cells
+     - 009
+   * - 010
+     - top, 470 x 580 um
+     - global route of the legal placement, M8 guard layer
+     - \-
+     - \-
+     - \-
+     - 1,521,090
+     - \-
+     - \-
+     - 010
+   * - 011a
+     - top, placed slice views
+     - placement on the RTL of run 008
+     - -850.6
+     - -1,081,278
+     - -7.3
+     - \-
+     - \-
+     - \-
+     - 011
+   * - 011b
+     - top, placed slice views
+     - clock tree and repair
+     - -791.7
+     - -2,492,668
+     - -399.3 (SS), -267.8 (FF)
+     - \-
+     - \-
+     - 153,525 with slices
+     - 011
 
 2. Figures
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of ``build/top/place/tmu.odb`` (run 007a, repeated on the RTL of
-commit ebc5e93, placed WNS -2,684 ps). The response logic and the stream
-FIFOs form the dense area under column B. It shows the L-shaped top
-with the eight slices in three columns, the notch at the north-east, the
-hub under the notch and the south strip, with the top's power grid drawn
-over them.
+the DEF of ``build/top/place/tmu.odb`` (run 011a, on the routed slice's
+views, placed WNS -850.6 ps). It shows the L-shaped top with the eight
+slices, four in column A and two in each of columns B and C, the notch at
+the north-east, the hub beside the notch and the south strip, with the
+top's power grid drawn over them. The response logic and the stream FIFOs
+form the dense area of the south strip under column B.
+
+``figures/tmu_slice_routed.png`` is the routed slice of run 009, drawn by
+KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs
+of the even rank along the north edge and of the odd rank along the south
+edge.

@@ -124,12 +124,12 @@ reason = "snapshot registers, held still by the snapshot handshake and read only
 # Power
 # ----------------------------------------------------------------------------
 
-# Each slice is taken at 22 mW, its eight SRAMs included, until the slice's
-# own run gives a figure. The feed points are written by flow/top/bumps.py
+# Each slice is taken at its own sign-off power, 37.7 mW with its eight
+# SRAMs (run 009). The feed points are written by flow/top/bumps.py
 # (make top-bumps): three points on the M9 strap under each 16 um pad, on a
 # 50 um pitch for each rail.
 [power]
-macro_mw.tmu_slice = 22.0
+macro_mw.tmu_slice = 37.7
 sources.VDD = [
   ["M9", 25.000, 25.000], ["M9", 25.000, 29.000],
   ["M9", 25.000, 71.000], ["M9", 25.000, 75.000], ["M9", 25.000, 79.000],

@@ -17,9 +17,15 @@ read_db $build/eco/tmu_slice.odb
 set block [ord::get_db_block]
 set renamed 0
 foreach port [$block getBTerms] {
-  set inst [$block findInst [$port getName]]
+  set name [string map {\[ \\\[ \] \\\]} [$port getName]]
+  set inst [$block findInst $name]
   if {$inst ne "NULL"} {
-    $inst rename "[$port getName]_reg"
+    set bit [string first "\\\[" $name]
+    if {$bit < 0} {
+      $inst rename ${name}_reg
+    } else {
+      $inst rename "[string range $name 0 [expr {$bit - 1}]]_reg[string range $name $bit end]"
+    }
     incr renamed
   }
 }

@@ -875,9 +875,12 @@ estimated power below.
   current over the pad's straps and are expected to keep the drop within
   the share, which the ir check of the top judges.
 
-The top's power analysis carries each slice's own signed-off power. Until
-the slice's own run gives a figure, the top's sign-off power settings give
-``tmu_slice`` 22 mW, SRAMs included.
+The top's power analysis carries each slice's own signed-off power. The
+slice's first whole sign-off run (run 009) gives 37.7 mW, of which 34.7 mW
+is in its SRAMs by their typical-only Liberty power, and a drop of 0.674%
+on VSS, over the slice's share. The top's settings now take each slice at
+37.7 mW, so the top carries about 308 mW a rail, and the split of this
+section is to be derived again from these figures. Both are estimates.
 
 7.4 Clock tree
 --------------

@@ -13,52 +13,73 @@ slice (`tmu_slice`, eight 256x64 SRAMs each).
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared.
+The design is **not signed off**. RTL freeze is declared at commit d3fe8a3
+(Preshow-TMU Specification, section 10), and the slice's outline at freeze
+is 148.032 x 118.464 um (17,536.5 um2), a goal of its sign-off
+configuration.
 
 Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
-run, coverage and mutants, the four-state reset simulation, the constraints
-of both modes at both levels, and the slice's flow through placement with
-its floorplan, scan and early sign-off checks. The slice has reached GDS,
-views and a whole sign-off run, in which slack, routing, DRC, LVS,
-equivalence and crossings pass. Its bench, coverage, mutant, gate-level and
-port-skew checks now pass as well (commit ebc5e93).
+run, coverage and mutants (every slice mutant of the last draw killed), the
+four-state reset simulation, the constraints of both modes at both levels,
+and the slice's flow from synthesis through the routed ECO to GDS and
+views. In the slice's whole sign-off run (run 009), setup, clock slew,
+routing, DRC, LVS, equivalence, crossings, parasitics, power, bench,
+gate-level simulation, coverage and mutants pass.
 
-Open: the slice's clock slew on 14 pins, data slew on 36 pins, port buffers
-on its scan outputs and the reading of its output-port parasitics, which
-also stops the power and IR checks (a routed ECO stage for the first three
-is written and not yet through sign-off); the top, whose floorplan route
-still overflows over the slices and whose placed timing misses by 3.0 ns at
-SS because three control paths need pipelining (run 007); everything of the
-top after placement; flat timing; skew across levels; the IR split; RTL
-freeze; the ECO. Each open item stands in `signoff/pending` with its figure.
+Open, each in `signoff/pending` with its figure:
+
+- The slice: hold on 94 scan-shift endpoints at FF (-20.6 ps), the skew of
+  one port register (57.8 ps against 50), data slew on 63 pins, no buffer
+  behind the `wr_valid` input, and the IR drop (0.674% against the 0.5%
+  share, at 37.7 mW against the 22 mW that the budget assumed).
+- The top: its global route overflows by 1,521,090 over the lower slice
+  rows after the M8 guard layer removed the router's closure of M7 over the
+  slices (run 010); its first clock tree meets the latency target on the
+  mean, but its core tree spreads 546 ps and misses hold on 17,233
+  endpoints (run 011); placed setup WNS is -850.6 ps at SS. The top is not
+  routed, so it has no GDS and no whole sign-off run.
+- Flat timing and skew across levels (`make flat-timing`), the IR split
+  and power across levels (`make level-budgets`): written, seen to fail on
+  planted inputs, not yet run on routed data of both levels.
+- The ECO (sign extension).
+
+Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
+core reset of the allowed length cannot show it at the ports; the slice's
+control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
+COUNT7 checks are upper bounds, not exact counts. Top figures of runs 010
+and 011 before commit 1a09c12 rest on views written from the placed slice.
 
 The figures below name the run that produced each (records in `runs/`).
-The RTL and testbench figures come from commit ebc5e93, the slice back-end
-figures from commit 49382fb and the top figures from commit 176369b.
-Figures that rest on the typical-only SRAM model are estimates, and so is
-every top figure, since the top is timed through the slice's views.
+The RTL and testbench figures come from commit a30ac15 and the slice
+figures from commit dc0e65f. Figures that rest on the typical-only SRAM
+model are estimates, and so is every top figure, since the top is timed
+through the slice's views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, uniform random pointers | >= 7/(F+1) = 1.167 rows/cycle at F = 5 | 1.325 rows/cycle | testbench workload run |
-| Extractors F | 3 to 5, nearest 26,000 cells per slice | 5 (22,928 cells) | run 001 |
+| Sustained rate, uniform random pointers | >= 7/(F+1) = 1.167 rows/cycle at F = 5 | 1.323 rows/cycle | testbench workload run |
+| Extractors F | 3 to 5, nearest 26,000 cells per slice | 5 (22,932 cells) | runs 001, 009 |
 | Match to read-data register | <= 7 cycles | 5 cycles | testbench, model |
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
-| Slice starting utilization | 53% | 52.8% (148.0 x 118.5 um) | run 003 |
-| Slice aspect | <= 1.3 | 1.25 | run 003 |
-| Slice setup and hold, extracted (SRAM estimate) | >= 0 ps | +77 ps at SS, +4.6 ps at FF | sign-off of run 006 |
-| Slice port skew | <= 50 ps | pass | sign-off of run 006 |
-| Slice clock slew at TT | <= 60 ps | 70.1 ps on 14 pins | sign-off of run 006 (open) |
-| Slice routing | no violation, M1 to M6 | 0 violations, 0 overflow | run 006 |
-| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232 | runs 003, 005 |
-| SLVT share | <= 28% of cells | slice 0.5% placed | run 003 |
+| Slice starting utilization | 53% | 53.4% (148.032 x 118.464 um) | RTL freeze |
+| Slice aspect | <= 1.3 | 1.25 | run 009 |
+| Slice setup, extracted (SRAM estimate) | >= 0 ps | +82.8 ps at SS | run 009 |
+| Slice hold, extracted | >= 0 ps | -20.6 ps at FF, 94 endpoints | run 009 (open) |
+| Slice port skew | <= 50 ps | 57.8 ps on 1 of 745 registers | run 009 (open) |
+| Slice clock slew at TT | <= 60 ps | 54.9 ps | run 009 |
+| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 009 |
+| Slice IR drop | <= 0.5% | 0.674% (VSS), 37.7 mW | run 009 (open) |
+| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232 | runs 003, 011 |
+| SLVT share | <= 28% of cells | slice 0.4% (119 of 32,814 final cells); top not final | run 009, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45% | 470 x 580 um, notch 188 x 261 um | run 007 |
-| Top floorplan route | no overflow | 2,941,232 overflow | run 007 (open) |
-| Top placed setup WNS at SS | closed by routing | -2,972 ps | run 007 (open) |
+| Top floorplan route | no overflow | 1,521,090 overflow | run 010 (open) |
+| Top setup WNS at SS | >= 0 ps | -850.6 ps placed, -791.7 ps after the clock tree | run 011 (open) |
+| Top clock latency target (R8) | one target for every top register | mean within 1.3 ps, spread 546 ps | run 011 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
-| IR drop, flat timing, skew across levels | see specification | not yet run | `signoff/pending` |
+| Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
+| Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 009 |
+| Flat timing, skew across levels, IR split | see specification | not yet run | `signoff/pending` |
 
 ## Tools
 
@@ -76,7 +97,9 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make ci` | The landing checks (what `.ci/run` calls): sign-off's lock, design, bench, coverage and mutants; the four-state reset simulation; the slice flow through global placement with its constraint and supply checks; early sign-off of both levels; the floorplan and scan target checks |
 | `make model` | Reference-model selftest and the performance model |
 | `make bench` | The testbench on the RTL through sign-off |
-| `make slice-place`, `make top-place` | The flow of each level through placement |
+| `make` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make signoff` | Every level rebuilt to GDS, the sign-off command on each and the project's own checks |
+| `make slice-place`, `make top-place`, `make top-cts` | The flow of each level through placement, and the top's clock tree |
 | `make slice-route`, `make slice-gds` | The slice's clock tree, routing and GDS |
 | `make slice-scan-shift` | Shift simulation through every chain of the placed slice |
 | `make reset-xcheck` | Four-state reset simulation in Icarus |
@@ -84,7 +107,6 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make flat-timing` | Both levels' final netlists and parasitics in one sta session a mode and corner, with the clock arrival at each level |
 | `make slvt-share` | SLVT share of each level's final netlist |
 | `make level-budgets` | IR split and power across levels, from both levels' sign-off reports |
-| `make signoff` | The slice's sign-off run, the top's once it has a final database, then every project check |
 | `make top-picture` | The layout picture above, from the placed top |
 
 `build/` holds every result and is rebuilt from the committed files.

@@ -133,9 +133,9 @@ run.
        insertion delay.
      - Clocks check of the top's sign-off, and the latency and skew report
        across levels from flat timing
-     - Open: the top's first tree met the target within 1.3 ps on the mean
-       of its core registers, but their latency spreads from 441 to 987 ps
-       and 17,233 hold endpoints miss (run 011). Flat timing not yet run
+     - Open: the top's first tree met the target within 1.6 ps on the mean
+       of its core registers, but the sinks of that tree spread from 389 to 743 ps
+       and 16,273 hold endpoints miss (run 011). Flat timing not yet run
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)

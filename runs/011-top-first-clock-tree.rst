@@ -79,6 +79,50 @@ error and writes its database and reports.
      - 153,525
      - \-
 
+4. Repeat on the routed slice's views
+=====================================
+
+Once the routed slice's views existed (run 009), ``make top-cts`` was run
+again on them (6 threads). The slice's insertion delay is now 195.1 ps, so
+the core tree came out 193 ps late and ten delay buffers went into the
+slice feed instead::
+
+    cts: registers 642.3 ps, slice pins 254.1 ps + 195.1 ps, gap -193.1 ps
+    cts: registers 638.6 ps, slice pins 445.0 ps + 195.1 ps, gap 1.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (after clock tree and repair)
+     - Placed slice's views
+     - Routed slice's views
+   * - Setup WNS at SS (ps)
+     - -791.7
+     - -479.3
+   * - Setup WNS at FF (ps)
+     - -319.9
+     - -132.8
+   * - Hold WNS at SS / FF (ps)
+     - -399.3 / -267.8
+     - -127.9 / -115.3
+   * - Setup TNS at SS (ps)
+     - -2,492,668
+     - -1,689,706
+   * - Hold endpoints before repair
+     - 17,233
+     - 16,273
+   * - Hold buffers when repair stopped
+     - 14,244
+     - 14,196
+
+The hold misses fell, but the spread of the core tree remains: the worst
+hold paths still run between registers whose clocks differ by 175 to
+360 ps, and the tree's latency runs from 389 ps (a build-port clock gate)
+to 743 ps.
+
+5. Next step
+============
+
 The skew inside the core tree, not the latency target, is the next fix.
 The tree spans the whole L with sinks in the hub, the south strip and the
 channels. The next run should read the insertion delay of the routed slice

@@ -211,6 +211,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,525 with slices
      - 011
+   * - 011c
+     - top, routed slice views
+     - clock tree and repair
+     - -479.3
+     - -1,689,706
+     - -127.9 (SS), -115.3 (FF)
+     - \-
+     - \-
+     - 153,513 with slices
+     - 011
 
 2. Figures
 ==========

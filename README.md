@@ -36,8 +36,9 @@ Open, each in `signoff/pending` with its figure:
 - The top: its global route overflows by 1,521,090 over the lower slice
   rows after the M8 guard layer removed the router's closure of M7 over the
   slices (run 010); its first clock tree meets the latency target on the
-  mean, but its core tree spreads 546 ps and misses hold on 17,233
-  endpoints (run 011); placed setup WNS is -850.6 ps at SS. The top is not
+  mean, but its core tree spreads from 389 to 743 ps and misses hold on
+  16,273 endpoints (run 011); setup WNS is -850.6 ps at SS placed and
+  -479.3 ps after the clock tree. The top is not
   routed, so it has no GDS and no whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
@@ -47,8 +48,8 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. Top figures of runs 010
-and 011 before commit 1a09c12 rest on views written from the placed slice.
+COUNT7 checks are upper bounds, not exact counts. The route figures of run
+010 rest on views written from the placed slice.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15 and the slice
@@ -70,12 +71,12 @@ through the slice's views.
 | Slice clock slew at TT | <= 60 ps | 54.9 ps | run 009 |
 | Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 009 |
 | Slice IR drop | <= 0.5% | 0.674% (VSS), 37.7 mW | run 009 (open) |
-| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232 | runs 003, 011 |
+| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 011, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (119 of 32,814 final cells); top not final | run 009, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45% | 470 x 580 um, notch 188 x 261 um | run 007 |
 | Top floorplan route | no overflow | 1,521,090 overflow | run 010 (open) |
-| Top setup WNS at SS | >= 0 ps | -850.6 ps placed, -791.7 ps after the clock tree | run 011 (open) |
-| Top clock latency target (R8) | one target for every top register | mean within 1.3 ps, spread 546 ps | run 011 (open) |
+| Top setup WNS at SS | >= 0 ps | -850.6 ps placed, -479.3 ps after the clock tree | run 011 (open) |
+| Top clock latency target (R8) | one target for every top register | mean within 1.6 ps, spread 389 to 743 ps | run 011 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 009 |

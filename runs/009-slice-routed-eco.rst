@@ -10,7 +10,7 @@ Run 009: Slice Through the Routed ECO and Sign-Off
 
 The slice was rebuilt from a clean build folder with ``make slice-gds
 slice-views`` (8 threads), through the routed ECO stage of commit 3017286
-and the finish stage of commit 1a09c12, and then judged by a whole run of
+and the finish stage of commit 34b57af, and then judged by a whole run of
 ``signoff run signoff/tmu_slice.toml`` (8 cores). The RTL is that of the
 freeze. Figures of paths through the SRAMs rest on the typical-only SRAM
 model and are estimates.

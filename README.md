@@ -52,8 +52,8 @@ COUNT7 checks are upper bounds, not exact counts. The route figures of run
 010 rest on views written from the placed slice.
 
 The figures below name the run that produced each (records in `runs/`).
-The RTL and testbench figures come from commit a30ac15 and the slice
-figures from commit dc0e65f. Figures that rest on the typical-only SRAM
+The RTL and testbench figures come from commit a30ac15, the slice figures
+from commit 34b57af and the top figures from the flow of commit 34b57af. Figures that rest on the typical-only SRAM
 model are estimates, and so is every top figure, since the top is timed
 through the slice's views.
 

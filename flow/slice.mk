@@ -93,6 +93,12 @@ SLICE_ECO_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 SLICE_ECO_REPAIR_DESIGN := 1
 # 60 ps at TT, which wire-bound leaves reach at about 65 ps at SS
 SLICE_CLOCK_SLEW_SS_PS := 60
+# Second routed round: the register of run 009's port-skew miss, a hold
+# margin over run 009's -20.6 ps at FF, and a slew margin over its 369 ps
+# against 320.
+SLICE_ECO_EARLY_REGISTERS := stored_value[2127]
+SLICE_ECO_FINAL_HOLD_MARGIN := 8
+SLICE_ECO_SLEW_MARGIN := 20
 SLICE_FINAL_DB       := $(SLICE_BUILD)/final.odb
 SLICE_FINAL_NETLIST  := $(SLICE_BUILD)/final.v
 SLICE_FINAL_GDS      := $(SLICE_BUILD)/final.gds
@@ -129,7 +135,8 @@ SLICE_ENV = DESIGN_NAME=tmu_slice THREADS=$(SLICE_THREADS) \
   ECO_HOLD_BUFFER=$(SLICE_ECO_HOLD_BUFFER) ECO_PORT_BUFFER=$(SLICE_ECO_PORT_BUFFER) \
   ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) ECO_REPAIR_DESIGN=$(SLICE_ECO_REPAIR_DESIGN) \
   CLOCK_SLEW_SS_PS=$(SLICE_CLOCK_SLEW_SS_PS) FINAL_DB=$(SLICE_FINAL_DB) VIEWS_DIR=$(SLICE_VIEWS) \
-  FINAL_NETLIST=$(SLICE_FINAL_NETLIST)
+  FINAL_NETLIST=$(SLICE_FINAL_NETLIST) ECO_EARLY_REGISTERS='$(SLICE_ECO_EARLY_REGISTERS)' \
+  ECO_HOLD_MARGIN=$(SLICE_ECO_FINAL_HOLD_MARGIN) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
 
 slice-force:
 
@@ -219,7 +226,15 @@ $(SLICE_BUILD)/eco/inputs.sha: $(SLICE_BUILD)/route/tmu_slice.odb slice-force
 $(SLICE_BUILD)/eco/tmu_slice.odb: $(SLICE_BUILD)/eco/inputs.sha
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/eco.log flow/slice/eco.tcl
 
-$(SLICE_FINAL_DB): $(SLICE_BUILD)/eco/tmu_slice.odb flow/slice/finish.tcl
+$(SLICE_BUILD)/eco_final/inputs.sha: $(SLICE_BUILD)/eco/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/slice/eco_final.tcl \
+	  --value 'eco=$(SLICE_ECO_EARLY_REGISTERS) $(SLICE_ECO_FINAL_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN)' \
+	  --value 'cells=$(SLICE_ECO_PORT_BUFFER) $(SLICE_SETUP_MARGIN) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS)'
+
+$(SLICE_BUILD)/eco_final/tmu_slice.odb: $(SLICE_BUILD)/eco_final/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/eco_final.log flow/slice/eco_final.tcl
+
+$(SLICE_FINAL_DB): $(SLICE_BUILD)/eco_final/tmu_slice.odb flow/slice/finish.tcl
 	mkdir -p $(SLICE_BUILD)/finish
 	$(SLICE_ENV) STAGE_DIR=$(SLICE_BUILD)/finish $(OPENROAD) \
 	  -log $(SLICE_BUILD)/finish/finish.log flow/slice/finish.tcl
@@ -256,7 +271,7 @@ slice-place: $(SLICE_BUILD)/place/tmu_slice.odb
 slice-cts: $(SLICE_BUILD)/cts/tmu_slice.odb
 slice-groute: $(SLICE_BUILD)/groute/tmu_slice.odb
 slice-route: $(SLICE_BUILD)/route/tmu_slice.odb
-slice-eco: $(SLICE_BUILD)/eco/tmu_slice.odb
+slice-eco: $(SLICE_BUILD)/eco_final/tmu_slice.odb
 slice-gds: $(SLICE_FINAL_GDS) $(SLICE_BUILD)/slice.png
 slice-views: $(SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/tmu_slice_$(corner).lib)
 

@@ -12,7 +12,9 @@ include flow/settings.mk
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
 TOP_RTL               = $(shell $(DESIGN_FILES) $(TOP_DESIGN))
-TOP_THREADS          := 8
+# Placement, the tree and the global route repeat exactly at this count.
+TOP_THREADS          := 4
+TOP_ROUTE_THREADS    := 8
 
 # The slice's own flow writes its views here. Floorplan work ahead of it
 # points this at a scratch abstract of the planned outline.
@@ -61,6 +63,8 @@ TOP_BUMP_SIZE        := 16
 # ----------------------------------------------------------------------------
 
 TOP_PLACE_DENSITY    := 0.55
+TOP_REPEATER_ROUNDS  := 20
+TOP_REPEATER_CLEARANCE := 5
 TOP_CHAINS           := 72
 TOP_CHAIN_BAND       := 30
 TOP_SDC_FUNC         := constraints/tmu_func.sdc
@@ -76,7 +80,7 @@ TOP_FABRIC_CHAINS    := 2
 TOP_CLOCK_PORT       := clk
 TOP_CLOCK_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CLOCK_RC_LAYER   := M5
-TOP_CLOCK_OPTIONS    := -sink_clustering_size 16 -sink_clustering_max_diameter 40
+TOP_CLOCK_OPTIONS    := -sink_clustering_size 16 -sink_clustering_max_diameter 40 -balance_levels
 TOP_CLOCK_WIRE_MAX   := 150
 TOP_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 TOP_CLOCK_TOLERANCE  := 10
@@ -118,7 +122,8 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
-  PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) \
+  PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) REPEATER_ROUNDS=$(TOP_REPEATER_ROUNDS) \
+  REPEATER_CLEARANCE=$(TOP_REPEATER_CLEARANCE) \
   SCAN_FABRIC_CHAINS=$(TOP_FABRIC_CHAINS) SCAN_BAND=$(TOP_CHAIN_BAND) \
   SDC_FUNC=$(TOP_SDC_FUNC) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
   SLICE_INSERTION=$(TOP_SLICE_INSERTION) CLOCK_PORT=$(TOP_CLOCK_PORT) \
@@ -186,7 +191,8 @@ $(TOP_BUILD)/groute-floorplan/tmu.odb: $(TOP_BUILD)/groute-floorplan/inputs.sha
 $(TOP_BUILD)/place/scan-inputs.sha: $(TOP_BUILD)/place/global.odb top-force
 	@$(STAMP) $@ $< $(TOP_BUILD)/synth/sync_first_stages.txt flow/top/scan.py flow/top/place.tcl \
 	  --value 'scan=$(SCAN_LENGTH_MAX) $(SCAN_FLOP_MAP) $(SCAN_TREE_FANOUT) $(SCAN_TREE_BUFFERS)' \
-	  --value 'chains=$(TOP_CHAINS) $(TOP_FABRIC_CHAINS) $(TOP_CHAIN_BAND)'
+	  --value 'chains=$(TOP_CHAINS) $(TOP_FABRIC_CHAINS) $(TOP_CHAIN_BAND)' \
+	  --value 'repeaters=$(TOP_REPEATER_ROUNDS) $(TOP_REPEATER_CLEARANCE)'
 
 $(TOP_BUILD)/place/tmu.odb: $(TOP_BUILD)/place/scan-inputs.sha
 	$(TOP_ENV) SYNC_LIST=$(TOP_BUILD)/synth/sync_first_stages.txt \
@@ -219,7 +225,7 @@ $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/groute/tmu.odb top-force
 	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
 
 $(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
-	$(TOP_ENV) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
 
 $(TOP_FINAL_DB): $(TOP_BUILD)/route/tmu.odb flow/top/finish.tcl
 	mkdir -p $(TOP_BUILD)/finish

@@ -19,9 +19,118 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(
 # repair sizes their repeaters for M7 and puts about one on each slice row.
 set_wire_rc -signal -layer M7
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    dict set before [$inst getName] 1
+  }
+}
 repair_design
 repair_tie_fanout -separation 2 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 repair_tie_fanout -separation 2 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+
+# The timing-driven global placement keeps its repeaters. Having no fence,
+# they land in the nearest free rows, often beyond the far edge of a slice
+# (run 012), so a response bus crossed its own slice twice. Each such
+# buffer and each new one from repair_design moves to the midpoint between
+# its driver and the centre of its loads, in rounds, so that a chain
+# spreads evenly along its path.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc port_xy {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend repeaters $inst
+  }
+}
+for {set round 0} {$round < $::env(REPEATER_ROUNDS)} {incr round} {
+  foreach inst $repeaters {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set source {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [pin_xy $iterm]
+      }
+    }
+    foreach bterm [$input getBTerms] {
+      set source [port_xy $bterm]
+    }
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      lassign [port_xy $bterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$source eq {} || $count == 0} {
+      continue
+    }
+    lassign $source x y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {($x + $sum_x / $count) / 2 - $width / 2}] \
+      [expr {($y + $sum_y / $count) / 2}]
+  }
+}
+
+# A repeater over a slice goes to the nearer of the channels above and
+# below it, since no row runs there and a wide legalizer search is slow.
+set clearance [ord::microns_to_dbu $::env(REPEATER_CLEARANCE)]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+foreach inst $repeaters {
+  lassign [$inst getLocation] x y
+  foreach box $slice_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $clearance}]
+      } else {
+        set y [expr {[$box yMax] + $clearance}]
+      }
+      $inst setLocation $x $y
+      break
+    }
+  }
+}
+puts "place: [llength $repeaters] repeaters moved between their driver and loads"
 
 # ----------------------------------------------------------------------------
 # Fences
@@ -29,7 +138,6 @@ repair_tie_fanout -separation 2 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_H
 
 # The fences have put the hub and south logic in place. Repair buffers
 # belong to none, so the fences are dissolved before legalization.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group

@@ -95,8 +95,10 @@ TOP_HOLD_MARGIN      := 10
 TOP_GUARD_LAYER      := M8
 TOP_ROUTE_ADJUSTMENT := 0.15
 TOP_ROUTE_ADJUSTMENT_TOP := 0
-TOP_ROUTE_CONGESTION_ITERATIONS := 30
-TOP_ROUTE_ITERATIONS := 64
+TOP_ROUTE_CONGESTION_ITERATIONS := 5
+TOP_ROUTE_ITERATIONS := 24
+# Detailed routing starts only from a global route without overflow.
+TOP_ROUTE_OVERFLOW_MAX ?= 0
 TOP_FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # ----------------------------------------------------------------------------
@@ -225,7 +227,7 @@ $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/groute/tmu.odb top-force
 	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
 
 $(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
 
 $(TOP_FINAL_DB): $(TOP_BUILD)/route/tmu.odb flow/top/finish.tcl
 	mkdir -p $(TOP_BUILD)/finish

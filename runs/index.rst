@@ -221,6 +221,26 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,513 with slices
      - 011
+   * - 012
+     - top, routed slice views
+     - placement, repeaters along their nets
+     - -392.1
+     - -37,234
+     - -7.3
+     - 52,535
+     - \-
+     - 151,995 with slices
+     - 012
+   * - 013a
+     - top, routed slice views
+     - clock tree and repair
+     - -218.5
+     - -312,836
+     - -127.0 (SS), -114.0 (FF)
+     - \-
+     - \-
+     - 153,496 with slices
+     - 013
 
 2. Figures
 ==========

@@ -31,8 +31,18 @@ set_global_routing_layer_adjustment $::env(GUARD_LAYER) 1.0
 # Global route
 # ----------------------------------------------------------------------------
 
-global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose \
-  -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+# An overflowing route is kept, so that its congestion can be read, and
+# detailed routing refuses it unless told otherwise.
+tee -file $::env(STAGE_DIR)/global_route.rpt -variable log \
+  "global_route -allow_congestion -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)"
+if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  error "no congestion table in the global route report"
+}
+set report [open $::env(STAGE_DIR)/overflow.txt w]
+puts $report $overflow
+close $report
+puts "groute: overflow $overflow"
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,10 @@
 
 set_thread_count $::env(THREADS)
 read_db $::env(TOP_BUILD)/groute/tmu.odb
+set overflow [string trim [read [open $::env(TOP_BUILD)/groute/overflow.txt]]]
+if {$overflow > $::env(ROUTE_OVERFLOW_MAX)} {
+  error "global route overflows by $overflow, over the limit of $::env(ROUTE_OVERFLOW_MAX)"
+}
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(GUARD_LAYER) -clock M4-$::env(MAX_LAYER)
 
 # ----------------------------------------------------------------------------

@@ -1,16 +1,16 @@
 ..
    ============================================================================
    013-top-clock-tree-and-route.rst
-   Top clock tree on the new placement, global and detailed route
+   Top clock tree and global route on the placement of run 012
    ============================================================================
 
 ===========================================================
-Run 013: Top Clock Tree, Global and Detailed Route
+Run 013: Top Clock Tree and Global Route
 ===========================================================
 
-This run took the placement of run 012 through the top's clock tree, global
-route, detailed route and GDS, on the routed slice's views of run 009 (a
-copy of them, since the slice's own flow rewrote its views during the run).
+This run took the placement of run 012 through the top's clock tree and
+global route, on the routed slice's views of run 009 (a copy of them, since
+the slice's own flow rewrote its views during the run).
 Placement, tree and global route ran at 4 threads, detailed routing at 8.
 Every top figure rests on the slice's views and is an estimate.
 
@@ -106,4 +106,38 @@ strip.
 The tree stage's first global route, with 20 extra congestion passes, was
 stopped after an hour in its twelfth pass. The passes grew slower and the
 router prints no overflow between them. The stage was run again with
-5 passes.
+5 passes, and after them the router began to drop the non-default rules of
+the tree's root nets a few at a time, with five more passes after each
+drop::
+
+    [INFO GRT-0102] Start extra iteration 4/5
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stream_1.g_entry\[5\].gated_clk
+    [INFO GRT-0102] Start extra iteration 1/5
+
+That run was stopped in its third round, and the stage now takes the rules
+off all 129 clock nets that carry one before it routes.
+
+The route of 5 passes took 17 minutes and overflows by 398,185, against
+52,535 for the placed floorplan with the same passes (run 012)::
+
+    M2             2626281        631685           24.05%            17 /  1 / 61244
+    M3             3048285        828143           27.17%             1 / 20 / 93532
+    M6             1533273        421566           27.49%            12 /  2 / 104633
+    M7             3559203       1085806           30.51%             2 / 12 / 41555
+    Total         15416922       4091979           26.54%            51 / 48 / 398185
+
+By the router's first 20,000 markers, the overflow has moved to the south
+strip (about 55,000 of 90,000, on both directions), where the 7,676 stream
+FIFO registers, their gated trees, the response registers and the hold
+buffers share a strip 50 um tall. Horizontal segments over the slices of
+column B and C, row 1 and column A, row 3 make most of the rest.
+
+4. Result
+=========
+
+Detailed routing was not started, since the global route overflows, so the
+top has no routed database, GDS or whole sign-off run. Review findings R8
+and R9 stay open. The next placement needs room in the south strip, by a
+taller strip or a lower density in its fence, and the next tree the slice
+feed balance of 013b and a feed of the south strip that reaches its far
+leaves as early as the hub's.

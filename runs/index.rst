@@ -241,17 +241,38 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,496 with slices
      - 013
+   * - 013b
+     - top, trial
+     - clock tree with slice feed and leaf balance
+     - -281.8
+     - -474,867
+     - -203.9 (SS), -113.8 (FF)
+     - \-
+     - \-
+     - \-
+     - 013
+   * - 013c
+     - top, routed slice views
+     - global route of the clock tree stage
+     - \-
+     - \-
+     - \-
+     - 398,185
+     - \-
+     - \-
+     - 013
 
 2. Figures
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of ``build/top/place/tmu.odb`` (run 011a, on the routed slice's
-views, placed WNS -850.6 ps). It shows the L-shaped top with the eight
-slices, four in column A and two in each of columns B and C, the notch at
-the north-east, the hub beside the notch and the south strip, with the
-top's power grid drawn over them. The response logic and the stream FIFOs
-form the dense area of the south strip under column B.
+the DEF of ``build/top/place/tmu.odb`` (run 012, on the routed slice's
+views of run 009, placed WNS -392.1 ps). It shows the L-shaped top with the
+eight slices, four in column A and two in each of columns B and C, the
+notch at the north-east, the hub beside the notch and the south strip, with
+the top's power grid drawn over them. The stream FIFOs and the response
+logic form the dense area of the south strip under column B, where the
+global route of run 013 overflows most.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 009, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

@@ -31,6 +31,19 @@ set_global_routing_layer_adjustment $::env(GUARD_LAYER) 1.0
 # Global route
 # ----------------------------------------------------------------------------
 
+# The tree's root nets carry a non-default rule of double spacing. With the
+# route over capacity, the router then dropped those rules a few nets at a
+# time, with five more passes after each drop, and had not finished in half
+# an hour (run 013). The rules are taken off before routing.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "groute: non-default rule taken off $relaxed clock nets"
+
 # An overflowing route is kept, so that its congestion can be read, and
 # detailed routing refuses it unless told otherwise.
 tee -file $::env(STAGE_DIR)/global_route.rpt -variable log \

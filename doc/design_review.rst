@@ -133,9 +133,11 @@ run.
        insertion delay.
      - Clocks check of the top's sign-off, and the latency and skew report
        across levels from flat timing
-     - Open: the top's first tree met the target within 1.6 ps on the mean
-       of its core registers, but the sinks of that tree spread from 389 to 743 ps
-       and 16,273 hold endpoints miss (run 011). Flat timing not yet run
+     - Open: the top's tree meets the target within 0.3 ps on the mean of
+       its core registers, but its registers spread from 482 to 746 ps, the
+       slice clock pins by 163 ps, and hold misses by 127 ps at SS after
+       repair (run 013). A trial balance of the slice feed brought the pins
+       within 16 ps (run 013b). Flat timing not yet run
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
@@ -148,7 +150,10 @@ run.
      - Failed: the floorplan route overflows by 2,894,065 (run 005) and
        2,941,232 (run 007), vertically over the slices of rows 1 and 2. The
        global router closed M7 over the slices. With M8 as a guard layer
-       the overflow is 1,521,090 (run 010). Open
+       the overflow is 1,521,090 (run 010),
+       and 52,535 once the repeaters stand along their nets (run 012). After
+       the clock tree it is 398,185, mostly in the south strip (run 013).
+       Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%

@@ -33,13 +33,13 @@ Open, each in `signoff/pending` with its figure:
   one port register (57.8 ps against 50), data slew on 63 pins, no buffer
   behind the `wr_valid` input, and the IR drop (0.674% against the 0.5%
   share, at 37.7 mW against the 22 mW that the budget assumed).
-- The top: its global route overflows by 1,521,090 over the lower slice
-  rows after the M8 guard layer removed the router's closure of M7 over the
-  slices (run 010); its first clock tree meets the latency target on the
-  mean, but its core tree spreads from 389 to 743 ps and misses hold on
-  16,273 endpoints (run 011); setup WNS is -850.6 ps at SS placed and
-  -479.3 ps after the clock tree. The top is not
-  routed, so it has no GDS and no whole sign-off run.
+- The top: with its repeaters placed along their nets, the placed WNS is
+  -392.1 ps at SS and the floorplan's global route overflows by 52,535
+  (run 012). After the clock tree, setup is -218.5 ps and hold -127.0 ps at
+  SS, the register tree spreads from 482 to 746 ps and the slice clock pins
+  by 163 ps, and the global route overflows by 398,185, mostly in the dense
+  south strip (run 013). Detailed routing was not started, so the top has no
+  routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -48,8 +48,9 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. The route figures of run
-010 rest on views written from the placed slice.
+COUNT7 checks are upper bounds, not exact counts. The top's figures of runs 012
+and 013 rest on the routed slice's views of run 009, not on those of the
+slice's second ECO.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
@@ -74,9 +75,9 @@ through the slice's views.
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 011, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (119 of 32,814 final cells); top not final | run 009, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45% | 470 x 580 um, notch 188 x 261 um | run 007 |
-| Top floorplan route | no overflow | 1,521,090 overflow | run 010 (open) |
-| Top setup WNS at SS | >= 0 ps | -850.6 ps placed, -479.3 ps after the clock tree | run 011 (open) |
-| Top clock latency target (R8) | one target for every top register | mean within 1.6 ps, spread 389 to 743 ps | run 011 (open) |
+| Top floorplan route | no overflow | 52,535 placed, 398,185 after the clock tree | runs 012, 013 (open) |
+| Top setup WNS at SS | >= 0 ps | -392.1 ps placed, -218.5 ps after the clock tree | runs 012, 013 (open) |
+| Top clock latency target (R8) | one target for every top register | mean within 0.3 ps, registers 482 to 746 ps, slice pins spread 163 ps | run 013 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 009 |

@@ -96,8 +96,8 @@ fall (16,065 endpoints, -254.9 ps at SS), since the late leaves of the
 south strip (up to 745 ps) stay where they are and the early ones were only
 raised to 661 ps. Hold repair again gave up, after 836 buffers at
 -225.1 ps, and the stage ended at -281.8 ps setup and -203.9 ps hold at SS,
-worse than 013a on both. The slice feed balance is kept for the next tree; the leaf
-balance needs a target at the latest leaf, or an earlier feed of the south
+worse than 013a on both. The slice feed balance is now part of the tree stage, whose
+obsolete option was dropped. The leaf balance needs a target at the latest leaf, or an earlier feed of the south
 strip.
 
 3. Global route (013c)

@@ -71,17 +71,9 @@ detailed_placement -max_displacement {140 140}
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_MAX)
 detailed_placement -max_displacement {140 140}
 
-# ----------------------------------------------------------------------------
-# Latency target
-# ----------------------------------------------------------------------------
-
-# Every top register of the core clock is clocked at the trunk's latency to
-# a slice clock pin plus the slice's own insertion delay. The register tree
-# or the slice feed is lengthened by delay buffers at its root until the
-# means meet within half a buffer.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-set slice_insertion [string trim [read [open $::env(SLICE_INSERTION)]]]
+set delay_buffer [lindex $::env(CLOCK_DELAY_BUFFER) 0]
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -90,6 +82,53 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+# ----------------------------------------------------------------------------
+# Slice feed balance
+# ----------------------------------------------------------------------------
+
+# The feed's repeaters leave the nearer slices early, by up to 160 ps in
+# run 013. Each slice's own buffer gets delay buffers beside it, in front
+# of it, until its pin is within one buffer's delay of the latest slice
+# pin. A tighter tolerance only ratchets every pin later.
+for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  set latest 0.0
+  for {set index 0} {$index < [llength $slice_pins]} {incr index} {
+    set pin [get_pins -of_objects [get_nets slice_clock_$index] -filter "direction == input"]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set early 0
+  for {set index 0} {$index < [llength $slice_pins]} {incr index} {
+    if {$latest - [lindex $arrivals $index] > $::env(CLOCK_DELAY_STEP_PS)} {
+      set beside [[[ord::get_db_block] findInst slice_clock_buffer_$index] getLocation]
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins slice_clock_buffer_$index/A] \
+        -location [list [ord::dbu_to_microns [lindex $beside 0]] [ord::dbu_to_microns [lindex $beside 1]]] \
+        -buffer_name slice_clock_delay_${index}_$round -net_name slice_clock_delay_net_${index}_$round
+      incr early
+    }
+  }
+  puts [format "cts: slice pins from %.1f to %.1f ps, %d delayed" \
+    [tcl::mathfunc::min {*}$arrivals] $latest $early]
+  if {!$early} {
+    break
+  }
+}
+
+detailed_placement -max_displacement {140 140}
+
+# ----------------------------------------------------------------------------
+# Latency target
+# ----------------------------------------------------------------------------
+
+# Every top register of the core clock is clocked at the trunk's latency to
+# a slice clock pin plus the slice's own insertion delay. The register tree
+# or the slice feed is lengthened by delay buffers at its root until the
+# means meet within half a buffer.
+set slice_insertion [string trim [read [open $::env(SLICE_INSERTION)]]]
 
 set core_registers {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock==1"] {
@@ -103,7 +142,6 @@ foreach pin [get_pins -of_objects [get_nets $::env(CLOCK_PORT)] -filter "directi
   }
 }
 
-set delay_buffer [lindex $::env(CLOCK_DELAY_BUFFER) 0]
 set steps 0
 while {1} {
   estimate_parasitics -placement

@@ -261,6 +261,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 013
+   * - 014
+     - slice, F = 5
+     - second routed ECO, GDS, views, whole sign-off
+     - +59.3
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 17,536 die, 4,707 cells
+     - 014
 
 2. Figures
 ==========
@@ -274,7 +284,7 @@ the top's power grid drawn over them. The stream FIFOs and the response
 logic form the dense area of the south strip under column B, where the
 global route of run 013 overflows most.
 
-``figures/tmu_slice_routed.png`` is the routed slice of run 009, drawn by
+``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs
 of the even rank along the north edge and of the odd rank along the south
 edge.

@@ -22,17 +22,18 @@ Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
 run, coverage and mutants (every slice mutant of the last draw killed), the
 four-state reset simulation, the constraints of both modes at both levels,
-and the slice's flow from synthesis through the routed ECO to GDS and
-views. In the slice's whole sign-off run (run 009), setup, clock slew,
+and the slice's flow from synthesis through two routed ECO rounds to GDS
+and views. The slice's whole sign-off run (run 014) ends SIGNOFF OPEN, with 27
+checks passed and only the IR drop and the record row open: setup, hold, port skew, clock and data slew, port buffers,
 routing, DRC, LVS, equivalence, crossings, parasitics, power, bench,
-gate-level simulation, coverage and mutants pass.
+gate-level simulation, coverage and mutants.
 
 Open, each in `signoff/pending` with its figure:
 
-- The slice: hold on 94 scan-shift endpoints at FF (-20.6 ps), the skew of
-  one port register (57.8 ps against 50), data slew on 63 pins, no buffer
-  behind the `wr_valid` input, and the IR drop (0.674% against the 0.5%
-  share, at 37.7 mW against the 22 mW that the budget assumed).
+- The slice: the IR drop (0.675% against the 0.5% share, at 37.7 mW
+  against the 22 mW that the budget assumed), and with it the slice's
+  record row. Hold at FF passes by 3.4 ps, less than the margin that flat
+  timing may take.
 - The top: with its repeaters placed along their nets, the placed WNS is
   -392.1 ps at SS and the floorplan's global route overflows by 52,535
   (run 012). After the clock tree, setup is -218.5 ps and hold -127.0 ps at
@@ -54,7 +55,8 @@ slice's second ECO.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
-from commit 34b57af and the top figures from the flow of commit 34b57af. Figures that rest on the typical-only SRAM
+from the flow of commit 040161b, and the top figures of runs 012 and 013
+from the flow of commit 7d76dad. Figures that rest on the typical-only SRAM
 model are estimates, and so is every top figure, since the top is timed
 through the slice's views.
 
@@ -66,21 +68,21 @@ through the slice's views.
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
 | Slice starting utilization | 53% | 53.4% (148.032 x 118.464 um) | RTL freeze |
 | Slice aspect | <= 1.3 | 1.25 | run 009 |
-| Slice setup, extracted (SRAM estimate) | >= 0 ps | +82.8 ps at SS | run 009 |
-| Slice hold, extracted | >= 0 ps | -20.6 ps at FF, 94 endpoints | run 009 (open) |
-| Slice port skew | <= 50 ps | 57.8 ps on 1 of 745 registers | run 009 (open) |
-| Slice clock slew at TT | <= 60 ps | 54.9 ps | run 009 |
-| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 009 |
-| Slice IR drop | <= 0.5% | 0.674% (VSS), 37.7 mW | run 009 (open) |
-| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 011, `make top-scan-shift` |
-| SLVT share | <= 28% of cells | slice 0.4% (119 of 32,814 final cells); top not final | run 009, `scripts/slvt_share.py` |
+| Slice setup, extracted (SRAM estimate) | >= 0 ps | +59.3 ps at SS | run 014 |
+| Slice hold, extracted | >= 0 ps | +3.4 ps at FF | run 014 |
+| Slice port skew | <= 50 ps | 44.4 ps at SS | run 014 |
+| Slice clock slew at TT | <= 60 ps | 54.6 ps | run 014 |
+| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 014 |
+| Slice IR drop | <= 0.5% | 0.675% (VSS), 37.7 mW | run 014 (open) |
+| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
+| SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45% | 470 x 580 um, notch 188 x 261 um | run 007 |
 | Top floorplan route | no overflow | 52,535 placed, 398,185 after the clock tree | runs 012, 013 (open) |
 | Top setup WNS at SS | >= 0 ps | -392.1 ps placed, -218.5 ps after the clock tree | runs 012, 013 (open) |
 | Top clock latency target (R8) | one target for every top register | mean within 0.3 ps, registers 482 to 746 ps, slice pins spread 163 ps | run 013 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
-| Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 009 |
+| Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
 | Flat timing, skew across levels, IR split | see specification | not yet run | `signoff/pending` |
 
 ## Tools

@@ -20,13 +20,14 @@ configuration.
 
 Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
-run, coverage and mutants (every slice mutant of the last draw killed), the
-four-state reset simulation, the constraints of both modes at both levels,
-and the slice's flow from synthesis through two routed ECO rounds to GDS
-and views. The slice's whole sign-off run (run 014) ends SIGNOFF OPEN, with 27
-checks passed and only the IR drop and the record row open: setup, hold, port skew, clock and data slew, port buffers,
-routing, DRC, LVS, equivalence, crossings, parasitics, power, bench,
-gate-level simulation, coverage and mutants.
+run, coverage and mutants (30 of 30 slice mutants caught, control mutant 94
+surviving), the four-state reset simulation, the constraints of both modes
+at both levels, and the slice's flow from synthesis through two routed ECO
+rounds to GDS and views. The slice's whole sign-off run (run 014) ends
+SIGNOFF OPEN with 27 checks passed, among them setup, hold, port skew,
+clock and data slew, port buffers, routing, DRC, LVS, equivalence,
+crossings, parasitics, power, bench, gate-level simulation, coverage and
+mutants. Only its IR drop and its record row are open.
 
 Open, each in `signoff/pending` with its figure:
 

@@ -152,7 +152,8 @@ run.
        global router closed M7 over the slices. With M8 as a guard layer
        the overflow is 1,521,090 (run 010),
        and 52,535 once the repeaters stand along their nets (run 012). After
-       the clock tree it is 398,185, mostly in the south strip (run 013).
+       the clock tree it is 398,185, mostly in the south strip (run 013),
+       and a placement at density 0.40 gives 40,598 (run 015).
        Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single

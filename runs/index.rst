@@ -271,6 +271,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 0
      - 17,536 die, 4,707 cells
      - 014
+   * - 015
+     - top, trial
+     - placement at density 0.40
+     - -422.9
+     - -28,643
+     - -7.3
+     - 40,598
+     - \-
+     - 152,212 with slices
+     - 015
 
 2. Figures
 ==========

@@ -40,8 +40,9 @@ Open, each in `signoff/pending` with its figure:
   (run 012). After the clock tree, setup is -218.5 ps and hold -127.0 ps at
   SS, the register tree spreads from 482 to 746 ps and the slice clock pins
   by 163 ps, and the global route overflows by 398,185, mostly in the dense
-  south strip (run 013). Detailed routing was not started, so the top has no
-  routed database, GDS or whole sign-off run.
+  south strip (run 013). A trial placement at density 0.40 took the
+  placed overflow to 40,598 (run 015). Detailed routing was not started, so
+  the top has no routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.

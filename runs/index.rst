@@ -281,6 +281,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 152,212 with slices
      - 015
+   * - 016
+     - top, trial
+     - placement with a 70 um south strip
+     - -435.3
+     - -56,518
+     - \-
+     - 175,933
+     - \-
+     - 151,944 with slices
+     - 016
 
 2. Figures
 ==========

@@ -41,7 +41,8 @@ Open, each in `signoff/pending` with its figure:
   SS, the register tree spreads from 482 to 746 ps and the slice clock pins
   by 163 ps, and the global route overflows by 398,185, mostly in the dense
   south strip (run 013). A trial placement at density 0.40 took the
-  placed overflow to 40,598 (run 015). Detailed routing was not started, so
+  placed overflow to 40,598 (run 015), and a 70 um south strip in the same
+  outline raised it to 175,933 (run 016). Detailed routing was not started, so
   the top has no routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on

@@ -204,8 +204,8 @@ to the chip's own budget.
 8. Floorplan and Pins
 =====================
 
-The block is an L inside a 470 x 560 um bounding box. The notch at the
-northeast corner, 188 x 252 um from x 282 and y 308 to the box's corner, is
+The block is an L inside a 520 x 650 um bounding box. The notch at the
+northeast corner, 208 x 292.5 um from x 312 and y 357.5 to the box's corner, is
 left for the engine's hash unit. The block uses every routing layer up to
 M9, so chip-level wires must go around it.
 
@@ -217,12 +217,12 @@ The ports are placed on the edges given in the following table.
    * - Ports
      - Edge
    * - ``hash0_*``, ``hash1_*``, ``build_*``, ``clk``, ``rst_n``
-     - Inner edges of the notch, near its inner corner (x 282, y 308)
+     - Inner edges of the notch, near its inner corner (x 312, y 357.5)
    * - ``col0_*``, ``col1_*``, ``scan_*``
      - South edge, with the column-writer ports centred under the middle
-       slice column (x 160 to 310)
+       slice column (x 197.6 to 345.6)
    * - ``ahb_*``, ``hclk``, ``hresetn``
-     - West edge, between y 0 and 30
+     - West edge, between y 0 and 85
 
 The hash unit's lane and build registers should sit close to the notch's
 inner corner to keep within the 400 ps budget.

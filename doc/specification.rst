@@ -662,22 +662,31 @@ scan-chain pins are on its south edge, 320 pins. All are on M4 and M5.
 6.2 Top outline
 ---------------
 
-The top is an L inside a bounding box of 470 x 580 um (aspect 1.23). Its
-width is three slice columns and two channels, 3 x 150 + 2 x 10 = 470 um.
-Its height is the south strip, four slice rows, three channels and a north
-strip, 50 + 4 x 120 + 3 x 10 + 20 = 580 um. The notch at the northeast
-corner is 40% of the width and 45% of the height, 188 x 261 um from x 282
-and y 319, and is kept for the engine's hash unit. The L covers
-470 x 580 - 188 x 261 = 223,532 um2, of which the slices take 144,000 um2.
-The south strip was first planned at 30 um. The top's first placement put
-33,699 cells there, so it was raised to 50 um and the box to 580 um.
+The top is an L inside a bounding box of 520 x 650 um (aspect 1.25). Its
+width is a west strip of 40 um, three slice columns and two channels
+(3 x 148 + 2 x 10 um), and an east margin of 17 um. Its height is the south
+strip of 85 um, four slice rows, three channels and a north strip of 61 um.
+The notch at the northeast corner is 40% of the width and 45% of the height,
+208 x 292.5 um from x 312 and y 357.5, and is kept for the engine's hash
+unit. The L covers 520 x 650 - 208 x 292.5 = 277,160 um2, of which the slices
+take 140,292 um2.
+
+The south strip was first planned at 30 um and raised to 50 um after the
+top's first placement put 33,699 cells there. The clock tree stage then
+added its buffers and 1,611 hold buffers to the stream FIFOs' 7,676
+registers under column B, and the global route overflowed there (run 013).
+A taller strip inside the old box took the hub's strip under the notch
+(run 016), so the box was grown instead, keeping the notch's proportions and
+the aspect, and a west strip was added for the vertical traffic of column A
+(run 017).
 
 6.3 Slice placement
 -------------------
 
 The slices stand upright (R0) in three columns with channels of at most
-10 um between them. Their lower-left corners before snapping are given in
-the following table, with rows counted from the south.
+10 um between them. Their lower-left corners, snapped to the grid of
+section 6.4, are given in the following table, with rows counted from the
+south.
 
 .. list-table::
    :header-rows: 1
@@ -690,46 +699,46 @@ the following table, with rows counted from the south.
    * - ``u_slice_0``
      - A
      - 1
-     - 0
-     - 50
+     - 39.744
+     - 84.864
    * - ``u_slice_1``
      - A
      - 2
-     - 0
-     - 180
+     - 39.744
+     - 213.312
    * - ``u_slice_2``
      - A
      - 3
-     - 0
-     - 310
+     - 39.744
+     - 341.760
    * - ``u_slice_3``
      - A
      - 4
-     - 0
-     - 440
+     - 39.744
+     - 470.208
    * - ``u_slice_4``
      - B
      - 1
-     - 160
-     - 50
+     - 197.568
+     - 84.864
    * - ``u_slice_5``
      - B
      - 2
-     - 160
-     - 180
+     - 197.568
+     - 213.312
    * - ``u_slice_6``
      - C
      - 1
-     - 320
-     - 50
+     - 355.392
+     - 84.864
    * - ``u_slice_7``
      - C
      - 2
-     - 320
-     - 180
+     - 355.392
+     - 213.312
 
-The slices of columns B and C end at y 297, which leaves a strip 22 um tall
-below the notch.
+The slices of columns B and C end at y 331.8, which leaves a strip 25.7 um
+tall below the notch.
 
 6.4 Origin grid
 ---------------
@@ -756,18 +765,22 @@ following table shows.
      - Place
      - Contents
    * - Hub
-     - x 160 to 282 and y 297 to 580, a 26 um strip north of column A, and
-       the 22 um strip (y 297 to 319) over columns B and C under the notch
+     - x 197.6 to 312 and y 331.8 to 650, the 61 um strip north of column A,
+       and the 25.7 um strip (y 331.8 to 357.5) over columns B and C under
+       the notch
      - Lane and build inputs, dispatch, credit counters, repeaters, shadow
        registers, clock entry
    * - South strip
-     - y 0 to 50, full width
+     - y 0 to 84.9, full width
      - Response registers and column merge, scheduler, stream outputs, and
        the AHB-Lite slave and crossings at the west end
+   * - West strip
+     - x 0 to 39.7 and y 84.9 to 588.7, outside both regions
+     - Repeaters, and the vertical routes of column A on M3, M5 and M7
 
-The top's 15,000 cells take about 2,250 um2 of the 71,824 um2 outside the
-slices. The hub's size therefore follows from the notch's proportions, not
-from its logic, and its spare area carries decap.
+The top's logic takes about 8,100 um2 after placement (run 017), of the
+136,868 um2 outside the slices. The hub's size therefore follows from the
+notch's proportions, not from its logic, and its spare area carries decap.
 
 6.6 Ports
 ---------
@@ -806,19 +819,19 @@ blockages and power straps.
      - Wires
      - Tracks
      - Use
-   * - Strip under the notch, x 282 to 320, 22 um on M4 and M6
+   * - Strip under the notch, x 312 to 355, 25.7 um on M4 and M6
      - 762 (requests of ``u_slice_6`` and ``u_slice_7``)
-     - 802
-     - 95%
+     - 936
+     - 81%
    * - M7 over ``u_slice_1``, 150 um
      - 1,021 (requests of ``u_slice_0``, responses of ``u_slice_2`` and
        ``u_slice_3``)
      - 2,343
      - 44%
-   * - South strip on either side of column B, 50 um on M4 and M6
+   * - South strip on either side of column B, 85 um on M4 and M6
      - 546 (one column's merged beats)
-     - 1,823
-     - 30%
+     - 3,094
+     - 18%
 
 These are estimates. The global route of the top's floorplan, run before
 detailed work on the top, judges the channels and must show no overflow.

@@ -291,6 +291,26 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 151,944 with slices
      - 016
+   * - 017a
+     - top, trial
+     - placement in a 500 x 625 um box
+     - -451.6
+     - -56,310
+     - -7.3
+     - 40,695
+     - \-
+     - 152,294 with slices
+     - 017
+   * - 017b
+     - top
+     - placement in a 520 x 650 um box
+     - -338.0
+     - -53,021
+     - -7.3
+     - 23,962
+     - \-
+     - 152,134 with slices
+     - 017
 
 2. Figures
 ==========

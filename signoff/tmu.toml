@@ -125,7 +125,7 @@ reason = "snapshot registers, held still by the snapshot handshake and read only
 # ----------------------------------------------------------------------------
 
 # Each slice is taken at its own sign-off power, 37.7 mW with its eight
-# SRAMs (run 009). The feed points are written by flow/top/bumps.py
+# SRAMs (runs 009 and 014). The feed points are written by flow/top/bumps.py
 # (make top-bumps): three points on the M9 strap under each 16 um pad, on a
 # 50 um pitch for each rail.
 [power]
@@ -141,7 +141,9 @@ sources.VDD = [
   ["M9", 25.000, 371.000], ["M9", 25.000, 375.000], ["M9", 25.000, 379.000],
   ["M9", 25.000, 421.000], ["M9", 25.000, 425.000], ["M9", 25.000, 429.000],
   ["M9", 25.000, 471.000], ["M9", 25.000, 475.000], ["M9", 25.000, 479.000],
-  ["M9", 25.000, 521.000], ["M9", 25.000, 525.000],
+  ["M9", 25.000, 521.000], ["M9", 25.000, 525.000], ["M9", 25.000, 529.000],
+  ["M9", 25.000, 571.000], ["M9", 25.000, 575.000], ["M9", 25.000, 579.000],
+  ["M9", 25.000, 621.000], ["M9", 25.000, 625.000],
   ["M9", 75.000, 25.000], ["M9", 75.000, 29.000],
   ["M9", 75.000, 71.000], ["M9", 75.000, 75.000], ["M9", 75.000, 79.000],
   ["M9", 75.000, 121.000], ["M9", 75.000, 125.000], ["M9", 75.000, 129.000],
@@ -152,7 +154,9 @@ sources.VDD = [
   ["M9", 75.000, 371.000], ["M9", 75.000, 375.000], ["M9", 75.000, 379.000],
   ["M9", 75.000, 421.000], ["M9", 75.000, 425.000], ["M9", 75.000, 429.000],
   ["M9", 75.000, 471.000], ["M9", 75.000, 475.000], ["M9", 75.000, 479.000],
-  ["M9", 75.000, 521.000], ["M9", 75.000, 525.000],
+  ["M9", 75.000, 521.000], ["M9", 75.000, 525.000], ["M9", 75.000, 529.000],
+  ["M9", 75.000, 571.000], ["M9", 75.000, 575.000], ["M9", 75.000, 579.000],
+  ["M9", 75.000, 621.000], ["M9", 75.000, 625.000],
   ["M9", 125.000, 25.000], ["M9", 125.000, 29.000],
   ["M9", 125.000, 71.000], ["M9", 125.000, 75.000], ["M9", 125.000, 79.000],
   ["M9", 125.000, 121.000], ["M9", 125.000, 125.000], ["M9", 125.000, 129.000],
@@ -163,7 +167,9 @@ sources.VDD = [
   ["M9", 125.000, 371.000], ["M9", 125.000, 375.000], ["M9", 125.000, 379.000],
   ["M9", 125.000, 421.000], ["M9", 125.000, 425.000], ["M9", 125.000, 429.000],
   ["M9", 125.000, 471.000], ["M9", 125.000, 475.000], ["M9", 125.000, 479.000],
-  ["M9", 125.000, 521.000], ["M9", 125.000, 525.000],
+  ["M9", 125.000, 521.000], ["M9", 125.000, 525.000], ["M9", 125.000, 529.000],
+  ["M9", 125.000, 571.000], ["M9", 125.000, 575.000], ["M9", 125.000, 579.000],
+  ["M9", 125.000, 621.000], ["M9", 125.000, 625.000],
   ["M9", 175.000, 25.000], ["M9", 175.000, 29.000],
   ["M9", 175.000, 71.000], ["M9", 175.000, 75.000], ["M9", 175.000, 79.000],
   ["M9", 175.000, 121.000], ["M9", 175.000, 125.000], ["M9", 175.000, 129.000],
@@ -174,7 +180,9 @@ sources.VDD = [
   ["M9", 175.000, 371.000], ["M9", 175.000, 375.000], ["M9", 175.000, 379.000],
   ["M9", 175.000, 421.000], ["M9", 175.000, 425.000], ["M9", 175.000, 429.000],
   ["M9", 175.000, 471.000], ["M9", 175.000, 475.000], ["M9", 175.000, 479.000],
-  ["M9", 175.000, 521.000], ["M9", 175.000, 525.000],
+  ["M9", 175.000, 521.000], ["M9", 175.000, 525.000], ["M9", 175.000, 529.000],
+  ["M9", 175.000, 571.000], ["M9", 175.000, 575.000], ["M9", 175.000, 579.000],
+  ["M9", 175.000, 621.000], ["M9", 175.000, 625.000],
   ["M9", 225.000, 25.000], ["M9", 225.000, 29.000],
   ["M9", 225.000, 71.000], ["M9", 225.000, 75.000], ["M9", 225.000, 79.000],
   ["M9", 225.000, 121.000], ["M9", 225.000, 125.000], ["M9", 225.000, 129.000],
@@ -185,31 +193,50 @@ sources.VDD = [
   ["M9", 225.000, 371.000], ["M9", 225.000, 375.000], ["M9", 225.000, 379.000],
   ["M9", 225.000, 421.000], ["M9", 225.000, 425.000], ["M9", 225.000, 429.000],
   ["M9", 225.000, 471.000], ["M9", 225.000, 475.000], ["M9", 225.000, 479.000],
-  ["M9", 225.000, 521.000], ["M9", 225.000, 525.000],
+  ["M9", 225.000, 521.000], ["M9", 225.000, 525.000], ["M9", 225.000, 529.000],
+  ["M9", 225.000, 571.000], ["M9", 225.000, 575.000], ["M9", 225.000, 579.000],
+  ["M9", 225.000, 621.000], ["M9", 225.000, 625.000],
   ["M9", 275.000, 25.000], ["M9", 275.000, 29.000],
   ["M9", 275.000, 71.000], ["M9", 275.000, 75.000], ["M9", 275.000, 79.000],
   ["M9", 275.000, 121.000], ["M9", 275.000, 125.000], ["M9", 275.000, 129.000],
   ["M9", 275.000, 171.000], ["M9", 275.000, 175.000], ["M9", 275.000, 179.000],
   ["M9", 275.000, 221.000], ["M9", 275.000, 225.000], ["M9", 275.000, 229.000],
   ["M9", 275.000, 271.000], ["M9", 275.000, 275.000], ["M9", 275.000, 279.000],
+  ["M9", 275.000, 321.000], ["M9", 275.000, 325.000], ["M9", 275.000, 329.000],
+  ["M9", 275.000, 371.000], ["M9", 275.000, 375.000], ["M9", 275.000, 379.000],
+  ["M9", 275.000, 421.000], ["M9", 275.000, 425.000], ["M9", 275.000, 429.000],
+  ["M9", 275.000, 471.000], ["M9", 275.000, 475.000], ["M9", 275.000, 479.000],
+  ["M9", 275.000, 521.000], ["M9", 275.000, 525.000], ["M9", 275.000, 529.000],
+  ["M9", 275.000, 571.000], ["M9", 275.000, 575.000], ["M9", 275.000, 579.000],
+  ["M9", 275.000, 621.000], ["M9", 275.000, 625.000],
   ["M9", 325.000, 25.000], ["M9", 325.000, 29.000],
   ["M9", 325.000, 71.000], ["M9", 325.000, 75.000], ["M9", 325.000, 79.000],
   ["M9", 325.000, 121.000], ["M9", 325.000, 125.000], ["M9", 325.000, 129.000],
   ["M9", 325.000, 171.000], ["M9", 325.000, 175.000], ["M9", 325.000, 179.000],
   ["M9", 325.000, 221.000], ["M9", 325.000, 225.000], ["M9", 325.000, 229.000],
-  ["M9", 325.000, 271.000], ["M9", 325.000, 275.000],
+  ["M9", 325.000, 271.000], ["M9", 325.000, 275.000], ["M9", 325.000, 279.000],
+  ["M9", 325.000, 321.000], ["M9", 325.000, 325.000],
   ["M9", 375.000, 25.000], ["M9", 375.000, 29.000],
   ["M9", 375.000, 71.000], ["M9", 375.000, 75.000], ["M9", 375.000, 79.000],
   ["M9", 375.000, 121.000], ["M9", 375.000, 125.000], ["M9", 375.000, 129.000],
   ["M9", 375.000, 171.000], ["M9", 375.000, 175.000], ["M9", 375.000, 179.000],
   ["M9", 375.000, 221.000], ["M9", 375.000, 225.000], ["M9", 375.000, 229.000],
-  ["M9", 375.000, 271.000], ["M9", 375.000, 275.000],
+  ["M9", 375.000, 271.000], ["M9", 375.000, 275.000], ["M9", 375.000, 279.000],
+  ["M9", 375.000, 321.000], ["M9", 375.000, 325.000],
   ["M9", 425.000, 25.000], ["M9", 425.000, 29.000],
   ["M9", 425.000, 71.000], ["M9", 425.000, 75.000], ["M9", 425.000, 79.000],
   ["M9", 425.000, 121.000], ["M9", 425.000, 125.000], ["M9", 425.000, 129.000],
   ["M9", 425.000, 171.000], ["M9", 425.000, 175.000], ["M9", 425.000, 179.000],
   ["M9", 425.000, 221.000], ["M9", 425.000, 225.000], ["M9", 425.000, 229.000],
-  ["M9", 425.000, 271.000], ["M9", 425.000, 275.000],
+  ["M9", 425.000, 271.000], ["M9", 425.000, 275.000], ["M9", 425.000, 279.000],
+  ["M9", 425.000, 321.000], ["M9", 425.000, 325.000],
+  ["M9", 475.000, 25.000], ["M9", 475.000, 29.000],
+  ["M9", 475.000, 71.000], ["M9", 475.000, 75.000], ["M9", 475.000, 79.000],
+  ["M9", 475.000, 121.000], ["M9", 475.000, 125.000], ["M9", 475.000, 129.000],
+  ["M9", 475.000, 171.000], ["M9", 475.000, 175.000], ["M9", 475.000, 179.000],
+  ["M9", 475.000, 221.000], ["M9", 475.000, 225.000], ["M9", 475.000, 229.000],
+  ["M9", 475.000, 271.000], ["M9", 475.000, 275.000], ["M9", 475.000, 279.000],
+  ["M9", 475.000, 321.000], ["M9", 475.000, 325.000],
 ]
 sources.VSS = [
   ["M9", 50.000, 50.000], ["M9", 50.000, 54.000],
@@ -222,7 +249,8 @@ sources.VSS = [
   ["M9", 50.000, 396.000], ["M9", 50.000, 400.000], ["M9", 50.000, 404.000],
   ["M9", 50.000, 446.000], ["M9", 50.000, 450.000], ["M9", 50.000, 454.000],
   ["M9", 50.000, 496.000], ["M9", 50.000, 500.000], ["M9", 50.000, 504.000],
-  ["M9", 50.000, 546.000], ["M9", 50.000, 550.000],
+  ["M9", 50.000, 546.000], ["M9", 50.000, 550.000], ["M9", 50.000, 554.000],
+  ["M9", 50.000, 596.000], ["M9", 50.000, 600.000],
   ["M9", 100.000, 50.000], ["M9", 100.000, 54.000],
   ["M9", 100.000, 96.000], ["M9", 100.000, 100.000], ["M9", 100.000, 104.000],
   ["M9", 100.000, 146.000], ["M9", 100.000, 150.000], ["M9", 100.000, 154.000],
@@ -233,7 +261,8 @@ sources.VSS = [
   ["M9", 100.000, 396.000], ["M9", 100.000, 400.000], ["M9", 100.000, 404.000],
   ["M9", 100.000, 446.000], ["M9", 100.000, 450.000], ["M9", 100.000, 454.000],
   ["M9", 100.000, 496.000], ["M9", 100.000, 500.000], ["M9", 100.000, 504.000],
-  ["M9", 100.000, 546.000], ["M9", 100.000, 550.000],
+  ["M9", 100.000, 546.000], ["M9", 100.000, 550.000], ["M9", 100.000, 554.000],
+  ["M9", 100.000, 596.000], ["M9", 100.000, 600.000],
   ["M9", 150.000, 50.000], ["M9", 150.000, 54.000],
   ["M9", 150.000, 96.000], ["M9", 150.000, 100.000], ["M9", 150.000, 104.000],
   ["M9", 150.000, 146.000], ["M9", 150.000, 150.000], ["M9", 150.000, 154.000],
@@ -244,7 +273,8 @@ sources.VSS = [
   ["M9", 150.000, 396.000], ["M9", 150.000, 400.000], ["M9", 150.000, 404.000],
   ["M9", 150.000, 446.000], ["M9", 150.000, 450.000], ["M9", 150.000, 454.000],
   ["M9", 150.000, 496.000], ["M9", 150.000, 500.000], ["M9", 150.000, 504.000],
-  ["M9", 150.000, 546.000], ["M9", 150.000, 550.000],
+  ["M9", 150.000, 546.000], ["M9", 150.000, 550.000], ["M9", 150.000, 554.000],
+  ["M9", 150.000, 596.000], ["M9", 150.000, 600.000],
   ["M9", 200.000, 50.000], ["M9", 200.000, 54.000],
   ["M9", 200.000, 96.000], ["M9", 200.000, 100.000], ["M9", 200.000, 104.000],
   ["M9", 200.000, 146.000], ["M9", 200.000, 150.000], ["M9", 200.000, 154.000],
@@ -255,7 +285,8 @@ sources.VSS = [
   ["M9", 200.000, 396.000], ["M9", 200.000, 400.000], ["M9", 200.000, 404.000],
   ["M9", 200.000, 446.000], ["M9", 200.000, 450.000], ["M9", 200.000, 454.000],
   ["M9", 200.000, 496.000], ["M9", 200.000, 500.000], ["M9", 200.000, 504.000],
-  ["M9", 200.000, 546.000], ["M9", 200.000, 550.000],
+  ["M9", 200.000, 546.000], ["M9", 200.000, 550.000], ["M9", 200.000, 554.000],
+  ["M9", 200.000, 596.000], ["M9", 200.000, 600.000],
   ["M9", 250.000, 50.000], ["M9", 250.000, 54.000],
   ["M9", 250.000, 96.000], ["M9", 250.000, 100.000], ["M9", 250.000, 104.000],
   ["M9", 250.000, 146.000], ["M9", 250.000, 150.000], ["M9", 250.000, 154.000],
@@ -266,29 +297,43 @@ sources.VSS = [
   ["M9", 250.000, 396.000], ["M9", 250.000, 400.000], ["M9", 250.000, 404.000],
   ["M9", 250.000, 446.000], ["M9", 250.000, 450.000], ["M9", 250.000, 454.000],
   ["M9", 250.000, 496.000], ["M9", 250.000, 500.000], ["M9", 250.000, 504.000],
-  ["M9", 250.000, 546.000], ["M9", 250.000, 550.000],
+  ["M9", 250.000, 546.000], ["M9", 250.000, 550.000], ["M9", 250.000, 554.000],
+  ["M9", 250.000, 596.000], ["M9", 250.000, 600.000],
   ["M9", 300.000, 50.000], ["M9", 300.000, 54.000],
   ["M9", 300.000, 96.000], ["M9", 300.000, 100.000], ["M9", 300.000, 104.000],
   ["M9", 300.000, 146.000], ["M9", 300.000, 150.000], ["M9", 300.000, 154.000],
   ["M9", 300.000, 196.000], ["M9", 300.000, 200.000], ["M9", 300.000, 204.000],
   ["M9", 300.000, 246.000], ["M9", 300.000, 250.000], ["M9", 300.000, 254.000],
-  ["M9", 300.000, 296.000], ["M9", 300.000, 300.000],
+  ["M9", 300.000, 296.000], ["M9", 300.000, 300.000], ["M9", 300.000, 304.000],
+  ["M9", 300.000, 346.000], ["M9", 300.000, 350.000], ["M9", 300.000, 354.000],
+  ["M9", 300.000, 396.000], ["M9", 300.000, 400.000], ["M9", 300.000, 404.000],
+  ["M9", 300.000, 446.000], ["M9", 300.000, 450.000], ["M9", 300.000, 454.000],
+  ["M9", 300.000, 496.000], ["M9", 300.000, 500.000], ["M9", 300.000, 504.000],
+  ["M9", 300.000, 546.000], ["M9", 300.000, 550.000], ["M9", 300.000, 554.000],
+  ["M9", 300.000, 596.000], ["M9", 300.000, 600.000],
   ["M9", 350.000, 50.000], ["M9", 350.000, 54.000],
   ["M9", 350.000, 96.000], ["M9", 350.000, 100.000], ["M9", 350.000, 104.000],
   ["M9", 350.000, 146.000], ["M9", 350.000, 150.000], ["M9", 350.000, 154.000],
   ["M9", 350.000, 196.000], ["M9", 350.000, 200.000], ["M9", 350.000, 204.000],
   ["M9", 350.000, 246.000], ["M9", 350.000, 250.000], ["M9", 350.000, 254.000],
-  ["M9", 350.000, 296.000], ["M9", 350.000, 300.000],
+  ["M9", 350.000, 296.000], ["M9", 350.000, 300.000], ["M9", 350.000, 304.000],
   ["M9", 400.000, 50.000], ["M9", 400.000, 54.000],
   ["M9", 400.000, 96.000], ["M9", 400.000, 100.000], ["M9", 400.000, 104.000],
   ["M9", 400.000, 146.000], ["M9", 400.000, 150.000], ["M9", 400.000, 154.000],
   ["M9", 400.000, 196.000], ["M9", 400.000, 200.000], ["M9", 400.000, 204.000],
   ["M9", 400.000, 246.000], ["M9", 400.000, 250.000], ["M9", 400.000, 254.000],
-  ["M9", 400.000, 296.000], ["M9", 400.000, 300.000],
+  ["M9", 400.000, 296.000], ["M9", 400.000, 300.000], ["M9", 400.000, 304.000],
   ["M9", 450.000, 50.000], ["M9", 450.000, 54.000],
   ["M9", 450.000, 96.000], ["M9", 450.000, 100.000], ["M9", 450.000, 104.000],
   ["M9", 450.000, 146.000], ["M9", 450.000, 150.000], ["M9", 450.000, 154.000],
   ["M9", 450.000, 196.000], ["M9", 450.000, 200.000], ["M9", 450.000, 204.000],
   ["M9", 450.000, 246.000], ["M9", 450.000, 250.000], ["M9", 450.000, 254.000],
-  ["M9", 450.000, 296.000], ["M9", 450.000, 300.000],
+  ["M9", 450.000, 296.000], ["M9", 450.000, 300.000], ["M9", 450.000, 304.000],
+  ["M9", 500.000, 50.000], ["M9", 500.000, 54.000],
+  ["M9", 500.000, 96.000], ["M9", 500.000, 100.000], ["M9", 500.000, 104.000],
+  ["M9", 500.000, 146.000], ["M9", 500.000, 150.000], ["M9", 500.000, 154.000],
+  ["M9", 500.000, 196.000], ["M9", 500.000, 200.000], ["M9", 500.000, 204.000],
+  ["M9", 500.000, 246.000], ["M9", 500.000, 250.000], ["M9", 500.000, 254.000],
+  ["M9", 500.000, 296.000], ["M9", 500.000, 300.000], ["M9", 500.000, 304.000],
 ]
+

@@ -18,7 +18,6 @@ SHARE_TOLERANCE    = 0.01
 CHANNEL_MAX        = 10.0
 GRID_X             = 0.576
 GRID_Y             = 0.192
-SOUTH_STRIP        = 50.0
 CORNER_REACH       = 100.0
 CENTRE_TOLERANCE   = 5.0
 LAYERS             = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -114,6 +113,9 @@ for name, (x1, y1, x2, y2) in outlines.items():
             check("channels", min(gaps) <= CHANNEL_MAX + 1e-6,
                   f"channel {side} of {name} is {min(gaps):.3f} um, over {CHANNEL_MAX}")
 
+# The south strip runs under the lowest slice row.
+south_strip = min((outline[1] for outline in outlines.values()), default=0.0)
+
 columns = sorted({outline[0] for outline in outlines.values()})
 column_b = next((o for o in outlines.values() if len(columns) == 3 and o[0] == columns[1]), None)
 check("slices", column_b is not None, f"slices stand in {len(columns)} columns, not 3")
@@ -164,7 +166,7 @@ for term in block.getBTerms():
         if name.startswith("col"):
             column_pins.append((x1 + x2) / 2)
     else:
-        check("port_sides", x1 == 0 and y2 <= SOUTH_STRIP,
+        check("port_sides", x1 == 0 and y2 <= south_strip,
               f"port {name} at ({x1:.3f}, {y1:.3f}) is not on the west edge within the south strip")
 
 if column_pins and column_b is not None:

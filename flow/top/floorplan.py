@@ -33,6 +33,7 @@ die_height = float(os.environ["DIE_HEIGHT"])
 notch_x = die_width - float(os.environ["NOTCH_WIDTH"])
 notch_y = die_height - float(os.environ["NOTCH_HEIGHT"])
 south_strip = float(os.environ["SOUTH_STRIP"])
+west_strip = float(os.environ["WEST_STRIP"])
 channel = float(os.environ["CHANNEL_MAX"])
 grid_x = float(os.environ["GRID_X"])
 grid_y = float(os.environ["GRID_Y"])
@@ -54,7 +55,7 @@ slice_height = master.getHeight() / block.getDbUnitsPerMicron()
 
 # Each column and row starts at the last grid point that keeps the channel
 # before it within the limit, so pins on M4 to M7 stay on the top's tracks.
-column_x = [0.0]
+column_x = [snap_down(west_strip, grid_x)]
 for _ in range(2):
     column_x.append(snap_down(column_x[-1] + slice_width + channel, grid_x))
 row_y = [snap_down(south_strip, grid_y)]
@@ -114,7 +115,7 @@ for layer in tech.getDB().getTech().getLayers():
 regions = {
     "hub": {
         "boxes": [(column_x[1], slice_top, notch_x, die_height),
-                  (column_x[0], column_top, column_x[1], die_height),
+                  (0.0, column_top, column_x[1], die_height),
                   (column_x[1], slice_top, die_width, notch_y)],
         "cells": os.environ["HUB_CELLS"].split(),
     },

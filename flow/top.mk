@@ -7,7 +7,7 @@ include flow/settings.mk
 
 .DELETE_ON_ERROR:
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute-floorplan \
-        top-bumps top-check top-early top-force top-cts top-groute top-route top-gds
+        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-gds
 
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
@@ -103,6 +103,7 @@ TOP_ROUTE_ITERATIONS := 24
 # Detailed routing starts only from a global route without overflow.
 TOP_ROUTE_OVERFLOW_MAX ?= 0
 TOP_FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+TOP_ECO_SLEW_MARGIN  := 20
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -232,7 +233,16 @@ $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/groute/tmu.odb top-force
 $(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
 
-$(TOP_FINAL_DB): $(TOP_BUILD)/route/tmu.odb flow/top/finish.tcl
+# The routed ECO repairs slew with a margin and hold on extracted parasitics.
+$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/tmu.odb top-force
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/corners.tcl flow/top/eco.tcl \
+	  --value 'eco=$(TOP_ECO_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
+
+$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/inputs.sha
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  $(OPENROAD) -log $(@D)/eco.log flow/top/eco.tcl
+
+$(TOP_FINAL_DB): $(TOP_BUILD)/eco/tmu.odb flow/top/finish.tcl
 	mkdir -p $(TOP_BUILD)/finish
 	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish $(OPENROAD) \
 	  -log $(TOP_BUILD)/finish/finish.log flow/top/finish.tcl
@@ -257,6 +267,7 @@ top-place: $(TOP_BUILD)/place/tmu.odb
 top-cts: $(TOP_BUILD)/cts/tmu.odb
 top-groute: $(TOP_BUILD)/groute/tmu.odb
 top-route: $(TOP_BUILD)/route/tmu.odb
+top-eco: $(TOP_BUILD)/eco/tmu.odb
 top-gds: $(TOP_FINAL_GDS)
 
 # Feed points for the [power] table of signoff/tmu.toml

@@ -311,6 +311,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 152,134 with slices
      - 017
+   * - 018
+     - top
+     - clock tree, global route
+     - -313.7
+     - -444,799
+     - -128.1
+     - 257,510
+     - \-
+     - \-
+     - 018
 
 2. Figures
 ==========

@@ -31,11 +31,125 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $slice_pins] slice clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
+# Region roots
+# ----------------------------------------------------------------------------
+
+# One tree over the whole L put its upper branch points over the slices,
+# between the hub and the south strip, and reached some south leaves from a
+# north branch through 300 um of repeaters. Its registers spread from 498 to
+# 737 ps and hold repair then added 7,378 buffers (run 018). Each region
+# therefore gets a root buffer at the middle of its clock pins. The root
+# feeds the region's clock gates and one more buffer, which feeds its
+# ungated registers, so that each gated and ungated group can be balanced
+# from its own entry pin.
+set root_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) end]]
+set south_top [ord::microns_to_dbu $::env(SOUTH_STRIP)]
+set regions {south hub}
+foreach region $regions {
+  dict set gate_pins $region {}
+  dict set register_pins $region {}
+}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [lsearch $regions [$group getName]] >= 0} {
+    set region [$group getName]
+  } elseif {[lindex [$inst getLocation] 1] < $south_top} {
+    set region south
+  } else {
+    set region hub
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gate_pins $region $iterm
+  } else {
+    dict lappend register_pins $region $iterm
+  }
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set location [[$iterm getInst] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc clock_buffer {name master input_net output_name location} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $output_name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set tree_nets {}
+foreach region $regions {
+  set gates [dict get $gate_pins $region]
+  set registers [dict get $register_pins $region]
+  set region_net [clock_buffer clock_root_$region $root_master $clock_net clock_$region \
+                    [centre_of [concat $gates $registers]]]
+  set register_net [clock_buffer clock_registers_$region $root_master $region_net \
+                      clock_${region}_registers [centre_of $registers]]
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $region_net
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+  lappend tree_nets clock_$region clock_${region}_registers
+  puts "cts: $region root with [llength $gates] clock gates and [llength $registers] registers"
+}
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 
+# Each clock gate's group, as it stands before the tree
+set gate_groups {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    lappend tree_nets [$gated getName]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getName]
+      }
+    }
+    set entry [$inst findITerm CLK]
+    set region [string range [[$entry getNet] getName] [string length clock_] end]
+    if {[lsearch $regions $region] >= 0} {
+      lappend gate_groups [list [$entry getName] $sinks $region]
+    }
+  }
+}
+foreach region $regions {
+  set sinks {}
+  foreach iterm [dict get $register_pins $region] {
+    lappend sinks [$iterm getName]
+  }
+  lappend gate_groups [list clock_registers_$region/A $sinks $region]
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   {*}$::env(CTS_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end]
 
 # ----------------------------------------------------------------------------
@@ -121,6 +235,91 @@ for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
 detailed_placement -max_displacement {140 140}
 
 # ----------------------------------------------------------------------------
+# Group and region balance
+# ----------------------------------------------------------------------------
+
+# Each clock gate's group and each region's ungated registers are brought
+# within one delay buffer of the latest group of their region, by delay
+# buffers in front of the group's entry pin. The regions then meet each
+# other by delay buffers in front of the earlier region's root.
+proc group_mean {sinks} {
+  set sum 0.0
+  set count 0
+  foreach name $sinks {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc delay_pin {pin_name name} {
+  set pin [get_pins $pin_name]
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
+    -buffer_name $name -net_name ${name}_net
+}
+
+for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
+  estimate_parasitics -placement
+  set latest [dict create south 0.0 hub 0.0]
+  set timed {}
+  set means {}
+  foreach group $gate_groups {
+    lassign $group entry sinks region
+    set mean [group_mean $sinks]
+    if {$mean eq ""} {
+      if {$round == 0} {
+        puts "cts: group at $entry has no timed clock pin"
+      }
+      continue
+    }
+    lappend timed $group
+    lappend means $mean
+    dict set latest $region [expr {max([dict get $latest $region], $mean)}]
+  }
+  set delayed 0
+  foreach group $timed mean $means {
+    lassign $group entry sinks region
+    if {[dict get $latest $region] - $mean > $::env(CLOCK_DELAY_STEP_PS)} {
+      delay_pin $entry clock_group_delay_${delayed}_$round
+      incr delayed
+    }
+  }
+  puts [format "cts: groups from %.1f to %.1f ps, %d delayed" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $delayed]
+  if {!$delayed} {
+    break
+  }
+}
+
+for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
+  estimate_parasitics -placement
+  foreach region $regions {
+    set sinks {}
+    foreach group $gate_groups {
+      if {[lindex $group 2] eq $region} {
+        lappend sinks {*}[lindex $group 1]
+      }
+    }
+    dict set region_mean $region [group_mean $sinks]
+  }
+  set gap [expr {[dict get $region_mean south] - [dict get $region_mean hub]}]
+  puts [format "cts: south %.1f ps, hub %.1f ps" [dict get $region_mean south] [dict get $region_mean hub]]
+  if {abs($gap) <= $::env(CLOCK_DELAY_STEP_PS)} {
+    break
+  }
+  set early [expr {$gap > 0 ? "hub" : "south"}]
+  delay_pin clock_root_$early/A clock_region_delay_$round
+}
+detailed_placement -max_displacement {140 140}
+
+# ----------------------------------------------------------------------------
 # Latency target
 # ----------------------------------------------------------------------------
 
@@ -135,10 +334,10 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -fi
   lappend core_registers $pin
 }
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == tmu_slice"] -filter "name == $::env(CLOCK_PORT)"]
-set register_root [lindex [get_pins -of_objects [get_nets $::env(CLOCK_PORT)] -filter "direction == input"] 0]
+set register_roots {}
 foreach pin [get_pins -of_objects [get_nets $::env(CLOCK_PORT)] -filter "direction == input"] {
   if {[get_full_name [get_cells -of_objects $pin]] ne "slice_clock_root"} {
-    set register_root $pin
+    lappend register_roots $pin
   }
 }
 
@@ -155,7 +354,7 @@ while {1} {
     break
   }
   if {$gap > 0} {
-    set load $register_root
+    set load $register_roots
   } else {
     set load [get_pins slice_clock_root/A]
   }
@@ -182,16 +381,28 @@ close $report
 read_sdc $::env(SDC_FUNC)
 set_wire_rc -signal -layer M7
 estimate_parasitics -placement
+# Setup with scan_en held low, as sign-off times the functional mode. Left
+# free, the enable tree's paths to the SE pins missed by up to 314 ps at
+# the core clock (run 018), though the enable switches only between shift
+# cycles at 10 ns.
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 10 -fields {input_pin} -digits 1 \
   > $::env(STAGE_DIR)/hold_before_repair.rpt
 
 # A hold repair that runs out of buffers leaves the database to be judged
 # from its reports instead of stopping the stage.
+# The kit's hold buffers (HB*xp67) fall under the platform's exclusion of
+# its xp cells. Freed for hold repair only, they give more delay a cell
+# than the buffers that it otherwise inserts, 7,378 of them after the tree
+# of run 018.
+unset_dont_use [get_lib_cells */HB*xp67*]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20} message]} {
   puts "cts: hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells */HB*xp67*]
 
 detailed_placement -max_displacement {140 140}
 optimize_mirroring

@@ -62,9 +62,20 @@ estimate_parasitics -global_routing
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
+# Setup is repaired with scan_en held low, as sign-off times the functional
+# mode. Left free, the enable tree's paths to the SE pins missed by up to
+# 314 ps after the tree (run 018), though the enable only switches between
+# shift cycles at 10 ns. Hold is repaired with it free, for the chains.
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
+# Hold buffers from the kit's HB cells, as in the tree stage
+unset_dont_use [get_lib_cells */HB*xp67*]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20} message]} {
+  puts "groute: hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells */HB*xp67*]
 
 global_route -start_incremental
 detailed_placement -max_displacement {140 140}
@@ -79,6 +90,10 @@ global_connect
 estimate_parasitics -global_routing
 source flow/common/timing_reports.tcl
 timing_reports $::env(STAGE_DIR)
+set_case_analysis 0 [get_ports scan_en]
+puts [format "functional setup at ss, scan_en low: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+report_tns -digits 1
+unset_case_analysis [get_ports scan_en]
 
 write_guides $::env(STAGE_DIR)/route.guide
 write_db $::env(STAGE_DIR)/tmu.odb

@@ -65,6 +65,11 @@ cross the channel between columns A and B at y 300 to 400 (about 12,600 of
 19,496 in the markers). Those requests can cross only in the 10 um row
 channels or in the north strip.
 
+A global route of 017b's placement with 15 passes instead of 5 ran for
+67 minutes and ended at 27,742, so the flow keeps 5 passes::
+
+    Total         24303015       3635836           14.96%            18 / 15 / 27742
+
 Run 017b became the top's outline (520 x 650 um, notch 208 x 292.5 um).
 The floorplan check passes its 14 rules on it once the south strip of the
 port rule is read from the lowest slice row instead of a fixed 50 um.

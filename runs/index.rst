@@ -321,6 +321,26 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 018
+   * - 019
+     - top
+     - clock trees by region, global route
+     - -402.7
+     - \-
+     - -86.8
+     - 153,565
+     - \-
+     - \-
+     - 019
+   * - 019b
+     - top, trial
+     - placement with cell padding
+     - -481.0
+     - -46,684
+     - -7.3
+     - \-
+     - \-
+     - \-
+     - 019
 
 2. Figures
 ==========

@@ -378,9 +378,11 @@ close $report
 # Repair
 # ----------------------------------------------------------------------------
 
-read_sdc $::env(SDC_FUNC)
+# The SDC is read once the parasitics are estimated, since the port budgets
+# count from the register nearest the mean clock arrival as it then stands.
 set_wire_rc -signal -layer M7
 estimate_parasitics -placement
+read_sdc $::env(SDC_FUNC)
 # Setup with scan_en held low, as sign-off times the functional mode. Left
 # free, the enable tree's paths to the SE pins missed by up to 314 ps at
 # the core clock (run 018), though the enable switches only between shift

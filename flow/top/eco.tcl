@@ -19,6 +19,7 @@ write_spef $::env(STAGE_DIR)/extracted.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(STAGE_DIR)/extracted.spef
 }
+read_sdc $::env(SDC_FUNC)
 
 proc eco_report {label} {
   puts [format "eco: %s setup %.1f ps, hold %.1f ps" $label \

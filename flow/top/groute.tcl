@@ -58,6 +58,11 @@ close $report
 puts "groute: overflow $overflow"
 estimate_parasitics -global_routing
 
+# The port budgets count from the register nearest the mean clock arrival.
+# Chosen before any parasitics were estimated, that register stood 170 ps
+# early, and hold repair delayed every input port (run 019).
+read_sdc $::env(SDC_FUNC)
+
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------

@@ -136,16 +136,19 @@ run.
      - Open: the top's tree meets the target within 0.3 ps on the mean of
        its core registers, but its registers spread from 482 to 746 ps, the
        slice clock pins by 163 ps, and hold misses by 127 ps at SS after
-       repair (run 013). A trial balance of the slice feed brought the pins
-       within 16 ps (run 013b). Flat timing not yet run
+       repair (run 013). With the slice feed balanced and a tree for each
+       region and clock-gate group, the target meets within 5.1 ps, the
+       slice pins within 11 ps and the registers spread from 530 to 659 ps
+       (run 019). Flat timing not yet run
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
        through a 17 um neck under the notch (about 112%).
      - Medium
      - Request pins on the slices' north edges, every slice upright, the
-       top 580 um tall with a 50 um south strip and a 22 um strip under the
-       notch, and row-1 slices fed on M7 over the slice above.
+       top 650 um tall with an 85 um south strip, a 26 um strip under the
+       notch and a 40 um west strip, and row-1 slices fed on M7 over the
+       slice above.
      - Global route of the top's floorplan with no overflow
      - Failed: the floorplan route overflows by 2,894,065 (run 005) and
        2,941,232 (run 007), vertically over the slices of rows 1 and 2. The

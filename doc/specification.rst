@@ -899,8 +899,14 @@ section is to be derived again from these figures. Both are estimates.
 --------------
 
 The core clock enters at the notch. A trunk distributes it to the eight
-slice clock pins and to the leaf trees of the hub and the south strip. Every
-top register, port registers included, is clocked at one latency target.
+slice clock pins and to one root buffer in each region, at the middle of
+the region's clock pins. Each root feeds the region's clock gates and one
+buffer for its ungated registers, and each of these nets has a tree of its
+own. One tree over the whole L put its branch points over the slices and
+spread the registers over 240 ps (run 018). Each gated and ungated group is
+delayed to the latest group of its region, and the earlier region to the
+later one, by delay buffers at the group's entry. Every top register, port
+registers included, is then clocked at one latency target.
 The target is the sum of the trunk's latency to a slice clock pin and the
 slice's own insertion delay, as the slice's run reports it. Paths between
 the levels and the paths at the port registers then see little skew. Flat
@@ -939,10 +945,15 @@ black box. The stages are listed in the following table.
        detailed placement
    * - cts
      - Clock tree and timing repair after it
+   * - groute
+     - Global routing and repair on its parasitics
    * - route
-     - Global and detailed routing
+     - Detailed routing and fill
+   * - eco
+     - Repair on extracted parasitics and routing of the changed nets
+       (the slice has two rounds)
    * - finish
-     - Fill, final database and GDS
+     - Final database, netlist, parasitics and GDS
    * - views
      - Abstract, Liberty at SS, TT and FF (one session each), netlist,
        parasitics

@@ -85,6 +85,10 @@ The global route overflows by 153,565 (run 018: 257,510)::
     M6             2504633        372929           14.89%             7 /  1 / 49871
     Total         24302718       4006731           16.49%            30 / 34 / 153565
 
+The stage's repair began from a functional setup WNS of -921.2 ps at SS
+on the global route's parasitics, with ``scan_en`` held low (2,235
+endpoints, worst at ``col1_data[157]``), and was stopped after 75 minutes.
+
 About 50,000 of the router's 65,000 markers still lie in the south strip
 between x 200 and 350. Cell area in 40 um bins of the strip is 44 to 52%
 there after placement and 49 to 59% after the tree, against 1 to 22%

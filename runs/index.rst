@@ -341,6 +341,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 019
+   * - 020
+     - top, trial
+     - placement with stream FIFO fences
+     - -800.5
+     - -169,518
+     - -7.3
+     - 217,914
+     - \-
+     - 151,692 with slices
+     - 020
 
 2. Figures
 ==========

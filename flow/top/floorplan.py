@@ -112,23 +112,7 @@ for layer in tech.getDB().getTech().getLayers():
 # registers, merge, scheduler, stream outputs and the AHB-Lite slave.
 # Synthesis flattens the top, so a module's registers are found by the
 # prefix of their names, or by the top net's name on a module output.
-# The stream FIFOs, left in the south fence, packed the strip under
-# column B to over half its area and overflowed its global route (runs 018
-# and 019). Each stream's entries therefore get a fence of their own, in
-# the lower band of the strip on either side of column B, next to that
-# stream's half of the column ports. The merge, responses and outputs keep
-# the band's middle and the strip's upper part.
-stream_band = float(os.environ["STREAM_BAND"])
-column_b_east = column_x[1] + slice_width
 regions = {
-    "stream0": {
-        "boxes": [(0.0, 0.0, column_x[1], stream_band)],
-        "cells": ["u_stream_0.*"],
-    },
-    "stream1": {
-        "boxes": [(column_b_east, 0.0, die_width, stream_band)],
-        "cells": ["u_stream_1.*"],
-    },
     "hub": {
         "boxes": [(column_x[1], slice_top, notch_x, die_height),
                   (0.0, column_top, column_x[1], die_height),
@@ -136,8 +120,7 @@ regions = {
         "cells": os.environ["HUB_CELLS"].split(),
     },
     "south": {
-        "boxes": [(column_x[1], 0.0, column_b_east, stream_band),
-                  (0.0, stream_band, die_width, row_y[0])],
+        "boxes": [(0.0, 0.0, die_width, row_y[0])],
         "cells": os.environ["SOUTH_CELLS"].split(),
     },
 }

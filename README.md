@@ -35,15 +35,18 @@ Open, each in `signoff/pending` with its figure:
   against the 22 mW that the budget assumed), and with it the slice's
   record row. Hold at FF passes by 3.4 ps, less than the margin that flat
   timing may take.
-- The top: with its repeaters placed along their nets, the placed WNS is
-  -392.1 ps at SS and the floorplan's global route overflows by 52,535
-  (run 012). After the clock tree, setup is -218.5 ps and hold -127.0 ps at
-  SS, the register tree spreads from 482 to 746 ps and the slice clock pins
-  by 163 ps, and the global route overflows by 398,185, mostly in the dense
-  south strip (run 013). A trial placement at density 0.40 took the
-  placed overflow to 40,598 (run 015), and a 70 um south strip in the same
-  outline raised it to 175,933 (run 016). Detailed routing was not started, so
-  the top has no routed database, GDS or whole sign-off run.
+- The top is not routed. Its outline is now 520 x 650 um with an 85 um
+  south strip and a 40 um west strip, which took the placed global route
+  overflow from 52,535 to 23,962 and the placed WNS at SS to -338.0 ps
+  (run 017). With a clock tree for each region and each clock-gate group,
+  the registers spread from 530 to 659 ps instead of 499 to 737 ps, and the
+  global route after the tree overflows by 153,565 instead of 257,510
+  (runs 018 and 019). The overflow lies in the south strip under column B,
+  where the stream FIFOs are packed to the placement density. A fence for
+  each stream's FIFO beside column B made the placed route worse (217,914)
+  and the placed WNS -800.5 ps (run 020), and was dropped.
+  Detailed routing was not started, so the top has no routed database,
+  GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -52,16 +55,18 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. The top's figures of runs 012
-and 013 rest on the routed slice's views of run 009, not on those of the
-slice's second ECO.
+COUNT7 checks are upper bounds, not exact counts. The top's tree stage of
+runs 018 and 019 read its SDC before it estimated parasitics, so its hold
+repair delayed the input ports; the stage now reads it after them, and
+that order has not yet run through a whole tree stage. The top's ECO stage
+(`flow/top/eco.tcl`) has not run.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
-from the flow of commit 040161b, and the top figures of runs 012 and 013
-from the flow of commit 7d76dad. Figures that rest on the typical-only SRAM
-model are estimates, and so is every top figure, since the top is timed
-through the slice's views.
+from the flow of commit 040161b, and the top figures of runs 017 to 019
+from the flow of commits c19cb49 and ba35f1c. Figures that rest on the
+typical-only SRAM model are estimates, and so is every top figure, since
+the top is timed through the slice's views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,10 +84,10 @@ through the slice's views.
 | Slice IR drop | <= 0.5% | 0.675% (VSS), 37.7 mW | run 014 (open) |
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
-| Top outline and notch | L, notch 40% x 45% | 470 x 580 um, notch 188 x 261 um | run 007 |
-| Top floorplan route | no overflow | 52,535 placed, 398,185 after the clock tree | runs 012, 013 (open) |
-| Top setup WNS at SS | >= 0 ps | -392.1 ps placed, -218.5 ps after the clock tree | runs 012, 013 (open) |
-| Top clock latency target (R8) | one target for every top register | mean within 0.3 ps, registers 482 to 746 ps, slice pins spread 163 ps | run 013 (open) |
+| Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
+| Top floorplan route | no overflow | 23,962 placed, 153,565 after the clock tree | runs 017, 019 (open) |
+| Top setup WNS at SS | >= 0 ps | -338.0 ps placed | run 017 (open) |
+| Top clock latency target (R8) | one target for every top register | mean within 5.1 ps, registers 530 to 659 ps, slice pins within 11 ps | run 019 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |

@@ -156,8 +156,10 @@ run.
        the overflow is 1,521,090 (run 010),
        and 52,535 once the repeaters stand along their nets (run 012). After
        the clock tree it is 398,185, mostly in the south strip (run 013),
-       and a placement at density 0.40 gives 40,598 (run 015).
-       Open
+       and a placement at density 0.40 gives 40,598 (run 015). In the
+       520 x 650 um outline the placed route overflows by 23,962 (run 017)
+       and the route after the region trees by 153,565, under column B in
+       the south strip (run 019). Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%

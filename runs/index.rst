@@ -356,13 +356,15 @@ the last column give the tool's own lines, the diagnosis and the fix.
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of ``build/top/place/tmu.odb`` (run 012, on the routed slice's
-views of run 009, placed WNS -392.1 ps). It shows the L-shaped top with the
-eight slices, four in column A and two in each of columns B and C, the
-notch at the north-east, the hub beside the notch and the south strip, with
-the top's power grid drawn over them. The stream FIFOs and the response
-logic form the dense area of the south strip under column B, where the
-global route of run 013 overflows most.
+the DEF of ``build/top/place/tmu.odb`` (run 017b, on the routed slice's
+views of run 014, placed WNS -338.0 ps). It shows the L-shaped top in its
+520 x 650 um box, with the eight slices, four in column A and two in each
+of columns B and C, the notch at the north-east, the hub beside the notch,
+the west strip and the south strip, with the top's power grid drawn over
+them. The stream FIFOs, the merge and the response logic form the dense
+area of the south strip under column B, where the global route overflows
+most after the clock tree (run 019), while the strip's two ends stay
+nearly empty.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

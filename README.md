@@ -9,7 +9,7 @@ the field descriptors and stall counters. The block is implemented on ASAP7
 at 1.0 GHz as an L-shaped top (`tmu`) over eight placements of one hardened
 slice (`tmu_slice`, eight 256x64 SRAMs each).
 
-![Placed top level: slices in three columns, the hash unit's notch at the north-east](runs/figures/tmu_placed.png)
+![Placed top level (run 017b): slices in three columns, the hash unit's notch at the north-east, the stream logic packed under column B](runs/figures/tmu_placed.png)
 
 ## Status
 

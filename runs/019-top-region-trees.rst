@@ -69,12 +69,18 @@ worst were the build port's inputs::
             -176.9   slack (VIOLATED)
 
 The port budgets count from the register nearest the mean clock arrival,
-which the SDC chooses when it is read. The stage read it before it
-estimated the parasitics of its repair, and the register chosen then
-stood 170 ps early, so hold repair delayed every input port. Hold repair
-inserted 10,724 buffers and ended at -93.9 ps. The SDC is now read after
-the parasitics are estimated in the tree stage, and once more after them
-in the global route and ECO stages.
+midway between its early and late arrival. A hold check from an input
+port therefore launches at that register's early arrival (435.9 ps) and
+captures at the port register's late one (599.8 ps). The 5% derates on a
+600 ps tree make about 70 ps of the difference, and the rest comes from
+the hub's registers, which the region balance delayed by 77 ps to meet the
+south. Hold repair inserted 10,724 buffers and ended at -93.9 ps.
+
+The stage read its SDC before it estimated the parasitics of its repair,
+so the reference register was chosen on stale arrivals. The SDC is now
+read after them in the tree stage, and once more after them in the
+global route and ECO stages. Run 021 shows that this moves the launch by
+14 ps only.
 
 3. Global route
 ===============

@@ -351,6 +351,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 151,692 with slices
      - 020
+   * - 021
+     - top
+     - clock trees by region, global route
+     - -423.9
+     - \-
+     - -72.2
+     - 152,205
+     - \-
+     - \-
+     - 021
 
 2. Figures
 ==========

@@ -1,0 +1,62 @@
+..
+   ============================================================================
+   021-top-tree-sdc-order.rst
+   Top tree stage with the SDC read after parasitics
+   ============================================================================
+
+==========================================================
+Run 021: Top Tree Stage with the SDC Read After Parasitics
+==========================================================
+
+This run repeated the tree stage and the global route of run 019 on the
+placement of run 017b, with the committed flow: region trees, setup repair
+with ``scan_en`` low, HB cells for hold, and the SDC read after the
+parasitics of the repair are estimated. It ran with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 019
+     - Run 021
+   * - Hold endpoints before repair
+     - 11,021
+     - 11,009
+   * - Worst hold before repair at SS (ps)
+     - -176.9
+     - -163.2
+   * - Hold buffers inserted
+     - 10,724
+     - 10,697
+   * - Hold after repair at SS, FF (ps)
+     - -73.7, -86.8
+     - -54.4, -72.2
+   * - Global route overflow after the tree
+     - 153,565
+     - 152,205
+
+The worst hold path is still an input port. Its launch is the reference
+register's early arrival at SS, 454.5 ps, through four of the group
+balance's delay buffers and a clock gate of stream 0, and its capture the
+hub register's late arrival, 598.8 ps, through the region balance's four
+delay buffers::
+
+    clk,u_stream_0.entry[3170]/CLK ss max 526.015198 min 278.914062
+    mean ss 489.18772040920067 ff 300.1861050314191
+      0.0  454.5 ^ input external delay
+     1.2  598.8 ^ u_build_port.input_data[2]/CLK (SDFHx1_ASAP7_75t_L)
+            -163.2   slack (VIOLATED)
+
+The reference register sits at the mean of 489 ps (midway between early
+and late), but the hub's port registers arrive about 75 ps after it, and
+the early and late arrivals of a 600 ps tree differ by about 70 ps. Both
+need a shallower tree, with the hub's registers at the mean instead of
+delayed to the south's.
+
+A trial of routability-driven global placement (021b), with the global
+route's guard layer, did not converge. Its ten routability passes left the
+top 2% of congestion at about 1.175 and inflated the south fence's cells by
+0.3%, so the placer saw little of the strip's congestion. It was stopped
+after 3,100 iterations.
+
+Detailed routing was not started.

@@ -40,8 +40,8 @@ Open, each in `signoff/pending` with its figure:
   overflow from 52,535 to 23,962 and the placed WNS at SS to -338.0 ps
   (run 017). With a clock tree for each region and each clock-gate group,
   the registers spread from 530 to 659 ps instead of 499 to 737 ps, and the
-  global route after the tree overflows by 153,565 instead of 257,510
-  (runs 018 and 019). The overflow lies in the south strip under column B,
+  global route after the tree overflows by 152,205 instead of 257,510
+  (runs 018, 019 and 021). The overflow lies in the south strip under column B,
   where the stream FIFOs are packed to the placement density. A fence for
   each stream's FIFO beside column B made the placed route worse (217,914)
   and the placed WNS -800.5 ps (run 020), and was dropped.
@@ -55,16 +55,16 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. The top's tree stage of
-runs 018 and 019 read its SDC before it estimated parasitics, so its hold
-repair delayed the input ports; the stage now reads it after them, and
-that order has not yet run through a whole tree stage. The top's ECO stage
-(`flow/top/eco.tcl`) has not run.
+COUNT7 checks are upper bounds, not exact counts. The top's clock tree is about 600 ps deep, so the
+5% derates alone leave input-port paths about 70 ps short of hold, and the
+port registers stand about 75 ps after the mean arrival that their budgets
+count from. Hold repair inserted about 10,700 buffers after the tree
+(runs 019 and 021). The top's ECO stage (`flow/top/eco.tcl`) has not run.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
-from the flow of commit 040161b, and the top figures of runs 017 to 019
-from the flow of commits c19cb49 and ba35f1c. Figures that rest on the
+from the flow of commit 040161b, and the top figures of runs 017 to 021
+from the flow of commits c19cb49 to 0203a71. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -85,7 +85,7 @@ the top is timed through the slice's views.
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
-| Top floorplan route | no overflow | 23,962 placed, 153,565 after the clock tree | runs 017, 019 (open) |
+| Top floorplan route | no overflow | 23,962 placed, 152,205 after the clock tree | runs 017, 021 (open) |
 | Top setup WNS at SS | >= 0 ps | -338.0 ps placed | run 017 (open) |
 | Top clock latency target (R8) | one target for every top register | mean within 5.1 ps, registers 530 to 659 ps, slice pins within 11 ps | run 019 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |

@@ -37,16 +37,16 @@ Open, each in `signoff/pending` with its figure:
   timing may take.
 - The top is not routed. Its outline is now 520 x 650 um with an 85 um
   south strip and a 40 um west strip, which took the placed global route
-  overflow from 52,535 to 23,962 and the placed WNS at SS to -338.0 ps
-  (run 017). With a clock tree for each region and each clock-gate group,
-  the registers spread from 530 to 659 ps instead of 499 to 737 ps, and the
-  global route after the tree overflows by 152,205 instead of 257,510
-  (runs 018, 019 and 021). The overflow lies in the south strip under column B,
+  overflow from 52,535 to 23,962 and the placed WNS at SS to -338.0 ps (run
+  017). With a clock tree for each region and each clock-gate group, the
+  registers spread from 530 to 659 ps instead of 499 to 737 ps, and the
+  global route after the tree overflows by 152,205 instead of 257,510 (runs
+  018, 019 and 021). The overflow lies in the south strip under column B,
   where the stream FIFOs are packed to the placement density. A fence for
   each stream's FIFO beside column B made the placed route worse (217,914)
-  and the placed WNS -800.5 ps (run 020), and was dropped.
-  Detailed routing was not started, so the top has no routed database,
-  GDS or whole sign-off run.
+  and the placed WNS -800.5 ps (run 020), and was dropped. Detailed routing
+  was not started, so the top has no routed database, GDS or whole sign-off
+  run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -55,11 +55,12 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. The top's clock tree is about 600 ps deep, so the
-5% derates alone leave input-port paths about 70 ps short of hold, and the
-port registers stand about 75 ps after the mean arrival that their budgets
-count from. Hold repair inserted about 10,700 buffers after the tree
-(runs 019 and 021). The top's ECO stage (`flow/top/eco.tcl`) has not run.
+COUNT7 checks are upper bounds, not exact counts. The top's clock tree is
+about 600 ps deep, so the 5% derates alone leave input-port paths about 70
+ps short of hold, and the port registers stand about 75 ps after the mean
+arrival that their budgets count from. Hold repair inserted about 10,700
+buffers after the tree (runs 019 and 021). The top's ECO stage
+(`flow/top/eco.tcl`) has not run.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
@@ -111,7 +112,7 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make bench` | The testbench on the RTL through sign-off |
 | `make` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each and the project's own checks |
-| `make slice-place`, `make top-place`, `make top-cts` | The flow of each level through placement, and the top's clock tree |
+| `make slice-place`, `make top-place`, `make top-cts`, `make top-groute` | The flow of each level through placement, and the top's clock tree and global route |
 | `make slice-route`, `make slice-gds` | The slice's clock tree, routing and GDS |
 | `make slice-scan-shift` | Shift simulation through every chain of the placed slice |
 | `make reset-xcheck` | Four-state reset simulation in Icarus |

@@ -49,9 +49,25 @@ delay buffers::
 
 The reference register sits at the mean of 489 ps (midway between early
 and late), but the hub's port registers arrive about 75 ps after it, and
-the early and late arrivals of a 600 ps tree differ by about 70 ps. Both
-need a shallower tree, with the hub's registers at the mean instead of
-delayed to the south's.
+the early and late arrivals of the tree differ by about 70 ps.
+
+The stage's balance loops measured the registers at 608.9 ps (late, mean)
+and the regions at 599.4 and 583.9 ps. The saved database, read afresh with
+the flow's wire settings after repair, gives a late mean of 524.9 ps over
+16,220 registers, most of them between 475 and 525 ps::
+
+    mean mid ss 489.18772040920067
+    late mean 524.8856708020952 over 16220
+    475 2854
+    500 7431
+    525 2342
+    550 1586
+    575 1320
+
+So the balance worked on arrivals about 80 ps later than those that the
+port budgets count from, and it delayed the hub by 77 ps to meet a south
+that is not as late. The next tree stage should balance on the parasitics
+and settings of its repair, and hold the port registers at the mean.
 
 A trial of routability-driven global placement (021b), with the global
 route's guard layer, did not converge. Its ten routability passes left the

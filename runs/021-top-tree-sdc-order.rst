@@ -75,4 +75,13 @@ top 2% of congestion at about 1.175 and inflated the south fence's cells by
 0.3%, so the placer saw little of the strip's congestion. It was stopped
 after 3,100 iterations.
 
-Detailed routing was not started.
+The global route stage warns of single-pin nets on the wires
+``u_reset.slice_stage[0..7]``, ``u_reset.south_stage`` and seven of
+``u_request_repeater.flush_stage``. Synthesis merged the registers behind
+them with ``u_reset.hub_stage`` and the first flush stage, though the wires
+carry keep, so one register drives all eight slices' ``rst_n``::
+
+    [WARNING RSZ-0104] Net u_reset.slice_stage\[5\] only has one pin. Check if it is intended to be dangling.
+
+The stage's repair was stopped before it ended. Detailed routing was not
+started.

@@ -60,7 +60,11 @@ about 600 ps deep, so the 5% derates alone leave input-port paths about 70
 ps short of hold, and the port registers stand about 75 ps after the mean
 arrival that their budgets count from. Hold repair inserted about 10,700
 buffers after the tree (runs 019 and 021). The top's ECO stage
-(`flow/top/eco.tcl`) has not run.
+(`flow/top/eco.tcl`) has not run. Synthesis merges the registers behind
+`u_reset.slice_stage`, `u_reset.south_stage` and
+`u_request_repeater.flush_stage` into one register each, though their wires
+carry keep, so one hub register drives every slice's `rst_n` and request
+flush (the global route stage reports the kept wires as single-pin nets).
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures

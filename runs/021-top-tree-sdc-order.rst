@@ -66,8 +66,17 @@ the flow's wire settings after repair, gives a late mean of 524.9 ps over
 
 So the balance worked on arrivals about 80 ps later than those that the
 port budgets count from, and it delayed the hub by 77 ps to meet a south
-that is not as late. The next tree stage should balance on the parasitics
-and settings of its repair, and hold the port registers at the mean.
+that is not as late. The same database gives different register means
+with different wire settings, so part of the clock network is estimated
+with the signal wires' resistance, not the clock's::
+
+    platform signal rc, clock M5: 608.2 over 16220
+    signal M7, clock M5: 524.9 over 16220
+    signal M7, clock M2: 564.8 over 16220
+
+The balance and latency target ran with the platform's signal setting, and
+the repair after them with M7. The next tree stage should balance with the
+wire settings of its repair, and hold the port registers at the mean.
 
 A trial of routability-driven global placement (021b), with the global
 route's guard layer, did not converge. Its ten routability passes left the

@@ -361,6 +361,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 021
+   * - 022
+     - top
+     - clock trees by region
+     - -478.9
+     - \-
+     - -64.7
+     - \-
+     - \-
+     - \-
+     - 022
 
 2. Figures
 ==========

@@ -148,7 +148,12 @@ foreach region $regions {
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 
+# Part of the clock network is estimated with the signal wires' setting.
+# The balance and the latency target use the same setting as the repair
+# after them, M7: with the platform's signal setting they saw the
+# registers 80 ps later than the repair did (run 021).
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+set_wire_rc -signal -layer M7
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   {*}$::env(CTS_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end]
 

@@ -201,7 +201,7 @@ signoff: slice-signoff top-signoff
 
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)
 
-top-picture: build/top/place/tmu.odb
+top-picture: $(TOP_BUILD)/place/tmu.odb
 	mkdir -p build/pictures
 	echo "read_db $<; write_def build/pictures/tmu_place.def" > build/pictures/write_def.tcl
 	$(OPENROAD) build/pictures/write_def.tcl

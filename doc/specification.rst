@@ -771,9 +771,12 @@ following table shows.
      - Lane and build inputs, dispatch, credit counters, repeaters, shadow
        registers, clock entry
    * - South strip
-     - y 0 to 84.9, full width
-     - Response registers and column merge, scheduler, stream outputs, and
-       the AHB-Lite slave and crossings at the west end
+     - y 0 to 84.9, full width, outside the stream band
+     - Response registers and column merge, scheduler, and the AHB-Lite
+       slave and crossings at the west end
+   * - Stream band
+     - y 0 to 56 over the column ports, x 86.8 to 456.4
+     - Stream outputs, FIFOs and skid buffers
    * - West strip
      - x 0 to 39.7 and y 84.9 to 588.7, outside both regions
      - Repeaters, and the vertical routes of column A on M3, M5 and M7
@@ -795,7 +798,9 @@ The top's ports are placed on the edges given in the following table.
    * - ``hash0_*``, ``hash1_*``, ``build_*``, ``clk``, ``rst_n``
      - Inner edges of the notch, near its inner corner
    * - ``col0_*``, ``col1_*``, ``scan_*``
-     - South edge, with the column-writer ports centred under column B
+     - South edge, with the column-writer ports centred under column B and
+       spread over 369.6 um, the two streams' bits side by side in beat
+       order, and the scan ports at either end
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - West edge, within the south strip
 
@@ -900,12 +905,14 @@ section is to be derived again from these figures. Both are estimates.
 
 The core clock enters at the notch. A trunk distributes it to the eight
 slice clock pins and to one root buffer in each region, at the middle of
-the region's clock pins. Each root feeds the region's clock gates and one
-buffer for its ungated registers, and each of these nets has a tree of its
-own. One tree over the whole L put its branch points over the slices and
-spread the registers over 240 ps (run 018). Each gated and ungated group is
-delayed to the latest group of its region, and the earlier region to the
-later one, by delay buffers at the group's entry. Every top register, port
+the region's clock pins. One tree over the whole L put its branch points
+over the slices and spread the registers over 240 ps (run 018). Each clock
+gate is split into copies of at most 16 registers, each beside its
+registers, and each region has one tree over its registers and gate
+copies, so that gated and ungated registers share the tree down to its
+leaves. A gated group that arrives early is delayed to its region's
+ungated registers, and the earlier region to the later one, by delay
+buffers at the group's entry. Every top register, port
 registers included, is then clocked at one latency target.
 The target is the sum of the trunk's latency to a slice clock pin and the
 slice's own insertion delay, as the slice's run reports it. Paths between

@@ -371,20 +371,88 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 022
+   * - 023
+     - top, trial
+     - placement, spread column ports, north repeaters
+     - -509.6
+     - -220,070
+     - -7.3
+     - 47,090
+     - \-
+     - \-
+     - 023
+   * - 023c
+     - top, trial
+     - clock trees with split gates (017b placement)
+     - -388.6
+     - \-
+     - -36.4
+     - \-
+     - \-
+     - \-
+     - 023
+   * - 024a
+     - top, trial
+     - placement, spread column ports
+     - -489.7
+     - -62,433
+     - -7.3
+     - 26,771
+     - \-
+     - \-
+     - 024
+   * - 024b
+     - top, trial
+     - placement, north repeaters
+     - -575.1
+     - -106,870
+     - -7.3
+     - 36,851
+     - \-
+     - \-
+     - 024
+   * - 024d
+     - top, trial
+     - clock trees, gate copies without trees (017b placement)
+     - -378.6
+     - \-
+     - +5.6
+     - \-
+     - \-
+     - \-
+     - 024
+   * - 025
+     - top
+     - placement, spread column ports, stream band
+     - -455.0
+     - -55,426
+     - -7.3
+     - 20,676
+     - \-
+     - \-
+     - 025
+   * - 025
+     - top
+     - clock trees with split gates, global route; WNS after the tree, scan_en low
+     - -104.8
+     - -22,911
+     - +8.0
+     - 23,754
+     - \-
+     - \-
+     - 025
 
 2. Figures
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of ``build/top/place/tmu.odb`` (run 017b, on the routed slice's
-views of run 014, placed WNS -338.0 ps). It shows the L-shaped top in its
-520 x 650 um box, with the eight slices, four in column A and two in each
-of columns B and C, the notch at the north-east, the hub beside the notch,
-the west strip and the south strip, with the top's power grid drawn over
-them. The stream FIFOs, the merge and the response logic form the dense
-area of the south strip under column B, where the global route overflows
-most after the clock tree (run 019), while the strip's two ends stay
-nearly empty.
+the DEF of the placed top of run 025 (``make top-picture``), on the routed
+slice's views of run 014. It shows the L-shaped top in its 520 x 650 um
+box, with the eight slices, four in column A and two in each of columns B
+and C, the notch at the north-east, the hub beside the notch, the west
+strip and the south strip, with the top's power grid drawn over them. The
+stream outputs form the dense band in the south strip's lower part, over
+the column ports, with the response registers and merge above them.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

@@ -31,6 +31,83 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $slice_pins] slice clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gate split
+# ----------------------------------------------------------------------------
+
+# A clock gate that fed a whole FIFO entry or build line got a tree of its
+# own from the region root, so its registers shared only the root with the
+# registers that write them. The 5% derates on those separate branches
+# then made hold miss at about 11,000 endpoints, mostly the FIFO entries
+# (runs 019 to 022). Each gate is therefore split into copies of at most
+# CLOCK_GATE_SINKS registers, each copy at its registers' centre, and the
+# copies are leaves of their region's tree beside the ungated registers.
+proc location_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set split_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[location_of $iterm]]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  $gate swapMaster $gate_master
+  set clusters [split_by_place $sinks $::env(CLOCK_GATE_SINKS)]
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
+    set copy $gate
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr split_count
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: clock gates split into $split_count more copies"
+
+# ----------------------------------------------------------------------------
 # Region roots
 # ----------------------------------------------------------------------------
 
@@ -38,10 +115,8 @@ puts "cts: [llength $slice_pins] slice clock pins held off the tree"
 # between the hub and the south strip, and reached some south leaves from a
 # north branch through 300 um of repeaters. Its registers spread from 498 to
 # 737 ps and hold repair then added 7,378 buffers (run 018). Each region
-# therefore gets a root buffer at the middle of its clock pins. The root
-# feeds the region's clock gates and one more buffer, which feeds its
-# ungated registers, so that each gated and ungated group can be balanced
-# from its own entry pin.
+# therefore gets a root buffer at the middle of its clock pins, and one
+# tree over its registers and clock gate copies.
 set root_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) end]]
 set south_top [ord::microns_to_dbu $::env(SOUTH_STRIP)]
 set regions {south hub}
@@ -99,17 +174,11 @@ foreach region $regions {
   set registers [dict get $register_pins $region]
   set region_net [clock_buffer clock_root_$region $root_master $clock_net clock_$region \
                     [centre_of [concat $gates $registers]]]
-  set register_net [clock_buffer clock_registers_$region $root_master $region_net \
-                      clock_${region}_registers [centre_of $registers]]
-  foreach iterm $gates {
+  foreach iterm [concat $gates $registers] {
     $iterm disconnect
     $iterm connect $region_net
   }
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $register_net
-  }
-  lappend tree_nets clock_$region clock_${region}_registers
+  lappend tree_nets clock_$region
   puts "cts: $region root with [llength $gates] clock gates and [llength $registers] registers"
 }
 
@@ -117,7 +186,9 @@ foreach region $regions {
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Each clock gate's group, as it stands before the tree
+# Each clock gate's group. A gate copy drives its registers without a tree
+# of its own: with one, hold repair stopped at -36.4 ps at FF after 10,051
+# buffers, and without, hold met after 9,500 (runs 023 and 024).
 set gate_groups {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -125,7 +196,6 @@ foreach inst [$block getInsts] {
     if {$gated eq "NULL"} {
       continue
     }
-    lappend tree_nets [$gated getName]
     set sinks {}
     foreach iterm [$gated getITerms] {
       if {[$iterm isInputSignal]} {
@@ -139,12 +209,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set ungated {}
 foreach region $regions {
-  set sinks {}
-  foreach iterm [dict get $register_pins $region] {
-    lappend sinks [$iterm getName]
-  }
-  lappend gate_groups [list clock_registers_$region/A $sinks $region]
+  dict set ungated $region [lmap iterm [dict get $register_pins $region] {$iterm getName}]
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 
@@ -243,10 +310,12 @@ detailed_placement -max_displacement {140 140}
 # Group and region balance
 # ----------------------------------------------------------------------------
 
-# Each clock gate's group and each region's ungated registers are brought
-# within one delay buffer of the latest group of their region, by delay
-# buffers in front of the group's entry pin. The regions then meet each
-# other by delay buffers in front of the earlier region's root.
+# Each clock gate's group is brought within one delay buffer of its
+# region's ungated registers by delay buffers in front of the gate. A late
+# group stays late. Moving its gate one level up the tree, to the input of
+# the buffer that drove it, took the latest group from 553 to 615 ps (run
+# 024). The regions then meet each other by delay buffers in front of the
+# earlier region's root.
 proc group_mean {sinks} {
   set sum 0.0
   set count 0
@@ -272,7 +341,10 @@ proc delay_pin {pin_name name} {
 
 for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
   estimate_parasitics -placement
-  set latest [dict create south 0.0 hub 0.0]
+  set reference {}
+  foreach region $regions {
+    dict set reference $region [group_mean [dict get $ungated $region]]
+  }
   set timed {}
   set means {}
   foreach group $gate_groups {
@@ -286,18 +358,22 @@ for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
     }
     lappend timed $group
     lappend means $mean
-    dict set latest $region [expr {max([dict get $latest $region], $mean)}]
   }
   set delayed 0
+  set late 0
   foreach group $timed mean $means {
     lassign $group entry sinks region
-    if {[dict get $latest $region] - $mean > $::env(CLOCK_DELAY_STEP_PS)} {
+    set offset [expr {$mean - [dict get $reference $region]}]
+    if {$offset < -$::env(CLOCK_DELAY_STEP_PS)} {
       delay_pin $entry clock_group_delay_${delayed}_$round
       incr delayed
+    } elseif {$offset > $::env(CLOCK_DELAY_STEP_PS)} {
+      incr late
     }
   }
-  puts [format "cts: groups from %.1f to %.1f ps, %d delayed" \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $delayed]
+  puts [format "cts: gated groups from %.1f to %.1f ps, ungated south %.1f ps, hub %.1f ps, %d delayed, %d late" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [dict get $reference south] [dict get $reference hub] $delayed $late]
   if {!$delayed} {
     break
   }
@@ -306,7 +382,7 @@ for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
 for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
   estimate_parasitics -placement
   foreach region $regions {
-    set sinks {}
+    set sinks [dict get $ungated $region]
     foreach group $gate_groups {
       if {[lindex $group 2] eq $region} {
         lappend sinks {*}[lindex $group 1]

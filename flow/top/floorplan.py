@@ -104,12 +104,34 @@ for layer in tech.getDB().getTech().getLayers():
                                  dbu(die_width), dbu(die_height))
 
 # ----------------------------------------------------------------------------
+# Column port span
+# ----------------------------------------------------------------------------
+
+def pitch_of(layer_name):
+    return tech.getDB().getTech().findLayer(layer_name).getPitch() / block.getDbUnitsPerMicron()
+
+
+def centred(count, step_tracks, layer_name, middle):
+    return middle - count * step_tracks * pitch_of(layer_name) / 2
+
+
+stream_step = int(os.environ["STREAM_PORT_TRACKS"])
+stream_count = sum(1 for term in block.getBTerms() if fnmatch.fnmatchcase(term.getName(), "col[01]_*"))
+stream_start = centred(stream_count, stream_step, "M5", column_x[1] + slice_width / 2)
+stream_end = stream_start + stream_count * stream_step * pitch_of("M5")
+assert stream_start > west_strip / 2 and stream_end < die_width - west_strip / 2, "column ports leave no room for scan"
+stream_band = float(os.environ["STREAM_BAND"])
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 
 # The hub holds the lane and build inputs, dispatch, credits, repeaters,
 # shadow registers and clock entry. The south strip holds the response
-# registers, merge, scheduler, stream outputs and the AHB-Lite slave.
+# registers, merge, scheduler, stream outputs and the AHB-Lite slave. The
+# stream outputs get the strip's lower part over the column ports, since
+# global placement otherwise packed the whole strip's logic into its upper
+# third, beside the slices' beat pins, and left the rest empty (run 023).
 # Synthesis flattens the top, so a module's registers are found by the
 # prefix of their names, or by the top net's name on a module output.
 regions = {
@@ -119,8 +141,14 @@ regions = {
                   (column_x[1], slice_top, die_width, notch_y)],
         "cells": os.environ["HUB_CELLS"].split(),
     },
+    "stream": {
+        "boxes": [(stream_start, 0.0, stream_end, stream_band)],
+        "cells": ["u_stream_*"],
+    },
     "south": {
-        "boxes": [(0.0, 0.0, die_width, row_y[0])],
+        "boxes": [(0.0, 0.0, stream_start, row_y[0]),
+                  (stream_end, 0.0, die_width, row_y[0]),
+                  (stream_start, stream_band, stream_end, row_y[0])],
         "cells": os.environ["SOUTH_CELLS"].split(),
     },
 }
@@ -191,10 +219,6 @@ def terms_matching(patterns):
 placed = set()
 
 
-def pitch_of(layer_name):
-    return tech.getDB().getTech().findLayer(layer_name).getPitch() / block.getDbUnitsPerMicron()
-
-
 def place_row(terms, layer_name, edge, start, step_tracks):
     """Puts terms on one edge, every step_tracks tracks from start upward."""
     axis, position, inward = edge
@@ -217,10 +241,6 @@ def place_row(terms, layer_name, edge, start, step_tracks):
     print(f"{len(terms):4d} ports on {layer_name}, {axis} = {position:g}, from {start:.3f} over {span:.1f} um")
 
 
-def centred(count, step_tracks, layer_name, middle):
-    return middle - count * step_tracks * pitch_of(layer_name) / 2
-
-
 #          axis  position  inward
 notch_south = ("y", notch_y, -1)
 notch_west  = ("x", notch_x, -1)
@@ -235,13 +255,22 @@ place_row(lanes, "M5", notch_south, notch_x + corner_gap, 4)
 build_port = terms_matching(["build_*"])
 place_row(build_port, "M4", notch_west, notch_y + corner_gap, 4)
 
-# Column-batch streams centred under column B, scan on either side.
-streams = terms_matching(["col0_*", "col1_*"])
-place_row(streams, "M5", south_edge, centred(len(streams), 4, "M5", column_x[1] + slice_width / 2), 4)
+# Column-batch streams centred under column B and spread along the south
+# edge, the two streams' bits side by side in beat order with the handshakes
+# in the middle. Packed under column B alone, the output FIFOs crowded the
+# strip there to about half its area and its global route overflowed.
+# Scan sits at either end.
+stream_data = sorted(terms_matching(["col0_data*", "col1_data*"]),
+                     key=lambda term: (bit_order(term)[1], bit_order(term)[0]))
+half = len(stream_data) // 2
+streams = (stream_data[:half]
+           + terms_matching(["col0_valid", "col1_valid", "col0_ready", "col1_ready"])
+           + stream_data[half:])
+place_row(streams, "M5", south_edge, stream_start, stream_step)
 scan_inputs = terms_matching(["scan_en", "scan_in*"])
-place_row(scan_inputs, "M5", south_edge, centred(len(scan_inputs), 3, "M5", column_x[0] + slice_width / 2), 3)
+place_row(scan_inputs, "M5", south_edge, centred(len(scan_inputs), 3, "M5", stream_start / 2), 3)
 scan_outputs = terms_matching(["scan_out*"])
-place_row(scan_outputs, "M5", south_edge, centred(len(scan_outputs), 3, "M5", column_x[2] + slice_width / 2), 3)
+place_row(scan_outputs, "M5", south_edge, centred(len(scan_outputs), 3, "M5", (stream_end + die_width) / 2), 3)
 
 # AHB-Lite and the fabric clock on the west edge, inside the south strip.
 fabric = terms_matching(["hclk", "hresetn", "ahb_*"])

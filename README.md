@@ -9,7 +9,7 @@ the field descriptors and stall counters. The block is implemented on ASAP7
 at 1.0 GHz as an L-shaped top (`tmu`) over eight placements of one hardened
 slice (`tmu_slice`, eight 256x64 SRAMs each).
 
-![Placed top level (run 017b): slices in three columns, the hash unit's notch at the north-east, the stream logic packed under column B](runs/figures/tmu_placed.png)
+![Placed top level (run 025): slices in three columns, the hash unit's notch at the north-east, the stream outputs in a band over the spread column ports](runs/figures/tmu_placed.png)
 
 ## Status
 
@@ -35,18 +35,20 @@ Open, each in `signoff/pending` with its figure:
   against the 22 mW that the budget assumed), and with it the slice's
   record row. Hold at FF passes by 3.4 ps, less than the margin that flat
   timing may take.
-- The top is not routed. Its outline is now 520 x 650 um with an 85 um
-  south strip and a 40 um west strip, which took the placed global route
-  overflow from 52,535 to 23,962 and the placed WNS at SS to -338.0 ps (run
-  017). With a clock tree for each region and each clock-gate group, the
-  registers spread from 530 to 659 ps instead of 499 to 737 ps, and the
-  global route after the tree overflows by 152,205 instead of 257,510 (runs
-  018, 019 and 021). The overflow lies in the south strip under column B,
-  where the stream FIFOs are packed to the placement density. A fence for
-  each stream's FIFO beside column B made the placed route worse (217,914)
-  and the placed WNS -800.5 ps (run 020), and was dropped. Detailed routing
-  was not started, so the top has no routed database, GDS or whole sign-off
-  run.
+- The top is not routed. Its outline is 520 x 650 um with an 85 um south
+  strip and a 40 um west strip (run 017). The column ports are now spread
+  over 369.6 um of the south edge, centred under column B, and the stream
+  outputs have a band of their own over them, which cleared the south
+  strip's overflow: the global route overflows by 20,676 at placement and by
+  23,754 after the clock tree, against 23,962 and 152,205 before (runs 017,
+  021 and 025). What is left lies beside column A, horizontal on M6, where
+  the requests and build data of `u_slice_0` and `u_slice_1` leave the hub
+  through a 10 um row channel. A fence that moved column A's repeaters into
+  the north strip made the route worse (runs 023 and 024b) and was dropped.
+  Setup after the tree's repair misses by 104.8 ps at SS (scan_en low), and
+  the repair on the global route's parasitics had not finished when this
+  landing was made. Detailed routing was not started, so the top has no
+  routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -55,11 +57,12 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. The top's clock tree is
-about 600 ps deep, so the 5% derates alone leave input-port paths about 70
-ps short of hold, and the port registers stand about 75 ps after the mean
-arrival that their budgets count from. Hold repair inserted about 10,700
-buffers after the tree (runs 019 and 021). The top's ECO stage
+COUNT7 checks are upper bounds, not exact counts. Each clock gate of the top is split into copies of at most 16 registers
+that hang on their region's tree, which made the tree about 50 ps shallower
+(549 ps) and met hold after the tree with 8,807 buffers instead of about
+12,000 (runs 022 to 025). Some gated groups still arrive up to 100 ps after
+the ungated registers (the snapshot gate's single-register copies the
+latest), and the flow has no step that makes a late group earlier. The top's ECO stage
 (`flow/top/eco.tcl`) has not run. Synthesis merges the registers behind
 `u_reset.slice_stage`, `u_reset.south_stage` and
 `u_request_repeater.flush_stage` into one register each, though their wires
@@ -68,8 +71,9 @@ flush (the global route stage reports the kept wires as single-pin nets).
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
-from the flow of commit 040161b, and the top figures of runs 017 to 021
-from the flow of commits c19cb49 to 0203a71. Figures that rest on the
+from the flow of commit 040161b, the top figures of runs 017 to 022
+from the flow of commits c19cb49 to 3097183, and those of runs 023 to 025
+from the flow of the commit that records them. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -90,9 +94,10 @@ the top is timed through the slice's views.
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
-| Top floorplan route | no overflow | 23,962 placed, 152,205 after the clock tree | runs 017, 021 (open) |
-| Top setup WNS at SS | >= 0 ps | -338.0 ps placed | run 017 (open) |
-| Top clock latency target (R8) | one target for every top register | mean within 5.1 ps, registers 530 to 659 ps, slice pins within 11 ps | run 019 (open) |
+| Top floorplan route | no overflow | 20,676 placed, 23,754 after the clock tree | run 025 (open) |
+| Top setup WNS at SS | >= 0 ps | -455.0 ps placed (scan_en free), -104.8 ps after the tree's repair (scan_en low) | run 025 (open) |
+| Top hold after the tree | >= 0 ps | +8.0 ps at SS, +8.4 ps at FF, 8,807 hold buffers | run 025 |
+| Top clock latency target (R8) | one target for every top register | mean within 7.5 ps (549.3 ps), slice pins within 11 ps | run 025 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |

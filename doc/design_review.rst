@@ -139,7 +139,9 @@ run.
        repair (run 013). With the slice feed balanced and a tree for each
        region and clock-gate group, the target meets within 5.1 ps, the
        slice pins within 11 ps and the registers spread from 530 to 659 ps
-       (run 019). Flat timing not yet run
+       (run 019). With the clock gates split onto the region trees, the
+       target meets within 7.5 ps at 549.3 ps and hold meets after the tree
+       (run 025). Flat timing not yet run
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
@@ -159,7 +161,10 @@ run.
        and a placement at density 0.40 gives 40,598 (run 015). In the
        520 x 650 um outline the placed route overflows by 23,962 (run 017)
        and the route after the region trees by 153,565, under column B in
-       the south strip (run 019). Open
+       the south strip (run 019). With the column ports spread and the
+       stream outputs over them, the placed route overflows by 20,676 and
+       the route after the tree by 23,754, beside column A on M6 (run 025).
+       Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%

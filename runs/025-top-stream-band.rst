@@ -91,6 +91,6 @@ that the floorplan's route already showed::
     M6             2504633        302971           12.10%             6 /  0 / 17845
     Total         24301296       3465030           14.26%            19 / 14 / 23754
 
-The stage's repair on the global route's parasitics was still running when
-this record was written, so its slack is not given here. Detailed routing
-was not started.
+The stage's repair on the global route's parasitics was stopped after about
+45 minutes, still in its first step (repair_design), so no slack on the
+global route's parasitics is given here. Detailed routing was not started.

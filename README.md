@@ -46,8 +46,8 @@ Open, each in `signoff/pending` with its figure:
   through a 10 um row channel. A fence that moved column A's repeaters into
   the north strip made the route worse (runs 023 and 024b) and was dropped.
   Setup after the tree's repair misses by 104.8 ps at SS (scan_en low), and
-  the repair on the global route's parasitics had not finished when this
-  landing was made. Detailed routing was not started, so the top has no
+  the repair on the global route's parasitics was stopped after 45 minutes
+  in its first step. Detailed routing was not started, so the top has no
   routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on

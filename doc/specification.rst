@@ -780,6 +780,11 @@ following table shows.
    * - West strip
      - x 0 to 39.7 and y 84.9 to 588.7, outside both regions
      - Repeaters, and the vertical routes of column A on M3, M5 and M7
+   * - Request banks
+     - The row channel at the north edge of each slice of row 1 and of
+       ``u_slice_1`` and ``u_slice_2``, over the slice's width
+     - The registers that alone drive the slice's request and build pins,
+       each beside its pin
 
 The top's logic takes about 8,100 um2 after placement (run 017), of the
 136,868 um2 outside the slices. The hub's size therefore follows from the
@@ -808,8 +813,14 @@ The top's ports are placed on the edges given in the following table.
 ------------------
 
 Slices of rows 2 to 4 take their requests from the hub across the channel or
-strip at their north edge. Slices of row 1 take theirs on M7 over the slice
-above, down into the row channel at y 170 to 180. Responses run south on M7
+strip at their north edge. The registers that drive a slice's request and
+build pins stand beside those pins, in the row channel at its north edge
+where there is one, so that only the buses shared by all slices cross to
+them: the decoded build line (265 bits), the descriptor fields (85) and the
+two lanes' dispatch buses (82). Slices of row 1 take these on M7 over the
+slice above, down into the row channel at y 203.3 to 213.3. A repeater that
+placement leaves over a slice moves to a channel or strip on a side where
+its net has a pin, the side with the fewest repeaters for its height. Responses run south on M7
 over the slices below and land in the south strip. There each column is
 merged first, so that at most two 273-bit beats of column A run east to
 column B and two of column C run west, instead of the slices' 2,200 response

@@ -441,6 +441,56 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 025
+   * - 026
+     - top, trial
+     - placement, request banks in the row channels
+     - -565.8
+     - -122,031
+     - -7.3
+     - 18,797
+     - \-
+     - \-
+     - 026
+   * - 027b
+     - top, trial
+     - placement, decode fence from y 470.2, bank over column A
+     - -927.2
+     - -554,414
+     - -7.2
+     - 399,790
+     - \-
+     - \-
+     - 026
+   * - 028
+     - top, trial
+     - placement, repeaters spread over channels, any side
+     - -724.4
+     - -434,401
+     - -7.3
+     - 14,625
+     - \-
+     - \-
+     - 026
+   * - 029
+     - top
+     - placement, repeaters spread over channels where the net has a pin
+     - -745.7
+     - -325,965
+     - -7.3
+     - 13,042
+     - \-
+     - \-
+     - 026
+   * - 031
+     - top, trial
+     - placement, held repeaters aligned with their drivers
+     - -739.4
+     - -336,793
+     - -7.3
+     - 17,453
+     - \-
+     - \-
+     - 026
 
 2. Figures
 ==========

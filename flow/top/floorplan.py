@@ -160,6 +160,63 @@ for inst in block.getInsts():
             home[inst.getName()] = name
             break
 
+# ----------------------------------------------------------------------------
+# Request banks
+# ----------------------------------------------------------------------------
+
+# A slice whose north edge faces a row channel takes the registers that
+# drive its request and build pins alone into that channel, each beside its
+# pin. With those registers in the hub, the requests of u_slice_0 and
+# u_slice_1 crossed beside column A as two private buses and overflowed the
+# row channel at y 331.8 (run 025). From the channel, only the buses that
+# all slices share cross, and they reach the lower rows on M7 over the
+# slices above.
+SHARED_PINS = ("clk", "rst_n", "scan_en", "scan_in*")
+
+
+def single_driver(net):
+    """Returns the one driving instance of a net with one sink, else None."""
+    drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+    sinks = [term for term in net.getITerms() if term.isInputSignal()]
+    if len(drivers) != 1 or len(sinks) != 1 or net.getBTerms():
+        return None
+    return drivers[0].getInst()
+
+
+def bank_cells(slice_inst):
+    """Registers that alone drive a slice input, with the inverters after them."""
+    cells = []
+    for term in slice_inst.getITerms():
+        if not term.isInputSignal() or term.getNet() is None:
+            continue
+        if any(fnmatch.fnmatchcase(term.getMTerm().getName(), p) for p in SHARED_PINS):
+            continue
+        chain = []
+        driver = single_driver(term.getNet())
+        while driver is not None and driver.getMaster().getName().startswith(("INV", "BUF")):
+            chain.append(driver)
+            inputs = [t for t in driver.getITerms() if t.isInputSignal()]
+            driver = single_driver(inputs[0].getNet()) if inputs and inputs[0].getNet() else None
+        if driver is not None and driver.getMaster().isSequential():
+            cells.extend(chain + [driver])
+    return cells
+
+
+occupied = {arrangement[index] for index in slices}
+for index, (column, row) in arrangement.items():
+    if (column, row + 1) not in occupied:
+        continue
+    north = row_y[row] + slice_height
+    name = f"bank_{index}"
+    regions[name] = {
+        "boxes": [(column_x[column], north, column_x[column] + slice_width, row_y[row + 1])],
+        "cells": [],
+    }
+    members = bank_cells(slices[index])
+    for inst in members:
+        home[inst.getName()] = name
+    print(f"{name} channel y {north:.3f} to {row_y[row + 1]:.3f}: {len(members)} cells")
+
 # The global placer keeps every other cell out of a fence, so the gates
 # that synthesis named afresh follow the majority of their neighbours.
 # Nets of high fanout (clocks, resets, scan enable) give no vote. With every

@@ -107,28 +107,102 @@ for {set round 0} {$round < $::env(REPEATER_ROUNDS)} {incr round} {
   }
 }
 
-# A repeater over a slice goes to the nearer of the channels above and
-# below it, since no row runs there and a wide legalizer search is slow.
+# A repeater over a slice goes to a channel or strip above or below it,
+# since no row runs there and a wide legalizer search is slow. Each side is
+# weighed by the repeaters that it already holds against its height, so
+# that a bus crossing column A spreads over the channels above and below
+# instead of filling the nearer one (run 028), and the tall strips take more.
 set clearance [ord::microns_to_dbu $::env(REPEATER_CLEARANCE)]
+set die [$block getDieArea]
+set notch_x [ord::microns_to_dbu [expr {$::env(DIE_WIDTH) - $::env(NOTCH_WIDTH)}]]
+set notch_y [ord::microns_to_dbu [expr {$::env(DIE_HEIGHT) - $::env(NOTCH_HEIGHT)}]]
 set slice_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     lappend slice_boxes [$inst getBBox]
   }
 }
+proc free_height {box side slice_boxes die notch_x notch_y} {
+  if {$side eq "above"} {
+    set limit [expr {[$box xMax] > $notch_x ? $notch_y : [$die yMax]}]
+  } else {
+    set limit [$die yMin]
+  }
+  foreach other $slice_boxes {
+    if {[$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$side eq "above" && [$other yMin] >= [$box yMax]} {
+      set limit [expr {min($limit, [$other yMin])}]
+    } elseif {$side eq "below" && [$other yMax] <= [$box yMin]} {
+      set limit [expr {max($limit, [$other yMax])}]
+    }
+  }
+  return [expr {$side eq "above" ? $limit - [$box yMax] : [$box yMin] - $limit}]
+}
+# A side is open to a repeater only where its net has a pin beyond the
+# slice's edge on that side. Weighed alone, the hub's own repeaters over
+# u_slice_5 went down to the channel below it, and the hub's worst path
+# fell from -189 to -536 ps (run 028).
+proc net_reach {inst} {
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set points {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend points [lindex [pin_xy $other] 1]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [lindex [port_xy $bterm] 1]
+    }
+    foreach point $points {
+      if {$low eq {} || $point < $low} { set low $point }
+      if {$high eq {} || $point > $high} { set high $point }
+    }
+  }
+  return [list $low $high]
+}
+set held [dict create]
 foreach inst $repeaters {
   lassign [$inst getLocation] x y
   foreach box $slice_boxes {
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - $clearance}]
-      } else {
-        set y [expr {[$box yMax] + $clearance}]
+      lassign [net_reach $inst] low high
+      set sides {}
+      if {$low ne {} && $low < [$box yMin]} { lappend sides below }
+      if {$high ne {} && $high > [$box yMax]} { lappend sides above }
+      if {$sides eq {}} {
+        set sides [expr {$y - [$box yMin] < [$box yMax] - $y ? "below" : "above"}]
       }
+      set best {}
+      foreach side {below above} target [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]] \
+          distance [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]] {
+        if {[lsearch $sides $side] < 0} {
+          continue
+        }
+        set key "[$box xMin] [expr {$target / 1000}]"
+        set count [expr {[dict exists $held $key] ? [dict get $held $key] : 0}]
+        set score [list [expr {double($count + 1) / [free_height $box $side $slice_boxes $die $notch_x $notch_y]}] $distance]
+        if {$best eq {} || [lindex $score 0] < [lindex $best 0]
+            || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+          set best [list {*}$score $target $key]
+        }
+      }
+      lassign $best score distance y key
+      dict incr held $key
       $inst setLocation $x $y
       break
     }
   }
+}
+dict for {key count} $held {
+  puts "place: $count repeaters over slices held at x y $key (dbu)"
 }
 puts "place: [llength $repeaters] repeaters moved between their driver and loads"
 

@@ -164,6 +164,10 @@ run.
        the south strip (run 019). With the column ports spread and the
        stream outputs over them, the placed route overflows by 20,676 and
        the route after the tree by 23,754, beside column A on M6 (run 025).
+       With each slice's request registers in the row channel at its pins
+       and the repeaters over the slices spread over the channels where
+       their nets have pins, the placed route overflows by 13,042, still
+       where the shared buses enter column A's channel at y 331.8 (run 029).
        Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single

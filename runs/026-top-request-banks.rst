@@ -138,3 +138,55 @@ placed functional WNS improved to -124.7 ps, but the overflow rose to
 those of ``u_slice_2``'s responses to 3,431, still in the channel at
 y 331.8. The step was dropped, and run 029's placement went on to the
 tree stage.
+
+5. Clock tree and global route of run 029
+=========================================
+
+The tree stage ran unchanged on run 029's placement. Hold is met at both
+corners with fewer buffers than in run 025, and setup after the tree's
+repair at SS with ``scan_en`` low (read from the stage's database with
+placement parasitics) is closer::
+
+    cts: gated groups from 405.2 to 657.8 ps, ungated south 443.2 ps, hub 354.8 ps, 0 delayed, 304 late
+    cts: registers 489.7 ps, slice pins 302.6 ps + 195.1 ps, gap 8.0 ps
+    [INFO RSZ-0046] Found 8438 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8366 hold buffers.
+    worst min slack at ss: 12.6 ps
+    worst min slack at ff: 7.5 ps
+    functional setup at ss, scan_en low: -90.2 ps
+    tns max -4781.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 025
+     - Run 029
+   * - Top registers, mean (ps)
+     - 549.3
+     - 489.7
+   * - Gated groups at the balance (ps)
+     - 383.6 to 596.0
+     - 405.2 to 657.8
+   * - Setup after repair, scan_en low, SS (ps)
+     - -104.8
+     - -90.2
+   * - Setup TNS after repair, scan_en low, SS (ps)
+     - -22,911
+     - -4,782
+   * - Hold buffers inserted
+     - 8,807
+     - 8,366
+   * - Hold after repair at SS, FF (ps)
+     - +8.0, +8.4
+     - +12.6, +7.5
+   * - Global route overflow after the tree
+     - 23,754
+     - 13,618
+
+The worst setup endpoints are ``head_pointer[21]`` (-86.9 ps) and a chain
+input of ``u_slice_7`` (-86.8 ps). The latest gated group is 62 ps later
+than in run 025, so the flow's lack of a step that makes a late group
+earlier (review finding R8) weighs more here. The global route after the
+tree overflows in the same place as the placement's, x 150 to 200 and
+y 200 to 400, horizontal.

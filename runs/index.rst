@@ -481,6 +481,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 026
+   * - 029
+     - top
+     - clock trees with split gates, global route; WNS after the tree, scan_en low
+     - -90.2
+     - -4,782
+     - +7.5
+     - 13,618
+     - \-
+     - \-
+     - 026
    * - 031
      - top, trial
      - placement, held repeaters aligned with their drivers
@@ -496,13 +506,15 @@ the last column give the tool's own lines, the diagnosis and the fix.
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of the placed top of run 025 (``make top-picture``), on the routed
+the DEF of the placed top of run 029 (``make top-picture``), on the routed
 slice's views of run 014. It shows the L-shaped top in its 520 x 650 um
 box, with the eight slices, four in column A and two in each of columns B
 and C, the notch at the north-east, the hub beside the notch, the west
 strip and the south strip, with the top's power grid drawn over them. The
 stream outputs form the dense band in the south strip's lower part, over
-the column ports, with the response registers and merge above them.
+the column ports, with the response registers and merge above them. The
+request banks and the repeaters held beside the slices show as dark lines
+in the row channels.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

@@ -9,7 +9,7 @@ the field descriptors and stall counters. The block is implemented on ASAP7
 at 1.0 GHz as an L-shaped top (`tmu`) over eight placements of one hardened
 slice (`tmu_slice`, eight 256x64 SRAMs each).
 
-![Placed top level (run 025): slices in three columns, the hash unit's notch at the north-east, the stream outputs in a band over the spread column ports](runs/figures/tmu_placed.png)
+![Placed top level (run 029): slices in three columns, the hash unit's notch at the north-east, request banks in the row channels, the stream outputs in a band over the spread column ports](runs/figures/tmu_placed.png)
 
 ## Status
 
@@ -36,19 +36,23 @@ Open, each in `signoff/pending` with its figure:
   record row. Hold at FF passes by 3.4 ps, less than the margin that flat
   timing may take.
 - The top is not routed. Its outline is 520 x 650 um with an 85 um south
-  strip and a 40 um west strip (run 017). The column ports are now spread
-  over 369.6 um of the south edge, centred under column B, and the stream
-  outputs have a band of their own over them, which cleared the south
-  strip's overflow: the global route overflows by 20,676 at placement and by
-  23,754 after the clock tree, against 23,962 and 152,205 before (runs 017,
-  021 and 025). What is left lies beside column A, horizontal on M6, where
-  the requests and build data of `u_slice_0` and `u_slice_1` leave the hub
-  through a 10 um row channel. A fence that moved column A's repeaters into
-  the north strip made the route worse (runs 023 and 024b) and was dropped.
-  Setup after the tree's repair misses by 104.8 ps at SS (scan_en low), and
-  the repair on the global route's parasitics was stopped after 45 minutes
-  in its first step. Detailed routing was not started, so the top has no
-  routed database, GDS or whole sign-off run.
+  strip and a 40 um west strip (run 017), and the column ports are spread
+  over 369.6 um of the south edge under a band of stream outputs (run 025).
+  The registers that drive each slice's request and build pins now stand
+  in the row channel at its pins, and repeaters left over a slice go to the
+  channel or strip on a side where their net has a pin, the one with the
+  fewest repeaters for its height (run 029). The global route overflows by
+  13,042 at placement and by 13,618 after the clock tree, against 20,676
+  and 23,754 in run 025. What is left lies where the shared buses (the
+  decoded build line, the descriptor fields and the dispatch buses) enter
+  column A's row channel at y 331.8 from the hub, horizontal on M6. A fence
+  that pulled the decode registers to the hub's north end doubled the
+  placement's repair (runs 027 and 030), and aligning held repeaters with
+  their drivers raised the overflow (run 031); both were dropped. Setup
+  after the tree's repair misses by 90.2 ps at SS (scan_en low), hold is
+  met at both corners, and the repair on the global route's parasitics had
+  not finished at the time of this commit. Detailed routing was not
+  started, so the top has no routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -58,22 +62,29 @@ Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
 COUNT7 checks are upper bounds, not exact counts. Each clock gate of the top is split into copies of at most 16 registers
-that hang on their region's tree, which made the tree about 50 ps shallower
-(549 ps) and met hold after the tree with 8,807 buffers instead of about
-12,000 (runs 022 to 025). Some gated groups still arrive up to 100 ps after
-the ungated registers (the snapshot gate's single-register copies the
-latest), and the flow has no step that makes a late group earlier. The top's ECO stage
+that hang on their region's tree, which made the tree shallower (549 ps in
+run 025 against 597 ps in run 022, 490 ps in run 029) and met hold after the tree with 8,366 buffers instead
+of about 12,000 (runs 022 to 029). Some gated groups still arrive up to
+about 200 ps after the south region's ungated registers (405.2 to 657.8
+ps against 443.2 ps in run 029), and the flow has no step that makes a
+late group earlier. The top's ECO stage
 (`flow/top/eco.tcl`) has not run. Synthesis merges the registers behind
 `u_reset.slice_stage`, `u_reset.south_stage` and
 `u_request_repeater.flush_stage` into one register each, though their wires
 carry keep, so one hub register drives every slice's `rst_n` and request
 flush (the global route stage reports the kept wires as single-pin nets).
+The stage stamps hash each input file's path with its content, so a build
+folder copied under another name starts again from its floorplan. Why a
+fence of the 350 decode and descriptor registers at the hub's north end
+doubled the placement's repair buffers (runs 027 and 030) was not found.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
 from the flow of commit 040161b, the top figures of runs 017 to 022
-from the flow of commits c19cb49 to 3097183, and those of runs 023 to 025
-from the flow of the commit that records them. Figures that rest on the
+from the flow of commits c19cb49 to 3097183, those of runs 023 to 025 from
+the flow of commit e63ff70, and those of runs 026 to 031 from the flow of
+commit 9f6d3f1, or for the trials (026 to 028, 030, 031) from the settings
+that their record names. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -94,10 +105,10 @@ the top is timed through the slice's views.
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
-| Top floorplan route | no overflow | 20,676 placed, 23,754 after the clock tree | run 025 (open) |
-| Top setup WNS at SS | >= 0 ps | -455.0 ps placed (scan_en free), -104.8 ps after the tree's repair (scan_en low) | run 025 (open) |
-| Top hold after the tree | >= 0 ps | +8.0 ps at SS, +8.4 ps at FF, 8,807 hold buffers | run 025 |
-| Top clock latency target (R8) | one target for every top register | mean within 7.5 ps (549.3 ps), slice pins within 11 ps | run 025 (open) |
+| Top floorplan route | no overflow | 13,042 placed, 13,618 after the clock tree | run 029 (open) |
+| Top setup WNS at SS | >= 0 ps | -162.2 ps placed (functional paths), -90.2 ps after the tree's repair (scan_en low) | run 029 (open) |
+| Top hold after the tree | >= 0 ps | +12.6 ps at SS, +7.5 ps at FF, 8,366 hold buffers | run 029 |
+| Top clock latency target (R8) | one target for every top register | mean within 8.0 ps (489.7 ps), slice pins within 11 ps; gated groups 405.2 to 657.8 ps | run 029 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |

@@ -321,7 +321,8 @@ registers are not. The synchronizer flops of the handshakes have no reset.
 ``rst_n`` is asserted and released asynchronously by the engine. The
 reset synchronizer ``tmu_reset_sync`` passes both edges through two flops,
 and pipeline registers of equal depth then distribute the reset to the hub,
-the south strip and the ``rst_n`` port of every slice. ``clk`` must run
+the south strip and the ``rst_n`` port of every slice, with a last stage of
+its own for each of these destinations. ``clk`` must run
 while ``rst_n`` is low.
 
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires of
@@ -368,8 +369,9 @@ survives a reset of either domain alone. The core-reset indicator is driven
 by the reset that the core's control registers see, so the fabric never
 sees the core in reset while the core can still copy.
 
-The shadow registers feed ``desc_fields`` of every slice and the engine ID
-of the response registers. Out of reset they change only at the copy step,
+The shadow registers feed ``desc_fields`` of every slice, from one copy for
+column A and one for columns B and C (section 6.7), and the engine ID of
+the response registers. Out of reset they change only at the copy step,
 when no row is in flight, so their paths into the slices are ordinary
 single-cycle paths without a timing exception. An assertion in the RTL,
 checked in every testbench run, fails if a shadow register changes out of
@@ -765,11 +767,17 @@ following table shows.
      - Place
      - Contents
    * - Hub
-     - x 197.6 to 312 and y 331.8 to 650, the 61 um strip north of column A,
-       and the 25.7 um strip (y 331.8 to 357.5) over columns B and C under
-       the notch
+     - x 197.6 to 312 and y 331.8 to 650, the 61 um strip north of the
+       west strip and of the channel east of column A, and the 25.7 um
+       strip (y 331.8 to 357.5) over columns B and C under the notch
      - Lane and build inputs, dispatch, credit counters, repeaters, shadow
        registers, clock entry
+   * - Column A feed
+     - The 61 um strip north of column A, x 39.7 to 187.8 and y 588.7 to
+       650
+     - Column A's copy of the registers of the shared buses (section 6.7),
+       and the registers that alone drive ``u_slice_3``'s request and
+       build pins
    * - South strip
      - y 0 to 84.9, full width, outside the stream band
      - Response registers and column merge, scheduler, and the AHB-Lite
@@ -817,8 +825,17 @@ strip at their north edge. The registers that drive a slice's request and
 build pins stand beside those pins, in the row channel at its north edge
 where there is one, so that only the buses shared by all slices cross to
 them: the decoded build line (265 bits), the descriptor fields (85) and the
-two lanes' dispatch buses (82). Slices of row 1 take these on M7 over the
-slice above, down into the row channel at y 203.3 to 213.3. A repeater that
+two lanes' dispatch buses (82). The registers of these shared buses are
+held twice, once for the four slices of column A and once for the four of
+columns B and C. Column A's copy stands in the north strip over column A,
+and its buses run south on M7 over ``u_slice_3``, ``u_slice_2`` and
+``u_slice_1`` into the row channels at their south edges, so that none of
+them enters column A's row channels from the hub. With one copy in the hub,
+those buses crossed into the row channel at y 331.8 and overflowed it on M6
+(run 029). The copy for columns B and C stands in the hub and reaches
+``u_slice_5`` and ``u_slice_7`` across the strip under the notch, and the
+slices of row 1 on M7 over them, down into the row channel at y 203.3 to
+213.3. A repeater that
 placement leaves over a slice moves to a channel or strip on a side where
 its net has a pin, the side with the fewest repeaters for its height. Responses run south on M7
 over the slices below and land in the south strip. There each column is
@@ -1121,6 +1138,19 @@ named in its commit. The last changes before the freeze pipelined three
 top-level paths that run 007 found too long at placement: the scheduler's
 pick and start, the column writer's ready at the stream output, and the
 AHB-Lite address decode. The slice's RTL was not changed by them.
+
+The top's RTL has changed once since the freeze, for two reasons from the
+reports of run 029. Its global route overflowed column A's row channel at
+y 331.8, where the buses shared by all slices enter from the hub (review
+finding R9), so the registers of those buses are held twice, once for
+column A and once for columns B and C (section 6.7). Its global route stage
+also reported the kept wires of the reset stages of section 3.2 and of the
+request repeater's flush stages as single-pin nets: synthesis had merged
+each set into one register, so one hub register drove every slice's
+``rst_n`` and request flush. Each of those stages now has a process of its
+own, with keep. Neither change alters a cycle at the ports, and the
+testbench, the four-state reset simulation and the mutants were run on the
+changed RTL. The slice's RTL was not changed.
 
 The slice's outline is fixed from its area at freeze, measured on the
 synthesized netlist of that commit as the floorplan stage reads it. The

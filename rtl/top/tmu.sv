@@ -60,6 +60,12 @@ module tmu
   output logic [SCAN_PORTS-1:0]   scan_out
 );
 
+  // The registers of the buses that all slices share (the decoded build
+  // line, the dispatch payload and the descriptor fields) are held twice:
+  // once for the four slices of column A and once for the four of columns
+  // B and C (specification, section 6.7).
+  localparam int FEED_SLICES = 4;
+
   // ==========================================================================
   // Signals
   // ==========================================================================
@@ -79,8 +85,10 @@ module tmu
   logic [1:0]                             lane_stall;
   logic [1:0]                             dispatch_valid;
   logic [1:0][SLICES-1:0]                 dispatch_slice;
-  logic [1:0][LINE_ADDR_BITS-1:0]         dispatch_line;
-  logic [1:0][PROBE_BITS-1:0]             dispatch_probe;
+  logic [1:0][LINE_ADDR_BITS-1:0]         dispatch_line_a;
+  logic [1:0][PROBE_BITS-1:0]             dispatch_probe_a;
+  logic [1:0][LINE_ADDR_BITS-1:0]         dispatch_line_bc;
+  logic [1:0][PROBE_BITS-1:0]             dispatch_probe_bc;
   logic [1:0]                             dispatch_held;
   logic                                   flush_level;
   logic                                   path_busy;
@@ -95,7 +103,8 @@ module tmu
   logic [SLICES-1:0][LINE_ADDR_BITS-1:0]  wr_line;
   logic [SLICES-1:0][LINE_BITS-1:0]       wr_data;
   logic                                   build_stall;
-  logic [DESC_ALL_BITS-1:0]               desc_fields;
+  logic [DESC_ALL_BITS-1:0]               desc_fields_a;
+  logic [DESC_ALL_BITS-1:0]               desc_fields_bc;
 
   // Slice beat and status ports
   logic [SLICES-1:0]                      beat_ready;
@@ -188,33 +197,39 @@ module tmu
   );
 
   tmu_dispatch u_dispatch (
-    .clk            (clk),
-    .rst_n          (hub_rst_n),
-    .head_valid     (head_valid),
-    .head_probe     (head_probe),
-    .head_pointer   (head_pointer),
-    .head_pop       (head_pop),
-    .req_credit     (req_credit),
-    .dispatch_valid (dispatch_valid),
-    .dispatch_slice (dispatch_slice),
-    .dispatch_line  (dispatch_line),
-    .dispatch_probe (dispatch_probe),
-    .held           (dispatch_held)
+    .clk               (clk),
+    .rst_n             (hub_rst_n),
+    .head_valid        (head_valid),
+    .head_probe        (head_probe),
+    .head_pointer      (head_pointer),
+    .head_pop          (head_pop),
+    .req_credit        (req_credit),
+    .dispatch_valid    (dispatch_valid),
+    .dispatch_slice    (dispatch_slice),
+    .dispatch_line_a   (dispatch_line_a),
+    .dispatch_probe_a  (dispatch_probe_a),
+    .dispatch_line_bc  (dispatch_line_bc),
+    .dispatch_probe_bc (dispatch_probe_bc),
+    .held              (dispatch_held)
   );
 
-  tmu_request_repeater u_request_repeater (
-    .clk            (clk),
-    .rst_n          (hub_rst_n),
-    .scan_en        (scan_en),
-    .dispatch_valid (dispatch_valid),
-    .dispatch_slice (dispatch_slice),
-    .dispatch_line  (dispatch_line),
-    .dispatch_probe (dispatch_probe),
-    .flush_level    (flush_level),
-    .req_valid      (req_valid),
-    .req_line       (req_line),
-    .req_probe      (req_probe),
-    .req_flush      (req_flush)
+  tmu_request_repeater #(
+    .FEED_SLICES (FEED_SLICES)
+  ) u_request_repeater (
+    .clk               (clk),
+    .rst_n             (hub_rst_n),
+    .scan_en           (scan_en),
+    .dispatch_valid    (dispatch_valid),
+    .dispatch_slice    (dispatch_slice),
+    .dispatch_line_a   (dispatch_line_a),
+    .dispatch_probe_a  (dispatch_probe_a),
+    .dispatch_line_bc  (dispatch_line_bc),
+    .dispatch_probe_bc (dispatch_probe_bc),
+    .flush_level       (flush_level),
+    .req_valid         (req_valid),
+    .req_line          (req_line),
+    .req_probe         (req_probe),
+    .req_flush         (req_flush)
   );
 
   tmu_flush_timer u_flush_timer (
@@ -230,7 +245,9 @@ module tmu
     .path_busy      (path_busy)
   );
 
-  tmu_build_port u_build_port (
+  tmu_build_port #(
+    .FEED_SLICES (FEED_SLICES)
+  ) u_build_port (
     .clk         (clk),
     .rst_n       (hub_rst_n),
     .scan_en     (scan_en),
@@ -255,7 +272,8 @@ module tmu
     .committed_desc   (committed_desc),
     .engine           (engine),
     .flush_interval   (flush_interval),
-    .desc_fields      (desc_fields),
+    .desc_fields_a    (desc_fields_a),
+    .desc_fields_bc   (desc_fields_bc),
     .rows_accepted    (lane_transfer),
     .rows_delivered   (rows_delivered)
   );
@@ -275,7 +293,7 @@ module tmu
     .wr_valid    (wr_valid[0]),
     .wr_line     (wr_line[0]),
     .wr_data     (wr_data[0]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_a),
     .beat_ready  (beat_ready[0]),
     .beat_start  (beat_start[0]),
     .beat_valid  (beat_valid[0]),
@@ -299,7 +317,7 @@ module tmu
     .wr_valid    (wr_valid[1]),
     .wr_line     (wr_line[1]),
     .wr_data     (wr_data[1]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_a),
     .beat_ready  (beat_ready[1]),
     .beat_start  (beat_start[1]),
     .beat_valid  (beat_valid[1]),
@@ -323,7 +341,7 @@ module tmu
     .wr_valid    (wr_valid[2]),
     .wr_line     (wr_line[2]),
     .wr_data     (wr_data[2]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_a),
     .beat_ready  (beat_ready[2]),
     .beat_start  (beat_start[2]),
     .beat_valid  (beat_valid[2]),
@@ -347,7 +365,7 @@ module tmu
     .wr_valid    (wr_valid[3]),
     .wr_line     (wr_line[3]),
     .wr_data     (wr_data[3]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_a),
     .beat_ready  (beat_ready[3]),
     .beat_start  (beat_start[3]),
     .beat_valid  (beat_valid[3]),
@@ -371,7 +389,7 @@ module tmu
     .wr_valid    (wr_valid[4]),
     .wr_line     (wr_line[4]),
     .wr_data     (wr_data[4]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_bc),
     .beat_ready  (beat_ready[4]),
     .beat_start  (beat_start[4]),
     .beat_valid  (beat_valid[4]),
@@ -395,7 +413,7 @@ module tmu
     .wr_valid    (wr_valid[5]),
     .wr_line     (wr_line[5]),
     .wr_data     (wr_data[5]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_bc),
     .beat_ready  (beat_ready[5]),
     .beat_start  (beat_start[5]),
     .beat_valid  (beat_valid[5]),
@@ -419,7 +437,7 @@ module tmu
     .wr_valid    (wr_valid[6]),
     .wr_line     (wr_line[6]),
     .wr_data     (wr_data[6]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_bc),
     .beat_ready  (beat_ready[6]),
     .beat_start  (beat_start[6]),
     .beat_valid  (beat_valid[6]),
@@ -443,7 +461,7 @@ module tmu
     .wr_valid    (wr_valid[7]),
     .wr_line     (wr_line[7]),
     .wr_data     (wr_data[7]),
-    .desc_fields (desc_fields),
+    .desc_fields (desc_fields_bc),
     .beat_ready  (beat_ready[7]),
     .beat_start  (beat_start[7]),
     .beat_valid  (beat_valid[7]),

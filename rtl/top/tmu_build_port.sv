@@ -5,6 +5,11 @@
 
 module tmu_build_port
   import tmu_pkg::*;
+#(
+  // Slices below FEED_SLICES (column A) take the first copy of the shared
+  // registers, the others (columns B and C) the second
+  parameter int FEED_SLICES = 4
+)
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -29,8 +34,10 @@ module tmu_build_port
   logic [POINTER_BITS-1:0]   input_line;
   logic [LINE_BITS-1:0]      input_data;
   logic [SLICES-1:0]         decode_valid;
-  logic [LINE_ADDR_BITS-1:0] decode_line;
-  logic [LINE_BITS-1:0]      decode_data;
+  logic [LINE_ADDR_BITS-1:0] decode_line_a;
+  logic [LINE_BITS-1:0]      decode_data_a;
+  logic [LINE_ADDR_BITS-1:0] decode_line_bc;
+  logic [LINE_BITS-1:0]      decode_data_bc;
   logic                      decode_clk;
 
   // Cycle 0, input register
@@ -67,9 +74,17 @@ module tmu_build_port
     .gated_clk   (decode_clk)
   );
 
-  always_ff @(posedge decode_clk) begin
-    decode_line <= input_line[LINE_ADDR_BITS-1:0];
-    decode_data <= input_data;
+  // The decoded line is registered twice, once for the slices of column A
+  // and once for those of columns B and C, so that each copy can stand at
+  // the head of its own slices. Keep stops synthesis from merging them.
+  (* keep *) always_ff @(posedge decode_clk) begin
+    decode_line_a <= input_line[LINE_ADDR_BITS-1:0];
+    decode_data_a <= input_data;
+  end
+
+  (* keep *) always_ff @(posedge decode_clk) begin
+    decode_line_bc <= input_line[LINE_ADDR_BITS-1:0];
+    decode_data_bc <= input_data;
   end
 
   // Cycle 2, slice repeaters
@@ -94,8 +109,8 @@ module tmu_build_port
     );
 
     always_ff @(posedge gated_clk) begin
-      line <= decode_line;
-      data <= decode_data;
+      line <= k < FEED_SLICES ? decode_line_a : decode_line_bc;
+      data <= k < FEED_SLICES ? decode_data_a : decode_data_bc;
     end
 
     assign wr_line[k] = line;

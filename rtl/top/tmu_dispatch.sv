@@ -18,11 +18,14 @@ module tmu_dispatch
   // Queue entries freed by the slices
   input  logic [SLICES-1:0]              req_credit,
 
-  // Dispatch registers
+  // Dispatch registers; line and probe, by lane, once for the slices of
+  // column A and once for those of columns B and C
   output logic [1:0]                     dispatch_valid,
   output logic [1:0][SLICES-1:0]         dispatch_slice,
-  output logic [1:0][LINE_ADDR_BITS-1:0] dispatch_line,
-  output logic [1:0][PROBE_BITS-1:0]     dispatch_probe,
+  output logic [1:0][LINE_ADDR_BITS-1:0] dispatch_line_a,
+  output logic [1:0][PROBE_BITS-1:0]     dispatch_probe_a,
+  output logic [1:0][LINE_ADDR_BITS-1:0] dispatch_line_bc,
+  output logic [1:0][PROBE_BITS-1:0]     dispatch_probe_bc,
 
   output logic [1:0]                     held
 );
@@ -54,8 +57,22 @@ module tmu_dispatch
     always_ff @(posedge clk) begin
       if (head_pop[lane]) begin
         dispatch_slice[lane] <= target[lane];
-        dispatch_line[lane]  <= head_pointer[lane][LINE_ADDR_BITS-1:0];
-        dispatch_probe[lane] <= head_probe[lane];
+      end
+    end
+
+    // The payload is registered twice, so that each copy can stand at the
+    // head of its own slices. Keep stops synthesis from merging them.
+    (* keep *) always_ff @(posedge clk) begin
+      if (head_pop[lane]) begin
+        dispatch_line_a[lane]  <= head_pointer[lane][LINE_ADDR_BITS-1:0];
+        dispatch_probe_a[lane] <= head_probe[lane];
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (head_pop[lane]) begin
+        dispatch_line_bc[lane]  <= head_pointer[lane][LINE_ADDR_BITS-1:0];
+        dispatch_probe_bc[lane] <= head_probe[lane];
       end
     end
   end

@@ -5,6 +5,11 @@
 
 module tmu_request_repeater
   import tmu_pkg::*;
+#(
+  // Slices below FEED_SLICES (column A) take the first copy of the shared
+  // registers, the others (columns B and C) the second
+  parameter int FEED_SLICES = 4
+)
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -13,8 +18,10 @@ module tmu_request_repeater
   // Dispatch registers
   input  logic [1:0]                            dispatch_valid,
   input  logic [1:0][SLICES-1:0]                dispatch_slice,
-  input  logic [1:0][LINE_ADDR_BITS-1:0]        dispatch_line,
-  input  logic [1:0][PROBE_BITS-1:0]            dispatch_probe,
+  input  logic [1:0][LINE_ADDR_BITS-1:0]        dispatch_line_a,
+  input  logic [1:0][PROBE_BITS-1:0]            dispatch_probe_a,
+  input  logic [1:0][LINE_ADDR_BITS-1:0]        dispatch_line_bc,
+  input  logic [1:0][PROBE_BITS-1:0]            dispatch_probe_bc,
   input  logic                                  flush_level,
 
   // Slice request ports
@@ -46,11 +53,21 @@ module tmu_request_repeater
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid   <= '0;
-      flush_stage <= '0;
+      req_valid <= '0;
     end else begin
-      req_valid   <= hit;
-      flush_stage <= {SLICES{flush_level}};
+      req_valid <= hit;
+    end
+  end
+
+  // One flush stage for each slice, each in a process of its own with keep,
+  // since synthesis merges the bits of one register that share their input
+  for (genvar k = 0; k < SLICES; k++) begin : g_flush
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flush_stage[k] <= 1'b0;
+      end else begin
+        flush_stage[k] <= flush_level;
+      end
     end
   end
 
@@ -58,9 +75,14 @@ module tmu_request_repeater
 
   // Payloads, gated per slice
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    logic                      gated_clk;
-    logic [LINE_ADDR_BITS-1:0] line;
-    logic [PROBE_BITS-1:0]     probe;
+    logic                           gated_clk;
+    logic [LINE_ADDR_BITS-1:0]      line;
+    logic [PROBE_BITS-1:0]          probe;
+    logic [1:0][LINE_ADDR_BITS-1:0] feed_line;
+    logic [1:0][PROBE_BITS-1:0]     feed_probe;
+
+    assign feed_line  = k < FEED_SLICES ? dispatch_line_a : dispatch_line_bc;
+    assign feed_probe = k < FEED_SLICES ? dispatch_probe_a : dispatch_probe_bc;
 
     tmu_clock_gate u_gate (
       .clk         (clk),
@@ -70,8 +92,8 @@ module tmu_request_repeater
     );
 
     always_ff @(posedge gated_clk) begin
-      line  <= from_lane1[k] ? dispatch_line[1] : dispatch_line[0];
-      probe <= from_lane1[k] ? dispatch_probe[1] : dispatch_probe[0];
+      line  <= from_lane1[k] ? feed_line[1] : feed_line[0];
+      probe <= from_lane1[k] ? feed_probe[1] : feed_probe[0];
     end
 
     assign req_line[k]  = line;

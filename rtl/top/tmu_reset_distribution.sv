@@ -28,12 +28,25 @@ module tmu_reset_distribution
 
   // Every destination sits two stages behind the synchronizer, so the hub,
   // the south strip and all slices leave reset in the same cycle. The last
-  // stage is kept apart for each destination to be placed near it.
+  // stage is kept apart for each destination to be placed near it. Each
+  // stage has a process of its own with keep, since synthesis merges the
+  // bits of one register that share their input.
   always_ff @(posedge clk) begin
-    root        <= synchronized;
-    hub_stage   <= root;
+    root <= synchronized;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    hub_stage <= root;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     south_stage <= root;
-    slice_stage <= {SLICES{root}};
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    (* keep *) always_ff @(posedge clk) begin
+      slice_stage[k] <= root;
+    end
   end
 
   assign hub_rst_n   = hub_stage;

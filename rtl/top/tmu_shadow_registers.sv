@@ -18,7 +18,10 @@ module tmu_shadow_registers
 
   output logic [ENGINE_BITS-1:0]   engine,
   output logic [15:0]              flush_interval,
-  output logic [DESC_ALL_BITS-1:0] desc_fields,
+  // Descriptor fields, once for the slices of column A and once for those
+  // of columns B and C
+  output logic [DESC_ALL_BITS-1:0] desc_fields_a,
+  output logic [DESC_ALL_BITS-1:0] desc_fields_bc,
 
   // Row accounting for the in-flight check
   input  logic [1:0]               rows_accepted,
@@ -40,11 +43,27 @@ module tmu_shadow_registers
     if (!rst_n) begin
       engine         <= '0;
       flush_interval <= 16'(FLUSH_DEFAULT);
-      desc_fields    <= '0;
     end else begin
       engine         <= committed_engine;
       flush_interval <= committed_flush;
-      desc_fields    <= committed_desc;
+    end
+  end
+
+  // The descriptor fields are registered twice, so that each copy can stand
+  // at the head of its own slices. Keep stops synthesis from merging them.
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      desc_fields_a <= '0;
+    end else begin
+      desc_fields_a <= committed_desc;
+    end
+  end
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      desc_fields_bc <= '0;
+    end else begin
+      desc_fields_bc <= committed_desc;
     end
   end
 

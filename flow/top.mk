@@ -52,6 +52,9 @@ TOP_MAX_LAYER        := M7
 TOP_HUB_CELLS        := u_lane_* u_dispatch.* u_request_repeater.* u_flush_timer.* \
                         u_build_port.* u_shadow.* u_reset.* head_* dispatch_* req_* \
                         desc_fields* flush_interval* engine*
+# Column A's copy of the registers that all slices share
+TOP_FEED_A_CELLS     := u_build_port.decode_line_a* u_build_port.decode_data_a* \
+                        dispatch_line_a* dispatch_probe_a* desc_fields_a*
 TOP_SOUTH_CELLS      := u_scheduler.* g_response* u_column_merge.* u_stream_* \
                         u_commit.* u_counters.* u_ahb.* merge_* col0_* col1_* \
                         snapshot* committed_* commit_* reload_* ahb_*
@@ -131,7 +134,7 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   DIE_WIDTH=$(TOP_DIE_WIDTH) DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
   NOTCH_WIDTH=$(TOP_NOTCH_WIDTH) NOTCH_HEIGHT=$(TOP_NOTCH_HEIGHT) \
   SOUTH_STRIP=$(TOP_SOUTH_STRIP) WEST_STRIP=$(TOP_WEST_STRIP) CHANNEL_MAX=$(TOP_CHANNEL_MAX) STREAM_PORT_TRACKS=$(TOP_STREAM_PORT_TRACKS) STREAM_BAND=$(TOP_STREAM_BAND) CORE_MARGIN=$(TOP_CORE_MARGIN) \
-  HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' \
+  HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' FEED_A_CELLS='$(TOP_FEED_A_CELLS)' \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) REPEATER_ROUNDS=$(TOP_REPEATER_ROUNDS) \
@@ -172,7 +175,7 @@ $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) top-force
 	  flow/top/floorplan.tcl flow/top/floorplan.py \
 	  --value 'die=$(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_NOTCH_WIDTH) $(TOP_NOTCH_HEIGHT)' \
 	  --value 'strips=$(TOP_SOUTH_STRIP) $(TOP_WEST_STRIP) $(TOP_CHANNEL_MAX) $(TOP_STREAM_PORT_TRACKS) $(TOP_STREAM_BAND) $(TOP_CORE_MARGIN) $(GRID_X) $(GRID_Y) $(SITE)' \
-	  --value 'regions=$(TOP_HUB_CELLS) / $(TOP_SOUTH_CELLS)'
+	  --value 'regions=$(TOP_HUB_CELLS) / $(TOP_SOUTH_CELLS) / $(TOP_FEED_A_CELLS)'
 
 $(TOP_BUILD)/floorplan/tmu.odb: $(TOP_BUILD)/floorplan/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/floorplan.log flow/top/floorplan.tcl

@@ -134,10 +134,23 @@ stream_band = float(os.environ["STREAM_BAND"])
 # third, beside the slices' beat pins, and left the rest empty (run 023).
 # Synthesis flattens the top, so a module's registers are found by the
 # prefix of their names, or by the top net's name on a module output.
+#
+# The buses that all slices share are registered once for column A and once
+# for columns B and C. Column A's copy stands in the north strip over column
+# A, from where it reaches the row channels of u_slice_2, u_slice_1 and
+# u_slice_0 on M7 over the slices above them. With one copy in the hub, those
+# buses crossed into column A's row channel at y 331.8 and overflowed it on
+# M6 (run 029). The copy for columns B and C stays in the hub.
+column_a_end = column_x[0] + slice_width
 regions = {
+    "feed_a": {
+        "boxes": [(column_x[0], column_top, column_a_end, die_height)],
+        "cells": os.environ["FEED_A_CELLS"].split(),
+    },
     "hub": {
         "boxes": [(column_x[1], slice_top, notch_x, die_height),
-                  (0.0, column_top, column_x[1], die_height),
+                  (0.0, column_top, column_x[0], die_height),
+                  (column_a_end, column_top, column_x[1], die_height),
                   (column_x[1], slice_top, die_width, notch_y)],
         "cells": os.environ["HUB_CELLS"].split(),
     },
@@ -217,14 +230,27 @@ for index, (column, row) in arrangement.items():
         home[inst.getName()] = name
     print(f"{name} channel y {north:.3f} to {row_y[row + 1]:.3f}: {len(members)} cells")
 
+# The slice at the head of column A faces the north strip, so the registers
+# that drive its pins join column A's copy of the shared registers there.
+head_of_a = [index for index, (column, row) in arrangement.items() if column == 0 and row == 3]
+members = bank_cells(slices[head_of_a[0]])
+for inst in members:
+    home[inst.getName()] = "feed_a"
+print(f"feed_a takes the {len(members)} cells that drive u_slice_{head_of_a[0]}")
+
 # The global placer keeps every other cell out of a fence, so the gates
 # that synthesis named afresh follow the majority of their neighbours.
 # Nets of high fanout (clocks, resets, scan enable) give no vote. With every
 # cell in one of the two fences, the channels between slices stay free for
-# the request and response buses and need no blockage.
+# the request and response buses and need no blockage. Each round counts
+# only the votes of cells placed in an earlier round, so that the fences
+# grow outwards from the named registers. Counted as each gate was placed,
+# one early vote carried a chain of gates with it: the hold multiplexers and
+# output inverters of the column writer's registers went to the hub, 250 um
+# from their registers (run 033).
 logic = [inst for inst in block.getInsts() if not inst.isBlock()]
 for _ in range(20):
-    moved = 0
+    placed = {}
     for inst in logic:
         if inst.getName() in home:
             continue
@@ -238,10 +264,10 @@ for _ in range(20):
                 if region_name:
                     votes[region_name] = votes.get(region_name, 0) + 1
         if votes:
-            home[inst.getName()] = max(sorted(votes), key=votes.get)
-            moved += 1
-    if not moved:
+            placed[inst.getName()] = max(sorted(votes), key=votes.get)
+    if not placed:
         break
+    home.update(placed)
 
 for name, region_spec in regions.items():
     region = odb.dbRegion_create(block, name)

@@ -43,7 +43,14 @@ foreach row [$block getRows] {
 
 puts "notch rows for global placement: [llength $notch_rows]"
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+# The placer gives each cell that the resizer adds during timing-driven
+# placement to every fence's placer at once, so all its repair buffers were
+# drawn into one fence: 23,309 of them into the 148 x 61 um north strip over
+# column A in run 033, and the repair found 11,854 slew violations there.
+# Its resizer changes are therefore never kept; the placer keeps only the
+# net weights of its timing analysis, and repair_design buffers the placed
+# nets in the next stage.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
 
 foreach row $notch_rows {
   odb::dbRow_destroy $row

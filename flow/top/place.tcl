@@ -26,7 +26,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
 }
-repair_design
+# Long wires are repaired at the length that the resizer finds for the
+# kit's buffers on M7. The placer's own repair used to do this; without it,
+# u_slice_3's scan outputs ran 500 um to the south edge unbuffered and
+# missed by 731 ps after the tree (run 034).
+set max_wire_length [expr {[rsz::find_max_wire_length] * 1e6}]
+puts [format "place: long wires repaired beyond %.1f um" $max_wire_length]
+repair_design -max_wire_length $max_wire_length
 repair_tie_fanout -separation 2 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 repair_tie_fanout -separation 2 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 

@@ -95,9 +95,15 @@ SLICE_ECO_REPAIR_DESIGN := 1
 SLICE_CLOCK_SLEW_SS_PS := 60
 # Second routed round: the register of run 009's port-skew miss, a hold
 # margin over run 009's -20.6 ps at FF, and a slew margin over its 369 ps
-# against 320.
+# against 320. With a hold margin of 8 ps the reroute after the round left
+# the scan link beat_data_reg[84] to stored_value[1676] 0.9 ps short at FF
+# and one spacing violation; 16 ps took 2,747 hold buffers, which detailed
+# placement could not place; 12 ps gave a clean route and left the link
+# 1.1 ps short (runs 032a to 032d). The link's SI pin therefore gets a
+# buffer of its own.
 SLICE_ECO_EARLY_REGISTERS := stored_value[2127]
-SLICE_ECO_FINAL_HOLD_MARGIN := 8
+SLICE_ECO_FINAL_HOLD_MARGIN := 12
+SLICE_ECO_FINAL_HOLD_PINS := stored_value[1676]/SI
 SLICE_ECO_SLEW_MARGIN := 20
 SLICE_FINAL_DB       := $(SLICE_BUILD)/final.odb
 SLICE_FINAL_NETLIST  := $(SLICE_BUILD)/final.v
@@ -136,7 +142,8 @@ SLICE_ENV = DESIGN_NAME=tmu_slice THREADS=$(SLICE_THREADS) \
   ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) ECO_REPAIR_DESIGN=$(SLICE_ECO_REPAIR_DESIGN) \
   CLOCK_SLEW_SS_PS=$(SLICE_CLOCK_SLEW_SS_PS) FINAL_DB=$(SLICE_FINAL_DB) VIEWS_DIR=$(SLICE_VIEWS) \
   FINAL_NETLIST=$(SLICE_FINAL_NETLIST) ECO_EARLY_REGISTERS='$(SLICE_ECO_EARLY_REGISTERS)' \
-  ECO_HOLD_MARGIN=$(SLICE_ECO_FINAL_HOLD_MARGIN) ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
+  ECO_HOLD_MARGIN=$(SLICE_ECO_FINAL_HOLD_MARGIN) ECO_FINAL_HOLD_PINS='$(SLICE_ECO_FINAL_HOLD_PINS)' \
+  ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
 
 slice-force:
 
@@ -228,7 +235,7 @@ $(SLICE_BUILD)/eco/tmu_slice.odb: $(SLICE_BUILD)/eco/inputs.sha
 
 $(SLICE_BUILD)/eco_final/inputs.sha: $(SLICE_BUILD)/eco/tmu_slice.odb slice-force
 	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/slice/eco_final.tcl \
-	  --value 'eco=$(SLICE_ECO_EARLY_REGISTERS) $(SLICE_ECO_FINAL_HOLD_MARGIN) $(SLICE_ECO_SLEW_MARGIN)' \
+	  --value 'eco=$(SLICE_ECO_EARLY_REGISTERS) $(SLICE_ECO_FINAL_HOLD_MARGIN) $(SLICE_ECO_FINAL_HOLD_PINS) $(SLICE_ECO_SLEW_MARGIN)' \
 	  --value 'cells=$(SLICE_ECO_PORT_BUFFER) $(SLICE_SETUP_MARGIN) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS)'
 
 $(SLICE_BUILD)/eco_final/tmu_slice.odb: $(SLICE_BUILD)/eco_final/inputs.sha

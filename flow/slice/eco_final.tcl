@@ -111,6 +111,24 @@ foreach register $::env(ECO_EARLY_REGISTERS) {
 }
 
 # ----------------------------------------------------------------------------
+# Named hold pins
+# ----------------------------------------------------------------------------
+
+# A pin named in ECO_FINAL_HOLD_PINS gets a delay buffer, for an endpoint
+# that the repair leaves short once the round is routed again.
+set index 0
+foreach pin $::env(ECO_FINAL_HOLD_PINS) {
+  set load [get_pins -quiet $pin]
+  if {[llength $load] != 1} {
+    error "eco_final: hold pin $pin not found"
+  }
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $load \
+    -buffer_name eco_final_hold_buffer_$index -net_name eco_final_hold_net_$index
+  incr index
+}
+puts "eco_final: $index named hold pins buffered"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

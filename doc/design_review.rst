@@ -167,7 +167,15 @@ run.
        With each slice's request registers in the row channel at its pins
        and the repeaters over the slices spread over the channels where
        their nets have pins, the placed route overflows by 13,042, still
-       where the shared buses enter column A's channel at y 331.8 (run 029).
+       where the shared buses enter column A's channel at y 331.8 (run 029,
+       repeated exactly on a new build machine as run 036). With the shared
+       buses registered again for column A in the north strip, the placer's
+       resizer changes dropped, the fence votes counted breadth first and
+       long wires repaired after placement, the placed route overflows by
+       2,635, at the corner where column A's row channels meet the channel
+       east of it (x 160 to 200, y 200 to 360) and on M7 over column A at
+       x 80 to 120 (run 034b). After the clock tree it overflows by
+       3,201 in the same places (run 034b).
        Open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single

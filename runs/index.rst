@@ -501,20 +501,121 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 026
+   * - 032a
+     - slice, F = 5
+     - rebuild of run 014's flow on a new machine, GDS, views, whole sign-off
+     - +55.8
+     - 0
+     - -0.9 (FF)
+     - 0
+     - 1
+     - 17,536 die, 4,703 cells
+     - 032
+   * - 032c
+     - slice, F = 5, trial
+     - last round's hold margin 12 ps, whole sign-off
+     - +58.4
+     - 0
+     - -1.1 (FF)
+     - 0
+     - 0
+     - 17,536 die, 4,731 cells
+     - 032
+   * - 032e
+     - slice, F = 5
+     - hold margin 12 ps and a buffer on the short scan link, whole sign-off
+     - +59.8
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 17,536 die, 4,731 cells
+     - 032
+   * - 033a
+     - top, trial
+     - placement with the shared-bus copies; stopped in placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 032
+   * - 033b
+     - top, trial
+     - placement, placer's resizer changes dropped
+     - -603.0
+     - -510,464
+     - -7.3
+     - 351,199
+     - \-
+     - 151,867 with slices
+     - 032
+   * - 034
+     - top, trial
+     - placement, fence votes breadth first
+     - -318.3
+     - -119,431
+     - -7.3
+     - 39,265
+     - \-
+     - 150,568 with slices
+     - 032
+   * - 034b
+     - top
+     - placement, long wires repaired
+     - -310.5
+     - -170,842
+     - -7.3
+     - 2,635
+     - \-
+     - 151,018 with slices
+     - 032
+   * - 034b
+     - top
+     - clock trees, global route; WNS after the tree, scan_en low
+     - -554.6
+     - -180,756
+     - +7.1
+     - 3,201
+     - \-
+     - \-
+     - 032
+   * - 035
+     - top, trial
+     - placement as 034 on the RTL without copies
+     - -454.0
+     - -91,019
+     - -7.3
+     - 35,515
+     - \-
+     - 150,104 with slices
+     - 032
+   * - 036
+     - top, trial
+     - placement, flow of run 029 on the new machine
+     - -745.7
+     - -325,965
+     - -7.3
+     - 13,042
+     - \-
+     - 152,350 with slices
+     - 032
 
 2. Figures
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of the placed top of run 029 (``make top-picture``), on the routed
-slice's views of run 014. It shows the L-shaped top in its 520 x 650 um
+the DEF of the placed top of run 034b (``make top-picture``), on the routed
+slice's views of run 032a. It shows the L-shaped top in its 520 x 650 um
 box, with the eight slices, four in column A and two in each of columns B
 and C, the notch at the north-east, the hub beside the notch, the west
 strip and the south strip, with the top's power grid drawn over them. The
 stream outputs form the dense band in the south strip's lower part, over
 the column ports, with the response registers and merge above them. The
 request banks and the repeaters held beside the slices show as dark lines
-in the row channels.
+in the row channels, and column A's copy of the shared-bus registers as the
+dark band in the north strip over column A.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

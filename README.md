@@ -33,26 +33,29 @@ Open, each in `signoff/pending` with its figure:
 
 - The slice: the IR drop (0.675% against the 0.5% share, at 37.7 mW
   against the 22 mW that the budget assumed), and with it the slice's
-  record row. Hold at FF passes by 3.4 ps, less than the margin that flat
-  timing may take.
+  record row. Rebuilt from the committed files, its whole sign-off run
+  ends SIGNOFF OPEN with 27 checks passed, setup +59.8 ps at SS and hold
+  +3.7 ps at FF, less than the margin that flat timing may take (run 032e).
 - The top is not routed. Its outline is 520 x 650 um with an 85 um south
   strip and a 40 um west strip (run 017), and the column ports are spread
   over 369.6 um of the south edge under a band of stream outputs (run 025).
-  The registers that drive each slice's request and build pins now stand
-  in the row channel at its pins, and repeaters left over a slice go to the
-  channel or strip on a side where their net has a pin, the one with the
-  fewest repeaters for its height (run 029). The global route overflows by
-  13,042 at placement and by 13,618 after the clock tree, against 20,676
-  and 23,754 in run 025. What is left lies where the shared buses (the
-  decoded build line, the descriptor fields and the dispatch buses) enter
-  column A's row channel at y 331.8 from the hub, horizontal on M6. A fence
-  that pulled the decode registers to the hub's north end doubled the
-  placement's repair (runs 027 and 030), and aligning held repeaters with
-  their drivers raised the overflow (run 031); both were dropped. Setup
-  after the tree's repair misses by 90.2 ps at SS (scan_en low), hold is
-  met at both corners, and the repair on the global route's parasitics had
-  not finished at the time of this commit. Detailed routing was not
-  started, so the top has no routed database, GDS or whole sign-off run.
+  The registers that drive each slice's request and build pins stand in
+  the row channel at its pins (run 029). The buses that all slices share
+  are now registered twice, and column A's copy stands in the north strip
+  over column A, so that no shared bus enters column A's row channels from
+  the hub. Placement no longer keeps the placer's own repair buffers, which
+  the placer had drawn into one fence's area; the fences' votes grow
+  breadth first from the named registers; and long wires are repaired after
+  placement (runs 033 and 034). The floorplan's global route overflows by
+  2,635, against 13,042 for the flow of run 029 on the same machine (runs
+  034b and 036), at the corners where column A's row channels meet the
+  channel east of it and on M7 over column A. After the clock tree, hold is
+  met at both corners (+9.6 ps at SS, +7.1 ps at FF, 8,898 hold buffers);
+  functional setup at SS misses by 0.9 ps at `u_slice_6/rst_n`, and by
+  554.6 ps at the scan outputs of the top's chains, whose last registers
+  stand in the hub. The global route after the tree overflows by
+  3,201, against 13,618 in run 029, in the same places. Detailed routing was not started, so the top
+  has no routed database, GDS or whole sign-off run.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -61,30 +64,32 @@ Open, each in `signoff/pending` with its figure:
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
 core reset of the allowed length cannot show it at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. Each clock gate of the top is split into copies of at most 16 registers
-that hang on their region's tree, which made the tree shallower (549 ps in
-run 025 against 597 ps in run 022, 490 ps in run 029) and met hold after the tree with 8,366 buffers instead
-of about 12,000 (runs 022 to 029). Some gated groups still arrive up to
-about 200 ps after the south region's ungated registers (405.2 to 657.8
-ps against 443.2 ps in run 029), and the flow has no step that makes a
-late group earlier. The top's ECO stage
-(`flow/top/eco.tcl`) has not run. Synthesis merges the registers behind
-`u_reset.slice_stage`, `u_reset.south_stage` and
-`u_request_repeater.flush_stage` into one register each, though their wires
-carry keep, so one hub register drives every slice's `rst_n` and request
-flush (the global route stage reports the kept wires as single-pin nets).
-The stage stamps hash each input file's path with its content, so a build
-folder copied under another name starts again from its floorplan. Why a
-fence of the 350 decode and descriptor registers at the hub's north end
-doubled the placement's repair buffers (runs 027 and 030) was not found.
+COUNT7 checks are upper bounds, not exact counts. Each clock gate of the
+top is split into copies of at most 16 registers that hang on their
+region's tree, which made the tree shallower (549 ps in run 025 against
+597 ps in run 022, 490 ps in run 029). Some gated groups still arrive up
+to about 150 ps after the south region's ungated registers (377.2 to 602.8
+ps against 459.4 ps in run 034b), and the flow has no step that makes a
+late group earlier. The top's ECO stage (`flow/top/eco.tcl`) has not run.
+The top's scan chains are stitched without regard to where their outputs
+leave, so a chain that ends in the hub misses its output budget in the
+functional mode (run 034b). The router halves M7's tracks over the slices,
+and column A's copy of the shared buses overflows there (run 034b). The
+slice's rebuild on the present build machine did not repeat run 014 from
+the same files, and why was not found; the top's flow repeated run 029
+exactly (run 036). The stage stamps hash each input file's path with its
+content, so a build folder copied under another name starts again from
+its floorplan.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
 from the flow of commit 040161b, the top figures of runs 017 to 022
 from the flow of commits c19cb49 to 3097183, those of runs 023 to 025 from
-the flow of commit e63ff70, and those of runs 026 to 031 from the flow of
+the flow of commit e63ff70, those of runs 026 to 031 from the flow of
 commit 9f6d3f1, or for the trials (026 to 028, 030, 031) from the settings
-that their record names. Figures that rest on the
+that their record names, and those of runs 032 to 036 from the flow of the
+commit that adds their record, `runs/032-rebuild-and-shared-bus-copies.rst`
+(run 034b), or from the settings that the record names for the others. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -96,19 +101,19 @@ the top is timed through the slice's views.
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
 | Slice starting utilization | 53% | 53.4% (148.032 x 118.464 um) | RTL freeze |
 | Slice aspect | <= 1.3 | 1.25 | run 009 |
-| Slice setup, extracted (SRAM estimate) | >= 0 ps | +59.3 ps at SS | run 014 |
-| Slice hold, extracted | >= 0 ps | +3.4 ps at FF | run 014 |
+| Slice setup, extracted (SRAM estimate) | >= 0 ps | +59.8 ps at SS | run 032e |
+| Slice hold, extracted | >= 0 ps | +3.7 ps at FF | run 032e |
 | Slice port skew | <= 50 ps | 44.4 ps at SS | run 014 |
 | Slice clock slew at TT | <= 60 ps | 54.6 ps | run 014 |
-| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 014 |
-| Slice IR drop | <= 0.5% | 0.675% (VSS), 37.7 mW | run 014 (open) |
+| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 032e |
+| Slice IR drop | <= 0.5% | 0.674% (VSS), 37.7 mW | run 032e (open) |
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
-| Top floorplan route | no overflow | 13,042 placed, 13,618 after the clock tree | run 029 (open) |
-| Top setup WNS at SS | >= 0 ps | -162.2 ps placed (functional paths), -90.2 ps after the tree's repair (scan_en low) | run 029 (open) |
-| Top hold after the tree | >= 0 ps | +12.6 ps at SS, +7.5 ps at FF, 8,366 hold buffers | run 029 |
-| Top clock latency target (R8) | one target for every top register | mean within 8.0 ps (489.7 ps), slice pins within 11 ps; gated groups 405.2 to 657.8 ps | run 029 (open) |
+| Top floorplan route | no overflow | 2,635 placed, 3,201 after the clock tree | run 034b (open) |
+| Top setup WNS at SS | >= 0 ps | -310.5 ps placed (scan_en free); after the tree, -0.9 ps on functional paths and -554.6 ps at the top chains' scan outputs (scan_en low) | run 034b (open) |
+| Top hold after the tree | >= 0 ps | +9.6 ps at SS, +7.1 ps at FF, 8,898 hold buffers | run 034b |
+| Top clock latency target (R8) | one target for every top register | mean within 2.9 ps (493.1 ps), slice pins within 12.2 ps; gated groups 377.2 to 602.8 ps | run 034b (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |

@@ -15,7 +15,7 @@ column A's row channel. On the way they found two faults of the top's
 placement flow that had shaped every earlier top run.
 
 1. Slice rebuilt from the committed flow (032a to 032e)
-========================================================
+=======================================================
 
 Run 032a rebuilt the slice from synthesis with the flow of commit 8b52359,
 at the same eight threads as run 014, on the new machine. It did not repeat

@@ -49,6 +49,7 @@ TOP_STREAM_BAND      := 56
 TOP_CORE_MARGIN      := 1.08
 TOP_MIN_LAYER        := M2
 TOP_MAX_LAYER        := M7
+TOP_M7_TRACK_PITCH   := 0.080
 TOP_HUB_CELLS        := u_lane_* u_dispatch.* u_request_repeater.* u_flush_timer.* \
                         u_build_port.* u_shadow.* u_reset.* head_* dispatch_* req_* \
                         desc_fields* flush_interval* engine*
@@ -107,7 +108,7 @@ TOP_HOLD_MARGIN      := 10
 TOP_GUARD_LAYER      := M8
 TOP_ROUTE_ADJUSTMENT := 0.15
 TOP_ROUTE_ADJUSTMENT_TOP := 0
-TOP_ROUTE_CONGESTION_ITERATIONS := 5
+TOP_ROUTE_CONGESTION_ITERATIONS := 20
 TOP_ROUTE_ITERATIONS := 24
 # Detailed routing starts only from a global route without overflow.
 TOP_ROUTE_OVERFLOW_MAX ?= 0
@@ -135,7 +136,7 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   NOTCH_WIDTH=$(TOP_NOTCH_WIDTH) NOTCH_HEIGHT=$(TOP_NOTCH_HEIGHT) \
   SOUTH_STRIP=$(TOP_SOUTH_STRIP) WEST_STRIP=$(TOP_WEST_STRIP) CHANNEL_MAX=$(TOP_CHANNEL_MAX) STREAM_PORT_TRACKS=$(TOP_STREAM_PORT_TRACKS) STREAM_BAND=$(TOP_STREAM_BAND) CORE_MARGIN=$(TOP_CORE_MARGIN) \
   HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' FEED_A_CELLS='$(TOP_FEED_A_CELLS)' \
-  MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
+  MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) M7_TRACK_PITCH=$(TOP_M7_TRACK_PITCH) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) REPEATER_ROUNDS=$(TOP_REPEATER_ROUNDS) \
   REPEATER_CLEARANCE=$(TOP_REPEATER_CLEARANCE) \
@@ -175,6 +176,7 @@ $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) top-force
 	  flow/top/floorplan.tcl flow/top/floorplan.py \
 	  --value 'die=$(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_NOTCH_WIDTH) $(TOP_NOTCH_HEIGHT)' \
 	  --value 'strips=$(TOP_SOUTH_STRIP) $(TOP_WEST_STRIP) $(TOP_CHANNEL_MAX) $(TOP_STREAM_PORT_TRACKS) $(TOP_STREAM_BAND) $(TOP_CORE_MARGIN) $(GRID_X) $(GRID_Y) $(SITE)' \
+	  --value 'tracks=$(TOP_M7_TRACK_PITCH)' \
 	  --value 'regions=$(TOP_HUB_CELLS) / $(TOP_SOUTH_CELLS) / $(TOP_FEED_A_CELLS)'
 
 $(TOP_BUILD)/floorplan/tmu.odb: $(TOP_BUILD)/floorplan/inputs.sha
@@ -199,7 +201,7 @@ $(TOP_BUILD)/place/global.odb: $(TOP_BUILD)/place/inputs.sha
 # placement leaves some cells over the slices, where no layer runs east-west.
 $(TOP_BUILD)/groute-floorplan/inputs.sha: $(TOP_BUILD)/place/tmu.odb top-force
 	@$(STAMP) $@ $< flow/top/groute_floorplan.tcl \
-	  --value 'layers=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP)'
+	  --value 'layers=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP) $(TOP_ROUTE_CONGESTION_ITERATIONS)'
 
 $(TOP_BUILD)/groute-floorplan/tmu.odb: $(TOP_BUILD)/groute-floorplan/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/groute.log flow/top/groute_floorplan.tcl

@@ -102,8 +102,8 @@ foreach inst $touched {
 }
 puts "eco: [llength $touched] cells new, resized or moved; $rerouted nets routed again"
 
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 filler_placement $::env(FILL_CELLS)

@@ -47,4 +47,18 @@ set core [l_outline $margin $margin [expr {$width - $margin}] [expr {$height - $
 initialize_floorplan -die_area $die -core_area $core -site $::env(SITE)
 source $::env(TRACKS_TCL)
 
+# M7 is the only layer that crosses the slices north to south. On the kit's
+# 64 nm tracks the global router kept about 4 of the 9 M7 tracks of each
+# 0.57 um cell over a slice and 9 in the channels, by its own capacity and
+# usage (run 037): the router halves a layer over a macro where the layer's
+# default via (54 nm along M7) is wider than 0.8 of the track pitch. The
+# buses over column A then went round through the channel east of it and
+# overflowed at its corners. On tracks of 80 nm, the pitch of M8 and M9, the
+# router keeps all 7 tracks over the slices, and detailed routing uses the
+# same 7.
+set m7 [[ord::get_db_tech] findLayer M7]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m7]
+make_tracks M7 -x_offset 0.016 -x_pitch $::env(M7_TRACK_PITCH) \
+  -y_offset 0.016 -y_pitch $::env(M7_TRACK_PITCH)
+
 write_db $::env(STAGE_DIR)/outline.odb

@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment $::env(GUARD_LAYER) 1.0
 
 set markers $::env(STAGE_DIR)/congestion_markers.rpt
 tee -file $::env(STAGE_DIR)/congestion.rpt -variable log \
-  "global_route -allow_congestion -verbose -congestion_iterations 5 -congestion_report_file $markers"
+  "global_route -allow_congestion -verbose -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $markers"
 
 # A floorplan whose channels overflow is not handed on.
 if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> worst_horizontal worst_vertical total]} {

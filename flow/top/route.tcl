@@ -9,15 +9,15 @@ set overflow [string trim [read [open $::env(TOP_BUILD)/groute/overflow.txt]]]
 if {$overflow > $::env(ROUTE_OVERFLOW_MAX)} {
   error "global route overflows by $overflow, over the limit of $::env(ROUTE_OVERFLOW_MAX)"
 }
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(GUARD_LAYER) -clock M4-$::env(MAX_LAYER)
-
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The global route's guard layer M8 is left out: detailed routing has M2 to
+# M7 and sees all of M7's tracks over the slices.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
   -output_maze $::env(STAGE_DIR)/maze.log \
-  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # ----------------------------------------------------------------------------

@@ -175,8 +175,13 @@ run.
        2,635, at the corner where column A's row channels meet the channel
        east of it (x 160 to 200, y 200 to 360) and on M7 over column A at
        x 80 to 120 (run 034b). After the clock tree it overflows by
-       3,201 in the same places (run 034b).
-       Open
+       3,201 in the same places (run 034b). The router kept about 4 of
+       the 9 M7 tracks of each cell over a slice on the kit's 64 nm
+       tracks; on 80 nm tracks it keeps all 7, and the global route
+       overflows by 0 at placement and by 0 after the clock tree (run 041).
+       Detailed routing then ends with 2 violations, one short at a
+       slice's edge (run 041).
+       Passed at global route (run 041); detailed route open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%

@@ -753,6 +753,10 @@ x, 0.576 um is the least common multiple of the 36 nm pitch of M4, the 48 nm
 pitch of M5 and M6 and the 64 nm pitch of M7. In y, 0.192 um is the least
 common multiple of the 48 nm pitch of M4 and M5 and the 64 nm pitch of M6
 and M7. The top's floorplan script checks every origin against this grid.
+The top lays its own M7 tracks on an 80 nm pitch instead of the platform's
+64 nm: on 64 nm the global router keeps only about 4 of the 9 M7 tracks of
+each routing cell over a slice, and on 80 nm all 7 (run 041). The slice
+routes no M7, so none of its tracks is affected.
 
 6.5 Regions
 -----------

@@ -573,7 +573,8 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 032
    * - 034b
      - top
-     - clock trees, global route; WNS after the tree, scan_en low
+     - clock trees, global route; WNS after the tree, scan_en low, by a
+       script that read the port delays against the ideal clock (record 037)
      - -554.6
      - -180,756
      - +7.1
@@ -601,6 +602,66 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 152,350 with slices
      - 032
+   * - 037
+     - top, trial
+     - clock trees; chains end nearest their outputs; WNS scan_en low
+     - -129.9
+     - -46,273
+     - +6.4
+     - 3,881
+     - \-
+     - \-
+     - 037
+   * - 038
+     - top, trial
+     - clock trees; scan outputs gated by the enable (dropped)
+     - -134.1
+     - -45,449
+     - +7.0
+     - \-
+     - \-
+     - \-
+     - 037
+   * - 039a
+     - slice
+     - grid: M5 at 2.7 um, grid halo 1.62 um; sign-off
+     - +48.9
+     - \-
+     - +3.2
+     - \-
+     - 0
+     - 17,536 die
+     - 037
+   * - 039b
+     - slice
+     - last routed round, one port register later; sign-off
+     - +43.8
+     - \-
+     - +4.3
+     - \-
+     - 1
+     - 17,536 die
+     - 037
+   * - 041
+     - top
+     - placement, M7 on 80 nm tracks
+     - -310.5
+     - -170,842
+     - -7.3
+     - 0
+     - \-
+     - \-
+     - 037
+   * - 041
+     - top
+     - detailed route; WNS on global-route parasitics, scan_en low
+     - -362.6
+     - -89,426
+     - -24.1
+     - 0
+     - 2
+     - 152,571 with slices
+     - 037
 
 2. Figures
 ==========

@@ -110,6 +110,21 @@ foreach register $::env(ECO_EARLY_REGISTERS) {
   puts "eco_final: $pin_name moved from [$leaf getName] to [$feed getName]"
 }
 
+# A register named in ECO_LATE_REGISTERS gets a buffer between its clock
+# leaf and its clock pin, one buffer later. u_build.write_data[31] stood
+# 51.0 ps before the port registers' mean at SS, against 50 ps (run 039).
+set late 0
+foreach register $::env(ECO_LATE_REGISTERS) {
+  set load [get_pins -quiet $register/CLK]
+  if {[llength $load] != 1} {
+    error "eco_final: clock pin of $register not found"
+  }
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $load \
+    -buffer_name eco_late_clock_buffer_$late -net_name eco_late_clock_net_$late
+  puts "eco_final: $register/CLK one buffer later"
+  incr late
+}
+
 # ----------------------------------------------------------------------------
 # Named hold pins
 # ----------------------------------------------------------------------------

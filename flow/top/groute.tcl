@@ -67,24 +67,31 @@ read_sdc $::env(SDC_FUNC)
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# Setup is repaired with scan_en held low, as sign-off times the functional
-# mode. Left free, the enable tree's paths to the SE pins missed by up to
-# 314 ps after the tree (run 018), though the enable only switches between
-# shift cycles at 10 ns. Hold is repaired with it free, for the chains.
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-# Hold buffers from the kit's HB cells, as in the tree stage
-unset_dont_use [get_lib_cells */HB*xp67*]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20} message]} {
-  puts "groute: hold repair stopped: $message"
-}
-set_dont_use [get_lib_cells */HB*xp67*]
+# The repair on the global route's parasitics is left to the routed ECO
+# stage, which repairs slew, setup and hold on extracted parasitics: here,
+# repair_design had not ended its first pass over the 63,630 nets after
+# 11 minutes on one core (run 041), and in runs 025, 029 and 034b the stage
+# was stopped unfinished. GROUTE_REPAIR = 1 runs it.
+if {$::env(GROUTE_REPAIR)} {
+  # Setup is repaired with scan_en held low, as sign-off times the functional
+  # mode. Left free, the enable tree's paths to the SE pins missed by up to
+  # 314 ps after the tree (run 018), though the enable only switches between
+  # shift cycles at 10 ns. Hold is repaired with it free, for the chains.
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  # Hold buffers from the kit's HB cells, as in the tree stage
+  unset_dont_use [get_lib_cells */HB*xp67*]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20} message]} {
+    puts "groute: hold repair stopped: $message"
+  }
+  set_dont_use [get_lib_cells */HB*xp67*]
 
-global_route -start_incremental
-detailed_placement -max_displacement {140 140}
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+  global_route -start_incremental
+  detailed_placement -max_displacement {140 140}
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+}
 check_placement -verbose
 global_connect
 

@@ -23,39 +23,29 @@ performance models, the self-checking testbench with its sustained-rate
 run, coverage and mutants (30 of 30 slice mutants caught, control mutant 94
 surviving), the four-state reset simulation, the constraints of both modes
 at both levels, and the slice's flow from synthesis through two routed ECO
-rounds to GDS and views. The slice's whole sign-off run (run 014) ends
-SIGNOFF OPEN with 27 checks passed, among them setup, hold, port skew,
-clock and data slew, port buffers, routing, DRC, LVS, equivalence,
-crossings, parasitics, power, bench, gate-level simulation, coverage and
-mutants. Only its IR drop and its record row are open.
+rounds to GDS and views. The slice's IR drop is now within its share
+(0.294% against 0.5%, run 039b), with the M5 straps at half the M6 pitch
+and the grid reaching the first row beside each SRAM. The top's global
+route overflows by 0 at placement and by 0 after the clock tree (run 041),
+with M7 on 80 nm tracks.
 
 Open, each in `signoff/pending` with its figure:
 
-- The slice: the IR drop (0.675% against the 0.5% share, at 37.7 mW
-  against the 22 mW that the budget assumed), and with it the slice's
-  record row. Rebuilt from the committed files, its whole sign-off run
-  ends SIGNOFF OPEN with 27 checks passed, setup +59.8 ps at SS and hold
-  +3.7 ps at FF, less than the margin that flat timing may take (run 032e).
-- The top is not routed. Its outline is 520 x 650 um with an 85 um south
-  strip and a 40 um west strip (run 017), and the column ports are spread
-  over 369.6 um of the south edge under a band of stream outputs (run 025).
-  The registers that drive each slice's request and build pins stand in
-  the row channel at its pins (run 029). The buses that all slices share
-  are now registered twice, and column A's copy stands in the north strip
-  over column A, so that no shared bus enters column A's row channels from
-  the hub. Placement no longer keeps the placer's own repair buffers, which
-  the placer had drawn into one fence's area; the fences' votes grow
-  breadth first from the named registers; and long wires are repaired after
-  placement (runs 033 and 034). The floorplan's global route overflows by
-  2,635, against 13,042 for the flow of run 029 on the same machine (runs
-  034b and 036), at the corners where column A's row channels meet the
-  channel east of it and on M7 over column A. After the clock tree, hold is
-  met at both corners (+9.6 ps at SS, +7.1 ps at FF, 8,898 hold buffers);
-  functional setup at SS misses by 0.9 ps at `u_slice_6/rst_n`, and by
-  554.6 ps at the scan outputs of the top's chains, whose last registers
-  stand in the hub. The global route after the tree overflows by
-  3,201, against 13,618 in run 029, in the same places. Detailed routing was not started, so the top
-  has no routed database, GDS or whole sign-off run.
+- The slice: its whole sign-off run (run 039b) ends SIGNOFF FAIL with 26
+  checks passed, setup +43.8 ps at SS, hold +4.3 ps at FF, port skew
+  45.2 ps; one M2 spacing violation at an SRAM read pin, left by the last
+  routed round (the DRC deck passes), and the record row are open. The IR
+  check fails only on its pending row, which this commit removes.
+- The top is routed by its flow with 2 violations left, one M6 short at
+  u_slice_3's east edge, where the slice's abstract leaves a 1.1 um strip
+  open (run 041, 1 h 58 min on 8 threads). Its outline is 520 x 650 um with
+  an 85 um south strip and a 40 um west strip (run 017). After the tree,
+  hold is met at both corners (+9.6 ps at SS, +7.1 ps at FF, 8,886 hold
+  buffers). On the global route's parasitics, functional setup misses by
+  362.6 ps at `u_slice_7/scan_in[23]`, where the slices' chain inputs run
+  about 500 um from the scan ports at the west end of the south edge, and
+  hold by 24.1 ps at FF. The routed ECO that repairs them, the top's GDS
+  and its whole sign-off run were not reached.
 - Flat timing and skew across levels (`make flat-timing`), the IR split
   and power across levels (`make level-budgets`): written, seen to fail on
   planted inputs, not yet run on routed data of both levels.
@@ -71,10 +61,14 @@ region's tree, which made the tree shallower (549 ps in run 025 against
 to about 150 ps after the south region's ungated registers (377.2 to 602.8
 ps against 459.4 ps in run 034b), and the flow has no step that makes a
 late group earlier. The top's ECO stage (`flow/top/eco.tcl`) has not run.
-The top's scan chains are stitched without regard to where their outputs
-leave, so a chain that ends in the hub misses its output budget in the
-functional mode (run 034b). The router halves M7's tracks over the slices,
-and column A's copy of the shared buses overflows there (run 034b). The
+The figure of -554.6 ps at the top chains' scan outputs that run 034b
+gave came from a timing script that read the port delays against the
+ideal clock; read as the flow reads them, the scan outputs pass (+354.3 ps,
+run 037). The slices' chain inputs to columns B and C cross the die from
+the west end of the south edge. The top's global route keeps a guard layer
+(M8) and M7 on 80 nm tracks, and its repair on the global route's
+parasitics is off, since it did not end in any run. The slice's abstract
+leaves a 1.1 um strip open on M1 to M6 along its east and west edges. The
 slice's rebuild on the present build machine did not repeat run 014 from
 the same files, and why was not found; the top's flow repeated run 029
 exactly (run 036). The stage stamps hash each input file's path with its
@@ -89,7 +83,10 @@ the flow of commit e63ff70, those of runs 026 to 031 from the flow of
 commit 9f6d3f1, or for the trials (026 to 028, 030, 031) from the settings
 that their record names, and those of runs 032 to 036 from the flow of the
 commit that adds their record, `runs/032-rebuild-and-shared-bus-copies.rst`
-(run 034b), or from the settings that the record names for the others. Figures that rest on the
+(run 034b), or from the settings that the record names for the others,
+and those of runs 037 to 041 from the flow of the commit that adds
+`runs/037-top-m7-tracks-and-slice-grid.rst` (runs 039b and 041), or
+from the settings that the record names for the trials. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -101,19 +98,20 @@ the top is timed through the slice's views.
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
 | Slice starting utilization | 53% | 53.4% (148.032 x 118.464 um) | RTL freeze |
 | Slice aspect | <= 1.3 | 1.25 | run 009 |
-| Slice setup, extracted (SRAM estimate) | >= 0 ps | +59.8 ps at SS | run 032e |
-| Slice hold, extracted | >= 0 ps | +3.7 ps at FF | run 032e |
-| Slice port skew | <= 50 ps | 44.4 ps at SS | run 014 |
+| Slice setup, extracted (SRAM estimate) | >= 0 ps | +43.8 ps at SS | run 039b |
+| Slice hold, extracted | >= 0 ps | +4.3 ps at FF | run 039b |
+| Slice port skew | <= 50 ps | 45.2 ps at SS | run 039b |
 | Slice clock slew at TT | <= 60 ps | 54.6 ps | run 014 |
-| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 032e |
-| Slice IR drop | <= 0.5% | 0.674% (VSS), 37.7 mW | run 032e (open) |
+| Slice routing | no violation, M1 to M6 | 1 violation (M2 at an SRAM pin), 0 antenna | run 039b (open) |
+| Slice IR drop | <= 0.5% | 0.294% (VSS), 37.7 mW | run 039b |
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
-| Top floorplan route | no overflow | 2,635 placed, 3,201 after the clock tree | run 034b (open) |
-| Top setup WNS at SS | >= 0 ps | -310.5 ps placed (scan_en free); after the tree, -0.9 ps on functional paths and -554.6 ps at the top chains' scan outputs (scan_en low) | run 034b (open) |
-| Top hold after the tree | >= 0 ps | +9.6 ps at SS, +7.1 ps at FF, 8,898 hold buffers | run 034b |
-| Top clock latency target (R8) | one target for every top register | mean within 2.9 ps (493.1 ps), slice pins within 12.2 ps; gated groups 377.2 to 602.8 ps | run 034b (open) |
+| Top floorplan route | no overflow | 0 placed, 0 after the clock tree | run 041 |
+| Top detailed route | no violation | 2 violations (one M6 short at a slice edge), 0 antenna | run 041 (open) |
+| Top setup WNS at SS | >= 0 ps | -310.5 ps placed (scan_en free); -362.6 ps on the global route's parasitics (scan_en low) | run 041 (open) |
+| Top hold after the tree | >= 0 ps | +9.6 ps at SS, +7.1 ps at FF, 8,886 hold buffers; -24.1 ps at FF on the global route's parasitics | run 041 (open) |
+| Top clock latency target (R8) | one target for every top register | mean within 2.9 ps (493.1 ps), slice pins within 12.2 ps; gated groups 377.2 to 602.8 ps | run 041 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |

@@ -80,6 +80,8 @@ SLICE_HOLD_MARGIN    := 10
 
 SLICE_ROUTE_ADJUSTMENT := 0.25
 SLICE_ROUTE_ITERATIONS := 64
+# Rounds that route again the nets left in violation by the last ECO's route
+SLICE_ROUTE_MEND_ROUNDS := 2
 # Every flavour's filler is needed, since a gap takes the implant of the
 # cells beside it.
 SLICE_FILL_CELLS     := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
@@ -141,7 +143,7 @@ SLICE_ENV = DESIGN_NAME=tmu_slice THREADS=$(SLICE_THREADS) \
   CLOCK_RC_LAYER=$(SLICE_CLOCK_RC_LAYER) CLOCK_MIN_LAYER=$(SLICE_CLOCK_MIN_LAYER) \
   CTS_OPTIONS='$(SLICE_CLOCK_OPTIONS)' SRAM_CLOCK_LEVELS=$(SLICE_SRAM_CLOCK_LEVELS) \
   SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
-  ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) \
+  ROUTE_ADJUSTMENT=$(SLICE_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) ROUTE_MEND_ROUNDS=$(SLICE_ROUTE_MEND_ROUNDS) \
   FILL_CELLS='$(SLICE_FILL_CELLS)' ECO_HOLD_PINS='$(SLICE_ECO_HOLD_PINS)' \
   ECO_HOLD_BUFFER=$(SLICE_ECO_HOLD_BUFFER) ECO_PORT_BUFFER=$(SLICE_ECO_PORT_BUFFER) \
   ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) ECO_REPAIR_DESIGN=$(SLICE_ECO_REPAIR_DESIGN) \
@@ -246,7 +248,15 @@ $(SLICE_BUILD)/eco_final/inputs.sha: $(SLICE_BUILD)/eco/tmu_slice.odb slice-forc
 $(SLICE_BUILD)/eco_final/tmu_slice.odb: $(SLICE_BUILD)/eco_final/inputs.sha
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/eco_final.log flow/slice/eco_final.tcl
 
-$(SLICE_FINAL_DB): $(SLICE_BUILD)/eco_final/tmu_slice.odb flow/slice/finish.tcl
+# The nets that the last round's route left in violation are routed again.
+$(SLICE_BUILD)/mend/inputs.sha: $(SLICE_BUILD)/eco_final/tmu_slice.odb slice-force
+	@$(STAMP) $@ $< flow/slice/mend.tcl flow/common/route_mend.tcl \
+	  --value 'mend=$(SLICE_ROUTE_MEND_ROUNDS) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS)'
+
+$(SLICE_BUILD)/mend/tmu_slice.odb: $(SLICE_BUILD)/mend/inputs.sha
+	$(SLICE_ENV) $(OPENROAD) -log $(@D)/mend.log flow/slice/mend.tcl
+
+$(SLICE_FINAL_DB): $(SLICE_BUILD)/mend/tmu_slice.odb flow/slice/finish.tcl
 	mkdir -p $(SLICE_BUILD)/finish
 	$(SLICE_ENV) STAGE_DIR=$(SLICE_BUILD)/finish $(OPENROAD) \
 	  -log $(SLICE_BUILD)/finish/finish.log flow/slice/finish.tcl
@@ -283,7 +293,7 @@ slice-place: $(SLICE_BUILD)/place/tmu_slice.odb
 slice-cts: $(SLICE_BUILD)/cts/tmu_slice.odb
 slice-groute: $(SLICE_BUILD)/groute/tmu_slice.odb
 slice-route: $(SLICE_BUILD)/route/tmu_slice.odb
-slice-eco: $(SLICE_BUILD)/eco_final/tmu_slice.odb
+slice-eco: $(SLICE_BUILD)/mend/tmu_slice.odb
 slice-gds: $(SLICE_FINAL_GDS) $(SLICE_BUILD)/slice.png
 slice-views: $(SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/tmu_slice_$(corner).lib)
 

@@ -7,7 +7,7 @@ include flow/settings.mk
 
 .DELETE_ON_ERROR:
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute-floorplan \
-        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-gds
+        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-mend top-gds
 
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
@@ -111,6 +111,8 @@ TOP_ROUTE_ADJUSTMENT_TOP := 0
 TOP_ROUTE_CONGESTION_ITERATIONS := 20
 TOP_GROUTE_REPAIR    := 0
 TOP_ROUTE_ITERATIONS := 24
+# Rounds that route again the nets left in violation by the ECO's route
+TOP_ROUTE_MEND_ROUNDS := 2
 # Detailed routing starts only from a global route without overflow.
 TOP_ROUTE_OVERFLOW_MAX ?= 0
 TOP_FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
@@ -151,7 +153,7 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   CLOCK_DELAY_STEPS_MAX=$(TOP_CLOCK_DELAY_STEPS) CLOCK_DELAY_STEP_PS=$(TOP_CLOCK_DELAY_STEP_PS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) GUARD_LAYER=$(TOP_GUARD_LAYER) \
   ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ADJUSTMENT_TOP=$(TOP_ROUTE_ADJUSTMENT_TOP) ROUTE_CONGESTION_ITERATIONS=$(TOP_ROUTE_CONGESTION_ITERATIONS) GROUTE_REPAIR=$(TOP_GROUTE_REPAIR) \
-  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) FILL_CELLS='$(TOP_FILL_CELLS)' FINAL_DB=$(TOP_FINAL_DB) \
+  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_MEND_ROUNDS=$(TOP_ROUTE_MEND_ROUNDS) FILL_CELLS='$(TOP_FILL_CELLS)' FINAL_DB=$(TOP_FINAL_DB) \
   FINAL_NETLIST=$(TOP_FINAL_NETLIST) TAP_CELL=$(TAP_CELL)
 
 top-force:
@@ -249,14 +251,26 @@ $(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
 
 # The routed ECO repairs slew with a margin and hold on extracted parasitics.
 $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/tmu.odb top-force
-	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/corners.tcl flow/top/eco.tcl \
-	  --value 'eco=$(TOP_ECO_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/corners.tcl flow/top/eco.tcl flow/common/route_mend.tcl \
+	  --value 'eco=$(TOP_ECO_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS) $(TOP_ROUTE_MEND_ROUNDS)' \
+	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP) $(TOP_ROUTE_CONGESTION_ITERATIONS)'
 
 $(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/inputs.sha
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  $(OPENROAD) -log $(@D)/eco.log flow/top/eco.tcl
 
-$(TOP_FINAL_DB): $(TOP_BUILD)/eco/tmu.odb flow/top/finish.tcl
+# The nets that the detailed route left in violation are routed again on
+# the routed database. The timing ECO above is left out of the chain: its
+# route of run 042 met 1.3 million violations a third of the way through
+# its first pass.
+$(TOP_BUILD)/mend/inputs.sha: $(TOP_BUILD)/route/tmu.odb top-force
+	@$(STAMP) $@ $< flow/top/mend.tcl flow/common/route_mend.tcl \
+	  --value 'mend=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_ROUTE_MEND_ROUNDS) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
+
+$(TOP_BUILD)/mend/tmu.odb: $(TOP_BUILD)/mend/inputs.sha
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(@D)/mend.log flow/top/mend.tcl
+
+$(TOP_FINAL_DB): $(TOP_BUILD)/mend/tmu.odb flow/top/finish.tcl
 	mkdir -p $(TOP_BUILD)/finish
 	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish $(OPENROAD) \
 	  -log $(TOP_BUILD)/finish/finish.log flow/top/finish.tcl
@@ -282,6 +296,7 @@ top-cts: $(TOP_BUILD)/cts/tmu.odb
 top-groute: $(TOP_BUILD)/groute/tmu.odb
 top-route: $(TOP_BUILD)/route/tmu.odb
 top-eco: $(TOP_BUILD)/eco/tmu.odb
+top-mend: $(TOP_BUILD)/mend/tmu.odb
 top-gds: $(TOP_FINAL_GDS)
 
 # Feed points for the [power] table of signoff/tmu.toml

@@ -4,7 +4,7 @@
 # ============================================================================
 
 set build [file dirname $::env(STAGE_DIR)]
-read_db $build/eco_final/tmu_slice.odb
+read_db $build/mend/tmu_slice.odb
 
 # ----------------------------------------------------------------------------
 # Port-named registers

@@ -3,7 +3,7 @@
 # Top final database, DEF and netlist
 # ============================================================================
 
-read_db $::env(TOP_BUILD)/eco/tmu.odb
+read_db $::env(TOP_BUILD)/mend/tmu.odb
 
 # ----------------------------------------------------------------------------
 # Port-named registers

@@ -13,7 +13,8 @@ slice (`tmu_slice`, eight 256x64 SRAMs each).
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit d3fe8a3
+The design is **not signed off**: the slice is (SIGNOFF PASS, run 043),
+the top is not. RTL freeze is declared at commit d3fe8a3
 (Preshow-TMU Specification, section 10), and the slice's outline at freeze
 is 148.032 x 118.464 um (17,536.5 um2), a goal of its sign-off
 configuration.
@@ -23,19 +24,18 @@ performance models, the self-checking testbench with its sustained-rate
 run, coverage and mutants (30 of 30 slice mutants caught, control mutant 94
 surviving), the four-state reset simulation, the constraints of both modes
 at both levels, and the slice's flow from synthesis through two routed ECO
-rounds to GDS and views. The slice's IR drop is now within its share
-(0.294% against 0.5%, run 039b), with the M5 straps at half the M6 pitch
+rounds to GDS and views, and the slice's whole sign-off run, SIGNOFF
+PASS with 28 checks passed and its figures in `runs/signoff.csv` (run 043:
+setup +42.8 ps at SS, hold +4.3 ps at FF, port skew 45.1 ps, 0 routing
+violations, after a mend stage that routes again the one net that the last
+round left in violation). The slice's IR drop is now within its share
+(0.294% against 0.5%, run 043), with the M5 straps at half the M6 pitch
 and the grid reaching the first row beside each SRAM. The top's global
 route overflows by 0 at placement and by 0 after the clock tree (run 041),
 with M7 on 80 nm tracks.
 
 Open, each in `signoff/pending` with its figure:
 
-- The slice: its whole sign-off run (run 039b) ends SIGNOFF FAIL with 26
-  checks passed, setup +43.8 ps at SS, hold +4.3 ps at FF, port skew
-  45.2 ps; one M2 spacing violation at an SRAM read pin, left by the last
-  routed round (the DRC deck passes), and the record row are open. The IR
-  check fails only on its pending row, which this commit removes.
 - The top is routed by its flow with 2 violations left, one M6 short at
   u_slice_3's east edge, where the slice's abstract leaves a 1.1 um strip
   open (run 041, 1 h 58 min on 8 threads). Its outline is 520 x 650 um with
@@ -86,7 +86,8 @@ commit that adds their record, `runs/032-rebuild-and-shared-bus-copies.rst`
 (run 034b), or from the settings that the record names for the others,
 and those of runs 037 to 041 from the flow of the commit that adds
 `runs/037-top-m7-tracks-and-slice-grid.rst` (runs 039b and 041), or
-from the settings that the record names for the trials. Figures that rest on the
+from the settings that the record names for the trials, and run 043 from
+the flow of the commit that adds `flow/slice/mend.tcl`. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -98,12 +99,12 @@ the top is timed through the slice's views.
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
 | Slice starting utilization | 53% | 53.4% (148.032 x 118.464 um) | RTL freeze |
 | Slice aspect | <= 1.3 | 1.25 | run 009 |
-| Slice setup, extracted (SRAM estimate) | >= 0 ps | +43.8 ps at SS | run 039b |
-| Slice hold, extracted | >= 0 ps | +4.3 ps at FF | run 039b |
-| Slice port skew | <= 50 ps | 45.2 ps at SS | run 039b |
+| Slice setup, extracted (SRAM estimate) | >= 0 ps | +42.8 ps at SS | run 043 |
+| Slice hold, extracted | >= 0 ps | +4.3 ps at FF | run 043 |
+| Slice port skew | <= 50 ps | 45.1 ps at SS | run 043 |
 | Slice clock slew at TT | <= 60 ps | 54.6 ps | run 014 |
-| Slice routing | no violation, M1 to M6 | 1 violation (M2 at an SRAM pin), 0 antenna | run 039b (open) |
-| Slice IR drop | <= 0.5% | 0.294% (VSS), 37.7 mW | run 039b |
+| Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 043 |
+| Slice IR drop | <= 0.5% | 0.294% (VDD), 37.7 mW | run 043 |
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |

@@ -18,7 +18,7 @@ include flow/slice.mk
 include flow/top.mk
 
 .PHONY: all model bench mutants ci signoff signoff-function reset-xcheck slice-scan-shift \
-        top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture \
+        top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture top-routed-picture \
         handoff top-signoff
 
 all: handoff
@@ -207,6 +207,12 @@ top-picture: $(TOP_BUILD)/place/tmu.odb
 	$(OPENROAD) build/pictures/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --out runs/figures/tmu_placed.png --width 600 \
 	  --def build/pictures/tmu_place.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef))
+
+# Routed top, drawn from its GDS
+
+top-routed-picture: $(TOP_FINAL_GDS)
+	$(PYTHON_EXE) scripts/layout_picture.py --out runs/figures/tmu_routed.png --width 600 \
+	  --gds $(TOP_FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -141,7 +141,11 @@ run.
        slice pins within 11 ps and the registers spread from 530 to 659 ps
        (run 019). With the clock gates split onto the region trees, the
        target meets within 7.5 ps at 549.3 ps and hold meets after the tree
-       (run 025). Flat timing not yet run
+       (run 025). Flat timing of the routed top of run 041 with the
+       slice of run 043 (run 044): the top's clk registers arrive 46.0 ps
+       before the slices' on average at SS (481.1 against 527.1 ps, at
+       most 30 ps), 28.8 ps at FF; in shift mode 82.9 ps at SS. Failed
+       across levels
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
@@ -180,7 +184,9 @@ run.
        tracks; on 80 nm tracks it keeps all 7, and the global route
        overflows by 0 at placement and by 0 after the clock tree (run 041).
        Detailed routing then ends with 2 violations, one short at a
-       slice's edge (run 041).
+       slice's edge (run 041). Routing that net again sweeps the whole top
+       in each of the router's first passes (about 35 minutes a pass, run
+       044), and the top's GDS is made with the short in it.
        Passed at global route (run 041); detailed route open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
@@ -191,7 +197,9 @@ run.
        takes each bump as the points on the straps under its 16 um pad.
      - The ir check at each level with those sources
      - Failed in the slice: 0.674% on VSS against 0.5%, at 37.7 mW instead
-       of the 22 mW of the budget (run 009). The top's ir check is not yet
+       of the 22 mW of the budget (run 009). Passed in the slice: 0.294%
+       with the M5 straps at half the M6 pitch (runs 039b and 043). The
+       top's ir check is not yet
        run
    * - R11
      - Slice pins on M4 and M5 use the same pitch at both levels. Origins at

@@ -111,8 +111,11 @@ TOP_ROUTE_ADJUSTMENT_TOP := 0
 TOP_ROUTE_CONGESTION_ITERATIONS := 20
 TOP_GROUTE_REPAIR    := 0
 TOP_ROUTE_ITERATIONS := 24
-# Rounds that route again the nets left in violation by the ECO's route
-TOP_ROUTE_MEND_ROUNDS := 2
+# Rounds that route again the nets left in violation by the detailed route.
+# At the top each of the router's first three passes sweeps the whole die
+# (about 35 minutes a pass on 8 threads, run 044), so the mend is off here
+# and the route's violations stay listed.
+TOP_ROUTE_MEND_ROUNDS := 0
 # Detailed routing starts only from a global route without overflow.
 TOP_ROUTE_OVERFLOW_MAX ?= 0
 TOP_FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

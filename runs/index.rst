@@ -662,6 +662,36 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 2
      - 152,571 with slices
      - 037
+   * - 042c
+     - top
+     - timing ECO on run 041, stopped in the first pass of its route; WNS extracted, scan_en low
+     - -308.9
+     - \-
+     - -47.9
+     - \-
+     - 1,346,303 at 30% of pass 0
+     - \-
+     - 042
+   * - 043
+     - slice
+     - route mend of run 039b, GDS, views, SIGNOFF PASS
+     - +42.8
+     - 0
+     - +4.3
+     - \-
+     - 0
+     - 17,536 die
+     - 042
+   * - 044
+     - top
+     - final database, GDS, whole sign-off run, flat timing (func, SS)
+     - -481.6
+     - -155,509
+     - -32.5 (FF)
+     - \-
+     - 2
+     - 152,571 with slices
+     - 042
 
 2. Figures
 ==========
@@ -677,6 +707,11 @@ the column ports, with the response registers and merge above them. The
 request banks and the repeaters held beside the slices show as dark lines
 in the row channels, and column A's copy of the shared-bus registers as the
 dark band in the north strip over column A.
+
+``figures/tmu_routed.png`` is the top's GDS of run 044, drawn by
+``scripts/layout_picture.py`` (``make top-routed-picture``): the L-shaped
+outline with the eight slices and their SRAMs, under the top's fill and
+power grid.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

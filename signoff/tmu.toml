@@ -45,6 +45,17 @@ stage  = "layout"
 reason = "scan flops replace the top's plain flops and its 64 chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+# The widest register that the bus writes, a field descriptor, holds 17
+# bits, and htrans[0] (sequential or not) changes no transfer.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite write data above bit 16 and htrans[0], which no register takes"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 

@@ -36,19 +36,33 @@ with M7 on 80 nm tracks.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top is routed by its flow with 2 violations left, one M6 short at
-  u_slice_3's east edge, where the slice's abstract leaves a 1.1 um strip
-  open (run 041, 1 h 58 min on 8 threads). Its outline is 520 x 650 um with
-  an 85 um south strip and a 40 um west strip (run 017). After the tree,
-  hold is met at both corners (+9.6 ps at SS, +7.1 ps at FF, 8,886 hold
-  buffers). On the global route's parasitics, functional setup misses by
-  362.6 ps at `u_slice_7/scan_in[23]`, where the slices' chain inputs run
-  about 500 um from the scan ports at the west end of the south edge, and
-  hold by 24.1 ps at FF. The routed ECO that repairs them, the top's GDS
-  and its whole sign-off run were not reached.
-- Flat timing and skew across levels (`make flat-timing`), the IR split
-  and power across levels (`make level-budgets`): written, seen to fail on
-  planted inputs, not yet run on routed data of both levels.
+- The top reaches GDS (run 044): its routed database of run 041 goes to
+  the final database, netlist, SPEF and GDS with the slice of run 043
+  merged in. It keeps 2 routing violations, one M6 short at u_slice_3's
+  east edge, where the slice's abstract leaves a 1.1 um strip open;
+  routing that net again sweeps the whole top in each of the router's
+  first passes (about 35 minutes a pass), so the mend stage is off at the
+  top. Its outline is 520 x 650 um with an 85 um south strip and a 40 um
+  west strip (run 017). On extracted parasitics, functional setup misses
+  by 308.9 ps at `scan_out[93]` and 271.3 ps at the chain inputs of
+  column C, which run about 500 um from the scan ports at the west end of
+  the south edge, and hold by 47.9 ps at SS; 2,712 pins miss the slew
+  limit. The timing ECO stage (`flow/top/eco.tcl`) did not converge: its
+  route met 1.3 million violations in its first pass (run 042), and it is
+  out of the chain.
+- The top's first whole sign-off run (run 044) fails gatesim (the slices'
+  queue assertion fires at the first clock edge in three of four starting
+  states, before the reset, which reaches the slices through plain flops,
+  has arrived) and crossings (the core reset status leaves from
+  `u_reset.south_stage` in the final netlist), and further checks listed
+  in `signoff/pending`; its 16 unread AHB inputs are now listed under
+  `[[allow]]` with their reason.
+- Flat timing of both levels (`make flat-timing`, run 044): functional
+  setup -481.6 ps at SS, hold -32.5 ps at FF, and the top's registers
+  46.0 ps earlier on average than the slices' at SS (at most 30 ps); 56
+  drivers have no parasitics in every session. The IR split and power
+  across levels (`make level-budgets`) are not yet run on the top's
+  sign-off report.
 - The ECO (sign extension).
 
 Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
@@ -60,7 +74,9 @@ region's tree, which made the tree shallower (549 ps in run 025 against
 597 ps in run 022, 490 ps in run 029). Some gated groups still arrive up
 to about 150 ps after the south region's ungated registers (377.2 to 602.8
 ps against 459.4 ps in run 034b), and the flow has no step that makes a
-late group earlier. The top's ECO stage (`flow/top/eco.tcl`) has not run.
+late group earlier. The top's timing ECO stage (`flow/top/eco.tcl`) times the nets that
+it changes by wire load, since placement estimates beside the extracted
+SPEF stop it (EST-0104), and so buffers no long wire.
 The figure of -554.6 ps at the top chains' scan outputs that run 034b
 gave came from a timing script that read the port delays against the
 ideal clock; read as the flow reads them, the scan outputs pass (+354.3 ps,
@@ -86,8 +102,10 @@ commit that adds their record, `runs/032-rebuild-and-shared-bus-copies.rst`
 (run 034b), or from the settings that the record names for the others,
 and those of runs 037 to 041 from the flow of the commit that adds
 `runs/037-top-m7-tracks-and-slice-grid.rst` (runs 039b and 041), or
-from the settings that the record names for the trials, and run 043 from
-the flow of the commit that adds `flow/slice/mend.tcl`. Figures that rest on the
+from the settings that the record names for the trials, and runs 042
+to 044 from the flow of the commit that adds
+`runs/042-top-eco-and-route-mend.rst`, on the top's routed database of
+run 041. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -106,17 +124,19 @@ the top is timed through the slice's views.
 | Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 043 |
 | Slice IR drop | <= 0.5% | 0.294% (VDD), 37.7 mW | run 043 |
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
-| SLVT share | <= 28% of cells | slice 0.4% (133 of 33,188 final cells); top not final | run 014, `scripts/slvt_share.py` |
+| SLVT share | <= 28% of cells | slice 0.4% (130 of 32,995 final cells); top 3.2% (1,936 of 60,516) | run 044, `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 placed, 0 after the clock tree | run 041 |
-| Top detailed route | no violation | 2 violations (one M6 short at a slice edge), 0 antenna | run 041 (open) |
-| Top setup WNS at SS | >= 0 ps | -310.5 ps placed (scan_en free); -362.6 ps on the global route's parasitics (scan_en low) | run 041 (open) |
-| Top hold after the tree | >= 0 ps | +9.6 ps at SS, +7.1 ps at FF, 8,886 hold buffers; -24.1 ps at FF on the global route's parasitics | run 041 (open) |
+| Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044 (open) |
+| Top setup WNS at SS | >= 0 ps | -310.5 ps placed (scan_en free); -308.9 ps extracted (scan_en low) | runs 041, 042 (open) |
+| Top hold after the tree | >= 0 ps | +9.6 ps at SS, +7.1 ps at FF, 8,886 hold buffers; -47.9 ps at SS, -43.1 ps at FF extracted | runs 041, 042 (open) |
 | Top clock latency target (R8) | one target for every top register | mean within 2.9 ps (493.1 ps), slice pins within 12.2 ps; gated groups 377.2 to 602.8 ps | run 041 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
-| Flat timing, skew across levels, IR split | see specification | not yet run | `signoff/pending` |
+| Flat timing | >= 0 ps at SS and FF, both modes | setup -481.6 ps (func, SS), hold -32.5 ps (func, FF), -32.1 ps (shift, FF); 56 drivers without parasitics | run 044, `make flat-timing` (open) |
+| Skew across levels | top and slice registers' mean within 30 ps | 46.0 ps at SS, 28.8 ps at FF (func); 82.9 ps at SS (shift) | run 044, `make flat-timing` (open) |
+| IR split, power across levels | see specification | not yet run | `signoff/pending` |
 
 ## Tools
 

@@ -198,9 +198,9 @@ run.
      - The ir check at each level with those sources
      - Failed in the slice: 0.674% on VSS against 0.5%, at 37.7 mW instead
        of the 22 mW of the budget (run 009). Passed in the slice: 0.294%
-       with the M5 straps at half the M6 pitch (runs 039b and 043). The
-       top's ir check is not yet
-       run
+       with the M5 straps at half the M6 pitch (runs 039b and 043). Failed at
+       the top: 4.74% on VDD and 5.99% on VSS against 2.0%, at the bump
+       points under the 16 um pads (run 044)
    * - R11
      - Slice pins on M4 and M5 use the same pitch at both levels. Origins at
        x 160 and y 160 or 290 put six slices' pins 8 to 16 nm off the top's

@@ -174,5 +174,27 @@ The other failures of the run so far: ``lvs`` traces the short of run 041
     fail capacitance/func/SS: 65 pins over; worst hold46625/Y 35.29 fF (at most 23.04)
     PASS  drc  3 of 3 items passed (676 of the die's 3380 windows)
 
-The remaining checks of the run (clocks, constraints, routing, power, ir and
-levels) had not ended when this section was written.
+    fail port_skew/func/SS/clk: 0.17509 ns (at most 0.05), u_build_port.input_data[96]/CLK
+         at 0.306, mean 0.4811; 536 of 1147 port registers over
+    fail slew/func/TT: 187.62 ps (at most 60), u_build_port.wr_valid[2]/CLK; 160 of 16927 pins over
+    fail drop/VDD: 4.7381 % (at most 2), 33.2 mV at u_slice_4 (271.575, 143.541)
+    fail drop/VSS: 5.9913 % (at most 2), 41.9 mV at u_build_port.decode_data_a[107] (95.931, 590.76)
+    PASS  exceptions, constrained, sdc, grid, macros, power, corners, parasitics
+
+The run was stopped after 2 h 33 min, with its routing check still going
+through the tiles of the top's wiring (16 tile reports written) and its
+levels and record checks not reached, so it has no verdict. The checks it
+ended are all listed above; ``make level-budgets``, which reads the run's
+report, could not run.
+
+4. Next
+=======
+
+The top's route needs an obstruction over the strips that the slice's
+abstract leaves open, and then routing again; its repair has to come
+before that route (or be followed by a whole route), since the routed
+timing ECO does not converge. The build port's registers, early by up to
+175 ps against the port registers' mean, and the slow clock pins behind
+them need their own tree work. The grid of the top drops three times its
+share. The gatesim assertion and the crossing entry need their mend, and
+``make level-budgets`` its run on the top's sign-off report.

@@ -50,12 +50,17 @@ Open, each in `signoff/pending` with its figure:
   limit. The timing ECO stage (`flow/top/eco.tcl`) did not converge: its
   route met 1.3 million violations in its first pass (run 042), and it is
   out of the chain.
-- The top's first whole sign-off run (run 044) fails gatesim (the slices'
-  queue assertion fires at the first clock edge in three of four starting
-  states, before the reset, which reaches the slices through plain flops,
-  has arrived) and crossings (the core reset status leaves from
-  `u_reset.south_stage` in the final netlist), and further checks listed
-  in `signoff/pending`; its 16 unread AHB inputs are now listed under
+- The top's first whole sign-off run (run 044) was stopped after 2 h 33
+  min in its routing check, with no verdict; of the checks it ended, slack (setup -270.9 ps
+  at SS at the chain inputs of column C, output setup -309.3 ps, hold
+  -47.9 ps at SS and -43.1 ps at FF), electrical (4,129 slew misses at
+  SS), clocks (port skew 175.1 ps, clock slew 187.6 ps at TT), ir (4.74%
+  on VDD, 5.99% on VSS, against 2.0%), lvs (the short), gatesim (the
+  slices' queue assertion fires at the first clock edge in three of four
+  starting states, before the reset, which reaches the slices through
+  plain flops, has arrived) and crossings (the core reset status leaves
+  from `u_reset.south_stage` in the final netlist) fail; drc passes on its
+  676 sampled windows. Its 16 unread AHB inputs are now listed under
   `[[allow]]` with their reason.
 - Flat timing of both levels (`make flat-timing`, run 044): functional
   setup -481.6 ps at SS, hold -32.5 ps at FF, and the top's registers
@@ -136,6 +141,7 @@ the top is timed through the slice's views.
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
 | Flat timing | >= 0 ps at SS and FF, both modes | setup -481.6 ps (func, SS), hold -32.5 ps (func, FF), -32.1 ps (shift, FF); 56 drivers without parasitics | run 044, `make flat-timing` (open) |
 | Skew across levels | top and slice registers' mean within 30 ps | 46.0 ps at SS, 28.8 ps at FF (func); 82.9 ps at SS (shift) | run 044, `make flat-timing` (open) |
+| Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) | run 044 (open) |
 | IR split, power across levels | see specification | not yet run | `signoff/pending` |
 
 ## Tools

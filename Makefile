@@ -29,7 +29,7 @@ all: handoff
 
 HANDOFF := build/handoff
 
-handoff: slice-gds slice-views top-gds
+handoff: slice-gds slice-views top-gds top-views
 	mkdir -p $(HANDOFF)/tmu_slice $(HANDOFF)/tmu
 	cp $(SLICE_FINAL_GDS) $(HANDOFF)/tmu_slice/tmu_slice.gds
 	cp $(SLICE_FINAL_NETLIST) $(HANDOFF)/tmu_slice/tmu_slice.v
@@ -40,6 +40,7 @@ handoff: slice-gds slice-views top-gds
 	cp $(TOP_FINAL_GDS) $(HANDOFF)/tmu/tmu.gds
 	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/tmu/tmu.v
 	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tmu/tmu.spef
+	cp $(TOP_VIEWS)/tmu.lef $(TOP_VIEWS)/tmu_*.lib $(HANDOFF)/tmu/
 	cp constraints/tmu_func.sdc constraints/tmu_top_*.sdc constraints/tmu_shift.sdc \
 	  constraints/func_scan_off.sdc $(HANDOFF)/tmu/
 
@@ -185,9 +186,9 @@ level-budgets:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The top's flow ends at placement for now, so its run is made only once a
-# final database exists. The project's checks run on regardless, and fail
-# on whatever input is missing.
+# A run whose every miss stands in signoff/pending ends SIGNOFF OPEN with
+# exit status 0, and the project's own checks follow; they fail on whatever
+# input is missing.
 top-signoff: top-gds
 	$(SIGNOFF) run signoff/tmu.toml --out $(TOP_BUILD)/signoff
 

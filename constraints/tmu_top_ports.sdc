@@ -7,8 +7,14 @@
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+
+# The timing views are written without a driver on the clock ports, because
+# write_timing_model would count its delay into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk hclk}]
+}
 
 source /opt/signoff/sdc.tcl
 set core_clock   [at_mean_arrival clk]

@@ -7,7 +7,7 @@ include flow/settings.mk
 
 .DELETE_ON_ERROR:
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute-floorplan \
-        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-mend top-gds
+        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-mend top-gds top-views
 
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
@@ -129,6 +129,10 @@ TOP_FINAL_DB         := $(TOP_BUILD)/final.odb
 TOP_FINAL_GDS        := $(TOP_BUILD)/final.gds
 TOP_FINAL_NETLIST    := $(TOP_BUILD)/final.v
 TOP_SLICE_GDS        ?= build/slice/final.gds
+TOP_VIEWS            := $(TOP_BUILD)/views
+TOP_LIBS_ss          := $(LIBS_SLOW)
+TOP_LIBS_tt          := $(LIBS_TYPICAL)
+TOP_LIBS_ff          := $(LIBS_FAST)
 
 # ----------------------------------------------------------------------------
 # Stage environment
@@ -286,6 +290,17 @@ $(TOP_FINAL_GDS): $(TOP_FINAL_DB) $(TOP_SLICE_GDS) flow/common/stream_gds.py
 	  -r flow/common/stream_gds.py > $(TOP_BUILD)/finish/stream.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/finish/stream.log; exit 1; }
 
+# Views for the chip: Liberty at each corner in a session of its own, and
+# the abstract
+$(TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(TOP_SLICE_VIEWS)/tmu_slice_%.lib $(TOP_SDC_PIECES) flow/top/views.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_LIBS='$(TOP_LIBS_$*)' VIEW_SLICE_LIB=$(TOP_SLICE_VIEWS)/tmu_slice_$*.lib \
+	  VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log flow/top/views.tcl
+
+$(TOP_VIEWS)/tmu.lef: $(TOP_FINAL_DB) flow/top/abstract.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/abstract.log flow/top/abstract.tcl
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -301,6 +316,7 @@ top-route: $(TOP_BUILD)/route/tmu.odb
 top-eco: $(TOP_BUILD)/eco/tmu.odb
 top-mend: $(TOP_BUILD)/mend/tmu.odb
 top-gds: $(TOP_FINAL_GDS)
+top-views: $(TOP_VIEWS)/tmu.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/tmu_$(corner).lib)
 
 # Feed points for the [power] table of signoff/tmu.toml
 top-bumps: $(TOP_BUILD)/pdn/tmu.odb

@@ -105,12 +105,12 @@ modes  = ["func"]
 from   = ["rst_n"]
 reason = "core reset from the engine, asserted and released asynchronously, into tmu_reset_sync"
 
-# Synthesis merges the equal last reset stages, so the core reset status
-# leaves the core from u_reset.hub_stage.
+# The core reset status is the south strip's reset stage (south_rst_n,
+# tmu_reset_distribution), which the bus slave synchronizes into hclk.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["commit_request", "snapshot_request", "commit_acknowledge",
-          "snapshot_acknowledge", "reload_request", "u_reset.hub_stage"]
+          "snapshot_acknowledge", "reload_request", "u_reset.south_stage"]
 reason = "commit and snapshot toggles, reload request and core reset status, each into a tmu_sync"
 
 # hresetn is synchronous to hclk and resets the fabric's own flops directly.

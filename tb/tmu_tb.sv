@@ -1691,6 +1691,7 @@ module tmu_tb;
 
   task automatic power_up();
     repeat (POWER_UP_CYCLES) @(posedge hclk);
+    $asserton(0, dut);
     release_fabric_reset();
     @(negedge clk);
     #(clk_half_ns * 0.6);
@@ -3110,6 +3111,11 @@ module tmu_tb;
     repeat (4)
       void'(random32());
     initialize();
+
+    // The design's own assertions are armed in power_up, once the reset has
+    // reached every register. Its reset stages are plain flops, so until
+    // then a slice can see its reset released in any state.
+    $assertoff(0, dut);
 
     // Inputs at power-up
     rst_n       = 1'b0;

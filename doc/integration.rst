@@ -230,9 +230,9 @@ inner corner to keep within the 400 ps budget.
 9. Hand-off Views
 =================
 
-``make`` writes the hand-off views of both levels under ``build/``, those
-of the slice under ``build/slice/`` and those of the block under
-``build/top/``. They are listed in the following table.
+``make`` writes the hand-off views of both levels under
+``build/handoff/``, those of the slice in ``tmu_slice/`` and those of the
+block in ``tmu/``. They are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +242,14 @@ of the slice under ``build/slice/`` and those of the block under
    * - GDS
      - Layout of ``tmu`` with its eight slices, and of ``tmu_slice``
    * - LEF
-     - Abstract with outline, pins and obstructions
+     - Abstract with outline, pins and obstructions. The block's
+       obstructions cover the L on every layer and leave the notch free;
+       its supply pins are the M8 and M9 straps that the bumps land on
    * - Liberty
      - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-       0 C), one file for each corner
+       0 C), one file for each corner, each written in a session of its
+       own from the ``func`` constraints without a driver on the clock
+       ports
    * - Netlist
      - Final Verilog netlist of each level
    * - SPEF

@@ -297,9 +297,11 @@ $(TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(TOP_SLICE_VIEWS)/tmu_slice_%.lib $(TOP
 	$(TOP_ENV) VIEW_CORNER=$* VIEW_LIBS='$(TOP_LIBS_$*)' VIEW_SLICE_LIB=$(TOP_SLICE_VIEWS)/tmu_slice_$*.lib \
 	  VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log flow/top/views.tcl
 
-$(TOP_VIEWS)/tmu.lef: $(TOP_FINAL_DB) flow/top/abstract.tcl
+$(TOP_VIEWS)/tmu.lef: $(TOP_FINAL_DB) flow/top/abstract.tcl flow/top/abstract_lef.py
 	mkdir -p $(@D)
 	$(TOP_ENV) VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/abstract.log flow/top/abstract.tcl
+	$(PYTHON) flow/top/abstract_lef.py $(@D)/tmu_raw.lef $@ \
+	  --notch-width $(TOP_NOTCH_WIDTH) --notch-height $(TOP_NOTCH_HEIGHT)
 
 # ----------------------------------------------------------------------------
 # Targets

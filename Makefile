@@ -72,17 +72,17 @@ reset-xcheck:
 	scripts/reset_xcheck.sh
 	scripts/reset_xcheck.sh --planted
 
-build/scan/slice/tmu_slice.v: build/slice/place/tmu_slice.odb
-	mkdir -p $(@D)
-	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+# The chains are stitched at placement and keep their order; the shift runs
+# through the final netlist, with the tree's, the repairs' and the ECOs'
+# cells in it.
+SLICE_SCAN_NETLIST   ?= $(SLICE_FINAL_NETLIST)
+SLICE_SCAN_CHAINS    ?= $(SLICE_BUILD)/place/chains.txt
+SLICE_SCAN = $(PYTHON) scripts/scan_shift.py --netlist $(SLICE_SCAN_NETLIST) --top tmu_slice \
+  --chains $(SLICE_SCAN_CHAINS) --clocks clk --models tb/models/fakeram_256x64.v
 
-slice-scan-shift: build/scan/slice/tmu_slice.v
-	$(PYTHON) scripts/scan_shift.py --netlist $< --top tmu_slice \
-	  --chains build/slice/place/chains.txt --clocks clk \
-	  --models tb/models/fakeram_256x64.v --out build/scan/slice
-	! $(PYTHON) scripts/scan_shift.py --netlist $< --top tmu_slice \
-	  --chains build/slice/place/chains.txt --clocks clk \
-	  --models tb/models/fakeram_256x64.v --out build/scan/slice-planted --break-chain 0
+slice-scan-shift: $(SLICE_FINAL_DB)
+	$(SLICE_SCAN) --out build/scan/slice
+	! $(SLICE_SCAN) --out build/scan/slice-planted --break-chain 0
 
 # ----------------------------------------------------------------------------
 # Checks across levels
@@ -94,21 +94,15 @@ CHECK_THREADS        := 2
 
 # Scan shift of the top with its eight slices
 
-TOP_SCAN_NETLIST     ?= build/scan/top/tmu.v
-SLICE_SCAN_NETLIST   ?= build/scan/slice/tmu_slice.v
+TOP_SCAN_NETLIST     ?= $(TOP_FINAL_NETLIST)
 TOP_SCAN_CHAINS      ?= $(TOP_BUILD)/place/chains.txt
-SLICE_SCAN_CHAINS    ?= $(SLICE_BUILD)/place/chains.txt
 TOP_SCAN_OUT         ?= build/scan/top
 
 TOP_SCAN = $(PYTHON) scripts/scan_shift.py --netlist $(TOP_SCAN_NETLIST) --top tmu \
   --chains $(TOP_SCAN_CHAINS) --block-chains $(SLICE_SCAN_CHAINS) --copies $(SLICE_COPIES) \
   --clocks clk,hclk --models $(SLICE_SCAN_NETLIST) --models tb/models/fakeram_256x64.v
 
-build/scan/top/tmu.v: $(TOP_BUILD)/place/tmu.odb
-	mkdir -p $(@D)
-	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
-
-top-scan-shift: $(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
+top-scan-shift: $(TOP_FINAL_DB) $(SLICE_FINAL_DB)
 	$(TOP_SCAN) --out $(TOP_SCAN_OUT)
 	! $(TOP_SCAN) --out $(TOP_SCAN_OUT)-planted --break-chain -1
 

@@ -164,9 +164,10 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make signoff` | Every level rebuilt to GDS, the sign-off command on each and the project's own checks |
 | `make slice-place`, `make top-place`, `make top-cts`, `make top-groute` | The flow of each level through placement, and the top's clock tree and global route |
 | `make slice-route`, `make slice-gds` | The slice's clock tree, routing and GDS |
-| `make slice-scan-shift` | Shift simulation through every chain of the placed slice |
+| `make slice-views`, `make top-views` | Each level's abstract LEF and its Liberty at SS, TT and FF |
+| `make slice-scan-shift` | Shift simulation through every chain of the slice's final netlist |
 | `make reset-xcheck` | Four-state reset simulation in Icarus |
-| `make top-scan-shift` | Shift simulation through every chain of the placed top, with the eight slices' chains |
+| `make top-scan-shift` | Shift simulation through every chain of the top's final netlist, with the eight slices' chains |
 | `make flat-timing` | Both levels' final netlists and parasitics in one sta session a mode and corner, with the clock arrival at each level |
 | `make slvt-share` | SLVT share of each level's final netlist |
 | `make level-budgets` | IR split and power across levels, from both levels' sign-off reports |

@@ -75,7 +75,10 @@ run.
        sign-off
      - Testbench passed: core_reset and fabric_reset runs (commit d54c27e).
        The slice's crossing check passed (run 009). The top's crossing
-       check is not yet run
+       check failed on the final netlist, where the core reset status
+       leaves from the south strip's reset stage, not the hub's that the
+       configuration named (run 044), and passed with the entry mended
+       (run 045)
    * - R4
      - Pointer 0x1FF (slice 0, line 511) with a 64-byte row read bytes 32
        to 63 from line 0, so a field at offset 40 left valid with another
@@ -210,8 +213,10 @@ run.
        0.192 um in y, where the pin layers' tracks coincide at both levels.
      - Routing check of the top's sign-off, and the origin check of the
        top's floorplan script
-     - Origin check passed on the placed top (run 005). Routing check not yet
-       run
+     - Origin check passed on the placed top (run 005). The top's routing
+       check (run 045) finds no violation at the slices' pins; its only
+       finding is the M6 short at u_slice_3's east edge, in the strip that
+       the slice's abstract leaves open (R9)
    * - S1
      - The commit handshake toggles had no defined reset value, and a reset
        of one side alone made a false edge.
@@ -249,5 +254,6 @@ run.
      - The ir check at the top, and the project check that the top's total
        power is at least the sum of both levels
      - Fix in place, now with the slice's own signed-off power
-       (macro_mw.tmu_slice = 37.7, run 009). The top's ir check is not yet
-       run
+       (macro_mw.tmu_slice = 37.7, run 009). The top's ir check ran with
+       it and failed on its drop (4.74% on VDD, 5.99% on VSS against 2.0%,
+       runs 044 and 045); the top's power check passed (run 045)

@@ -692,6 +692,56 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 2
      - 152,571 with slices
      - 042
+   * - 045s
+     - slice
+     - whole sign-off run on run 043's layout with the bench's reset arming, SIGNOFF PASS
+     - +42.8
+     - 0
+     - +4.3
+     - \-
+     - 0
+     - 17,536 die
+     - 045
+   * - 045
+     - top
+     - whole sign-off run on run 044's layout; gatesim and crossings pass
+     - -270.9
+     - \-
+     - -47.9
+     - \-
+     - 2
+     - 152,571 with slices
+     - 045
+   * - 046a
+     - top
+     - global route after a tree stage with repair margins (trial)
+     - -293.4
+     - -96,268.7
+     - -27.3 (FF)
+     - 0
+     - \-
+     - 152,797 with slices
+     - 045
+   * - 046b
+     - top
+     - as 046a with M4 wire estimates (trial)
+     - -270.9
+     - -79,075.6
+     - -44.8 (FF)
+     - 0
+     - \-
+     - 153,670 with slices
+     - 045
+   * - 046c
+     - top
+     - as 046b with the last repair after legalization (trial)
+     - -351.2
+     - -79,057.5
+     - -28.8 (FF)
+     - 0
+     - \-
+     - 153,671 with slices
+     - 045
 
 2. Figures
 ==========

@@ -20,11 +20,13 @@ gds   = "build/top/final.gds"
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The slice's own whole run, which judged the same GDS and RTL
 [[macro]]
-name = "tmu_slice"
-lef  = "$slice_views/tmu_slice.lef"
-gds  = "build/slice/final.gds"
-lib  = { slow = "$slice_views/tmu_slice_ss.lib", typical = "$slice_views/tmu_slice_tt.lib", fast = "$slice_views/tmu_slice_ff.lib" }
+name   = "tmu_slice"
+lef    = "$slice_views/tmu_slice.lef"
+gds    = "build/slice/final.gds"
+report = "build/slice/signoff/report.json"
+lib    = { slow = "$slice_views/tmu_slice_ss.lib", typical = "$slice_views/tmu_slice_tt.lib", fast = "$slice_views/tmu_slice_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -13,8 +13,8 @@ slice (`tmu_slice`, eight 256x64 SRAMs each).
 
 ## Status
 
-The design is **not signed off**: the slice is (SIGNOFF PASS, run 043),
-the top is not. RTL freeze is declared at commit d3fe8a3
+The design is **not signed off**: the slice is (SIGNOFF PASS, runs 043
+and 045s), the top is not. RTL freeze is declared at commit d3fe8a3
 (Preshow-TMU Specification, section 10), and the slice's outline at freeze
 is 148.032 x 118.464 um (17,536.5 um2), a goal of its sign-off
 configuration.
@@ -25,53 +25,65 @@ run, coverage and mutants (30 of 30 slice mutants caught, control mutant 94
 surviving), the four-state reset simulation, the constraints of both modes
 at both levels, and the slice's flow from synthesis through two routed ECO
 rounds to GDS and views, and the slice's whole sign-off run, SIGNOFF
-PASS with 28 checks passed and its figures in `runs/signoff.csv` (run 043:
-setup +42.8 ps at SS, hold +4.3 ps at FF, port skew 45.1 ps, 0 routing
-violations, after a mend stage that routes again the one net that the last
-round left in violation). The slice's IR drop is now within its share
-(0.294% against 0.5%, run 043), with the M5 straps at half the M6 pitch
-and the grid reaching the first row beside each SRAM. The top's global
-route overflows by 0 at placement and by 0 after the clock tree (run 041),
-with M7 on 80 nm tracks.
+PASS with 28 checks passed and its figures in `runs/signoff.csv` (run 043,
+repeated with the present testbench as run 045s: setup +42.8 ps at SS,
+hold +4.3 ps at FF, port skew 45.1 ps, 0 routing violations). The slice's
+IR drop is within its share (0.294% against 0.5%). The top reaches GDS
+(run 044) and its hand-off views: Liberty at SS, TT and FF and an abstract
+with the L outline (run 045). At the top, every gate-level run passes from
+every starting state, and so does the crossings check (run 045), since the
+testbench arms the design's assertions once the power-up reset has
+reached every register. The scan shift runs through every chain of each
+level's final netlist (28 chains in the slice; 296 at the top with the
+slices' chains, run 045). The top's global route overflows by 0 at
+placement and after the clock tree (run 041).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top reaches GDS (run 044): its routed database of run 041 goes to
-  the final database, netlist, SPEF and GDS with the slice of run 043
-  merged in. It keeps 2 routing violations, one M6 short at u_slice_3's
-  east edge, where the slice's abstract leaves a 1.1 um strip open;
-  routing that net again sweeps the whole top in each of the router's
-  first passes (about 35 minutes a pass), so the mend stage is off at the
-  top. Its outline is 520 x 650 um with an 85 um south strip and a 40 um
-  west strip (run 017). On extracted parasitics, functional setup misses
-  by 308.9 ps at `scan_out[93]` and 271.3 ps at the chain inputs of
-  column C, which run about 500 um from the scan ports at the west end of
-  the south edge, and hold by 47.9 ps at SS; 2,712 pins miss the slew
-  limit. The timing ECO stage (`flow/top/eco.tcl`) did not converge: its
-  route met 1.3 million violations in its first pass (run 042), and it is
-  out of the chain.
-- The top's first whole sign-off run (run 044) was stopped after 2 h 33
-  min in its routing check, with no verdict; of the checks it ended, slack (setup -270.9 ps
-  at SS at the chain inputs of column C, output setup -309.3 ps, hold
-  -47.9 ps at SS and -43.1 ps at FF), electrical (4,129 slew misses at
-  SS), clocks (port skew 175.1 ps, clock slew 187.6 ps at TT), ir (4.74%
-  on VDD, 5.99% on VSS, against 2.0%), lvs (the short), gatesim (the
-  slices' queue assertion fires at the first clock edge in three of four
-  starting states, before the reset, which reaches the slices through
-  plain flops, has arrived) and crossings (the core reset status leaves
-  from `u_reset.south_stage` in the final netlist) fail; drc passes on its
-  676 sampled windows. Its 16 unread AHB inputs are now listed under
-  `[[allow]]` with their reason.
+- The top's layout (runs 041 and 044): its detailed route keeps 2
+  violations, one M6 short at u_slice_3's east edge, where the slice's
+  abstract leaves a 1.1 um strip open; routing that net again sweeps the
+  whole top in each of the router's first passes (about 35 minutes a
+  pass), so the mend stage is off at the top, and sign-off's lvs finds the
+  short (VDD to net39774). The timing ECO stage (`flow/top/eco.tcl`) did
+  not converge: its route met 1.3 million violations in its first pass
+  (run 042), and it is out of the chain.
+- The top's whole sign-off run (run 045, on the layout of run 044):
+  SIGNOFF FAIL after 3 h 1 min on 10 cores, with 20 checks passed. gatesim
+  and crossings failed only on their pending rows, since nothing failed
+  under them any more, and the rows are gone; levels was open because the
+  configuration did not point at the slice's own run, and passes with it
+  (run 045p). The open checks: slack (setup -270.9 ps at SS at the chain
+  inputs of column C, which run about 500 um from the scan ports at the
+  west end of the south edge; output setup -309.3 ps at `scan_out[93]`;
+  hold -47.9 ps at SS and -43.1 ps at FF at the response registers),
+  electrical (4,129 slew misses at SS, the worst 1,043 ps at the scan
+  enable pins of the stream stage's clock-gate copies; 65 capacitance
+  misses), clocks (port skew 175.1 ps at the build port's registers, clock
+  slew 187.6 ps at TT), ir (4.74% on VDD, 5.99% on VSS, against 2.0%) and
+  lvs (the short). The routing check, which routes the top's wiring again
+  tile by tile and took 2 h 53 min of the run, finds the same short
+  (Short/M6 at 186.654 um, 526.288 um).
 - Flat timing of both levels (`make flat-timing`, run 044): functional
   setup -481.6 ps at SS, hold -32.5 ps at FF, and the top's registers
   46.0 ps earlier on average than the slices' at SS (at most 30 ps); 56
-  drivers have no parasitics in every session. The IR split and power
-  across levels (`make level-budgets`) are not yet run on the top's
-  sign-off report.
+  drivers have no parasitics in every session. `make level-budgets` on
+  runs 045s and 045: the top drops 5.991% and both levels together 6.285%,
+  against 2.0% and 2.5%; the power across levels passes (333.0 mW at the
+  top, at least its own cells' 31.4 mW and eight slices of 37.7 mW).
+- The top's closure: trials of the tree stage's repair (runs 046a to
+  046c) take the slew misses at global route from 3,227 to about 700 with
+  repair margins and M4 wire estimates, and setup at SS from -377.2 to
+  -270.9 ps; the rest sit on the 9,000 hold buffers that the response
+  registers need against the slices' beat outputs, placed wherever the
+  south strip has room. The flow keeps run 041's tree stage.
 - The ECO (sign extension).
 
-Weaknesses: the top's mutant 12 (`build_seen`'s reset) survives, since a
-core reset of the allowed length cannot show it at the ports; the slice's
+Weaknesses: the testbench turns the design's assertions off until the
+power-up reset has reached every register, so no assertion judges the
+first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
+reset) survives, since a core reset of the allowed length cannot show it
+at the ports; the slice's
 control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
 COUNT7 checks are upper bounds, not exact counts. Each clock gate of the
 top is split into copies of at most 16 registers that hang on their
@@ -110,7 +122,9 @@ and those of runs 037 to 041 from the flow of the commit that adds
 from the settings that the record names for the trials, and runs 042
 to 044 from the flow of the commit that adds
 `runs/042-top-eco-and-route-mend.rst`, on the top's routed database of
-run 041. Figures that rest on the
+run 041, and runs 045 and 046 from the flow of the commit that adds
+`runs/045-signoff-runs-and-tree-repair-trials.rst`, with the changes to
+the tree stage that the record names for the trials. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -128,7 +142,7 @@ the top is timed through the slice's views.
 | Slice clock slew at TT | <= 60 ps | 54.6 ps | run 014 |
 | Slice routing | no violation, M1 to M6 | 0 violations, 0 antenna | run 043 |
 | Slice IR drop | <= 0.5% | 0.294% (VDD), 37.7 mW | run 043 |
-| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; 296 shifted through the placed top | runs 003, 012, `make top-scan-shift` |
+| Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; all 296 shifted through the final netlists | runs 003, 012, 045, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (130 of 32,995 final cells); top 3.2% (1,936 of 60,516) | run 044, `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 placed, 0 after the clock tree | run 041 |
@@ -141,8 +155,10 @@ the top is timed through the slice's views.
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
 | Flat timing | >= 0 ps at SS and FF, both modes | setup -481.6 ps (func, SS), hold -32.5 ps (func, FF), -32.1 ps (shift, FF); 56 drivers without parasitics | run 044, `make flat-timing` (open) |
 | Skew across levels | top and slice registers' mean within 30 ps | 46.0 ps at SS, 28.8 ps at FF (func); 82.9 ps at SS (shift) | run 044, `make flat-timing` (open) |
-| Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) | run 044 (open) |
-| IR split, power across levels | see specification | not yet run | `signoff/pending` |
+| Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) | runs 044, 045 (open) |
+| IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
+| Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |
+| Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing | run 045 (open) |
 
 ## Tools
 

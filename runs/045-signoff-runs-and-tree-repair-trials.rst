@@ -12,7 +12,7 @@ Runs 045 and 046: Sign-off Runs and the Top's Repair Trials
 Run 045 takes both levels through a whole sign-off run again, on the same
 layouts as runs 043 (slice) and 044 (top), after two mends that run 044
 called for, and adds the top's hand-off views and the scan shift through
-the final netlists. Runs 046a to 046c try the top's repair after the clock
+the final netlists. Runs 046a to 046d try the top's repair after the clock
 tree on copies of the top's placed database of run 041, judged at global
 route. The flow's files are those of the commit that adds this record;
 run 046 changes only ``flow/top/cts.tcl`` in a copy, as each trial names.
@@ -163,7 +163,7 @@ to the L, leaving the notch free, and keeps the supply pins on M8 and M9
 (45 shapes, 250 kB). The abstract reads back into OpenROAD as one master
 of 520 x 650 um with 1,597 pins.
 
-7. Repair after the top's clock tree (046a to 046c)
+7. Repair after the top's clock tree (046a to 046d)
 ===================================================
 
 Of run 044's 4,129 slew misses, the worst are the scan enable pins of the
@@ -209,6 +209,12 @@ placed database of run 041, 4 threads:
      - 757, 527.5 ps
      - -351.2 ps
      - -28.8, -38.8 ps
+   * - 046d
+     - as 046b, hold repair without the kit's HB delay cells
+     - 6,125, 13,178
+     - 227, 444.0 ps
+     - -360.6 ps
+     - -177.4, -198.4 ps
 
 Every trial's global route overflows by 0. The margins and the M4
 estimate take the slew misses at global route from 3,227 to about 700, and
@@ -221,7 +227,30 @@ buffers wherever the south strip has room, so the weakest cells drive the
 longest hops, and a repair after legalization does not change that
 (046c). The cause is the hold that the response registers need against
 the slices' beat outputs, 8,800 to 9,300 buffers at every trial, which
-comes from the clock arrivals across the levels (run 044's flat timing:
-the top's registers 46 ps before the slices' on average, the gated
-groups from 377 to 603 ps). The flow keeps the stage of run 041; the
-trials are its starting point for the top's closure.
+comes from the clock arrivals across the levels. On 046b's database with
+placement parasitics at SS, the worst hop's path reads::
+
+    326.8 ^ u_slice_1/clk (tmu_slice)
+    257.0  583.9 v u_slice_1/beat_data[165] (tmu_slice)
+    256.0  840.1 v hold58980/Y (HB4xp67_ASAP7_75t_R)
+    139.7 1007.7 v hold52196/Y (BUFx2_ASAP7_75t_R)
+    ...
+    0.8  592.4 ^ g_response[1].u_response.response_data[165]/CLK (SDFHx1_ASAP7_75t_L)
+    433.2   slack (MET)
+
+The slice's clock pin is reached at 326.8 ps and its Liberty gives 257.0
+ps to ``beat_data``, so the data leaves at 583.9 ps, while the response
+register's clock, 285 ps below the south region's root, arrives at 592.4
+ps. The 2,188 response registers' clocks arrive from 559.0 to 614.7 ps
+(median 574.9 ps), about 50 ps after the target of the latency plan
+(finding R8: the trunk to a slice pin plus the slice's insertion, about
+527 ps). Without its buffers this path would miss hold by about 20 ps at
+SS, and the repair, which also answers the fast corner, adds about 450
+ps to it. Without the HB delay cells (046d) the hold repair inserts
+13,178 plain buffers, which leaves 227 slew misses at global route but
+hold at -177.4 ps at FF and -198.4 ps at SS, so weaker or fewer hold
+cells are no way out. Clocking the response
+registers on target, which the tree does not yet do for the south
+region's deep branches, removes the need for most of those buffers. The
+flow keeps the stage of run 041; the trials are its starting point for
+the top's closure.

@@ -742,6 +742,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,671 with slices
      - 045
+   * - 046d
+     - top
+     - as 046b with hold repair without HB cells (trial)
+     - -360.6
+     - -33,024.7
+     - -177.4 (FF)
+     - 0
+     - \-
+     - 153,701 with slices
+     - 045
 
 2. Figures
 ==========

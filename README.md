@@ -72,11 +72,14 @@ Open, each in `signoff/pending` with its figure:
   against 2.0% and 2.5%; the power across levels passes (333.0 mW at the
   top, at least its own cells' 31.4 mW and eight slices of 37.7 mW).
 - The top's closure: trials of the tree stage's repair (runs 046a to
-  046c) take the slew misses at global route from 3,227 to about 700 with
+  046d) take the slew misses at global route from 3,227 to about 700 with
   repair margins and M4 wire estimates, and setup at SS from -377.2 to
-  -270.9 ps; the rest sit on the 9,000 hold buffers that the response
-  registers need against the slices' beat outputs, placed wherever the
-  south strip has room. The flow keeps run 041's tree stage.
+  -270.9 ps. The rest sit on the 9,000 hold buffers of the response
+  registers, whose clocks arrive from 559 to 615 ps at SS, about 50 ps
+  after the latency plan's target (R8), so that the slices' beat outputs
+  miss hold before repair; legalization then scatters those buffers
+  through the south strip; without the kit's HB delay cells, hold misses
+  by 177.4 ps at FF (046d). The flow keeps run 041's tree stage.
 - The ECO (sign extension).
 
 Weaknesses: the testbench turns the design's assertions off until the

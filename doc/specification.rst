@@ -624,16 +624,25 @@ produced each.
      - 15,000
      - 41,732
      - Run 005
+   * - Top cells at synthesis of the frozen RTL
+     - 15,000
+     - 40,203
+     - Run 045
    * - Block cells, all levels
      - 223,000
      - 225,156
      - Runs 001 and 005
 
 The slice came in under the estimate, because an extractor maps to about
-2,050 cells, so F was raised to 5. The top came in far over it, because the
-two stream FIFOs, the response registers and the column merge registers
-hold about 12,000 flops. Both estimates are replaced by these counts. No
-function was added or removed to reach a size.
+2,050 cells, so F was raised to 5. The top came in far over it, and the frozen RTL
+still synthesizes to 40,203 cells (the sign-off count, without the eight
+slice instances). Most of the difference is storage: the two stream FIFOs
+of 14 entries of 273 bits each and the response registers, with the column
+merge registers, hold about 12,000 flops, each with its scan multiplexer
+and hold margin. Both estimates are replaced by these counts, and the top's
+planned size is the measured one; the cell ceiling in the limits holds it.
+No function was added or removed to reach a size, and every cell serves the
+function.
 
 6. Floorplan
 ============

@@ -26,3 +26,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 53% starting utilization gives 148.032 x 118.464 um
+[[goal]]
+figure = "die_area_um2"
+max    = 17536.5

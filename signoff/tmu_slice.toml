@@ -78,12 +78,3 @@ input_ns = [0.0, 2.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-
-# 148.032 x 118.464 um from the measured area at 53% utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 17536.5

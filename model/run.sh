@@ -19,6 +19,12 @@ if python3 model/tmu_model.py selftest --check-fails > "$out/planted_field.txt";
 fi
 echo "planted field-rule error caught" | tee -a "$out/checks.txt"
 
+if python3 model/tmu_model.py selftest --check-sign-fails > "$out/planted_sign.txt"; then
+    echo "FAIL: planted sign extension of a 3-byte field passed the selftest" | tee -a "$out/checks.txt"
+    exit 1
+fi
+echo "planted sign-extension error caught" | tee -a "$out/checks.txt"
+
 if python3 model/tmu_perf.py rate --queue-depth 2 --cycles 20000 --expect-target > "$out/planted_queue.txt"; then
     echo "FAIL: QUEUE_DEPTH 2 passed the rate check" | tee -a "$out/checks.txt"
     exit 1

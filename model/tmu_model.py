@@ -40,6 +40,10 @@ WORD_SIZE       = 2
 OKAY            = True
 ERROR           = False
 
+# Sign extension
+FIELD_MASK      = (1 << 64) - 1
+SIGN_WIDTHS     = (1, 2, 4)
+
 
 # ----------------------------------------------------------------------------
 # Descriptor
@@ -134,10 +138,18 @@ class Header:
         self.offsets = list(row[4:8])
 
 
-def extract_field(row, limit, descriptor):
+def extend_sign(value, width):
+    top = 8 * width - 1
+    if (value >> top) & 1:
+        return value | (FIELD_MASK ^ ((1 << top + 1) - 1))
+    return value
+
+
+def extract_field(row, limit, descriptor, sign_extension=False):
     header = Header(row)
+    width  = descriptor.width + 1
     start  = header.offsets[descriptor.slot] if descriptor.kind else descriptor.offset
-    end    = start + descriptor.width + 1
+    end    = start + width
 
     valid = ((header.nulls >> descriptor.null_index) & 1) == 0
     valid = valid and end <= header.length
@@ -145,7 +157,10 @@ def extract_field(row, limit, descriptor):
     valid = valid and end <= limit
     if not valid:
         return 0, False
-    return int.from_bytes(row[start:end], "little"), True
+    value = int.from_bytes(row[start:end], "little")
+    if sign_extension and descriptor.sign and width in SIGN_WIDTHS:
+        value = extend_sign(value, width)
+    return value, True
 
 
 class RowResult:
@@ -157,12 +172,12 @@ class RowResult:
         self.valid  = valid
 
 
-def materialize(store, probe, pointer, descriptors):
+def materialize(store, probe, pointer, descriptors, sign_extension=False):
     row, limit = store.read_row(pointer)
     fields = []
     valid  = []
     for descriptor in descriptors:
-        value, ok = extract_field(row, limit, descriptor)
+        value, ok = extract_field(row, limit, descriptor, sign_extension)
         fields.append(value)
         valid.append(ok)
     return RowResult(probe & 0xFFFFFFFF, fields, valid)
@@ -240,7 +255,7 @@ class Batch:
 class Tmu:
     """Transaction view of the block: one call is one accepted transfer."""
 
-    def __init__(self, extractors=4):
+    def __init__(self, extractors=4, sign_extension=False):
         self.extractors = extractors
         self.store      = RowStore()
         self.staging    = DescriptorSet(extractors)
@@ -253,6 +268,8 @@ class Tmu:
         self.commit_busy   = False
         self.core_reset_on = False
         self.reload        = False
+
+        self.sign_extension = sign_extension
 
     # Ports
 
@@ -269,7 +286,8 @@ class Tmu:
         if not self.hash_ready():
             return False
         slice_index, _ = split_pointer(pointer)
-        row = materialize(self.store, probe, pointer, self.shadow.descriptors())
+        row = materialize(self.store, probe, pointer, self.shadow.descriptors(),
+                          self.sign_extension)
         pending = self.pending[slice_index]
         pending.append(row)
         if len(pending) == ROWS_PER_BATCH:
@@ -404,12 +422,19 @@ def _store_row(store, pointer, row):
         store.write(pointer + 1, row[LINE_BYTES:])
 
 
-def _fixed(offset, width, null_index=0):
-    return Descriptor(offset=offset, width=width - 1, null_index=null_index)
+def _negative_row(length, nulls=0, offsets=(0, 0, 0, 0)):
+    row = bytearray(_pattern_row(length, nulls, offsets))
+    for k in range(8, ROW_BYTES):
+        row[k] |= 0x80
+    return bytes(row)
 
 
-def _slot(slot, width, null_index=0):
-    return Descriptor(kind=1, slot=slot, width=width - 1, null_index=null_index)
+def _fixed(offset, width, null_index=0, sign=0):
+    return Descriptor(offset=offset, width=width - 1, null_index=null_index, sign=sign)
+
+
+def _slot(slot, width, null_index=0, sign=0):
+    return Descriptor(kind=1, slot=slot, width=width - 1, null_index=null_index, sign=sign)
 
 
 # Row bytes 8 to 63 hold their own index, so a field's value can be read off
@@ -449,6 +474,30 @@ LAST_LINE_CASES = [
     ("width 8 at 63",               64,  _fixed(63, 8),  0,                   False),
     ("width 1 at 63, length 255",   255, _fixed(63, 1),  0,                   False),
     ("width 2 at 30, length 31",    31,  _fixed(30, 2),  0,                   False),
+]
+
+# Sign extension, on rows whose bytes 8 to 63 hold their index with bit 7
+# set (negative) or clear (positive).  Each case: name, negative row, length,
+# nulls, offsets, descriptor, expected value, expected validity.
+SIGN_CASES = [
+    ("width 1, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 1, sign=1),  0xFFFFFFFFFFFFFF88,  True),
+    ("width 1, negative, bit clear",  True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 1),          0x88,                True),
+    ("width 1, positive, bit set",    False,  64,  0,       (0, 0, 0, 0),  _fixed(8, 1, sign=1),  0x08,                True),
+    ("width 2, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 2, sign=1),  0xFFFFFFFFFFFF8988,  True),
+    ("width 2, negative, bit clear",  True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 2),          0x8988,              True),
+    ("width 2, positive, bit set",    False,  64,  0,       (0, 0, 0, 0),  _fixed(8, 2, sign=1),  0x0908,              True),
+    ("width 3, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 3, sign=1),  0x8A8988,            True),
+    ("width 4, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 4, sign=1),  0xFFFFFFFF8B8A8988,  True),
+    ("width 4, negative, bit clear",  True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 4),          0x8B8A8988,          True),
+    ("width 4, positive, bit set",    False,  64,  0,       (0, 0, 0, 0),  _fixed(8, 4, sign=1),  0x0B0A0908,          True),
+    ("width 5, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 5, sign=1),  0x8C8B8A8988,        True),
+    ("width 6, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 6, sign=1),  0x8D8C8B8A8988,      True),
+    ("width 7, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 7, sign=1),  0x8E8D8C8B8A8988,    True),
+    ("width 8, negative, bit set",    True,   64,  0,       (0, 0, 0, 0),  _fixed(8, 8, sign=1),  0x8F8E8D8C8B8A8988,  True),
+    ("null, negative, bit set",       True,   64,  0x0010,  (0, 0, 0, 0),  _fixed(8, 1, 4, 1),    0,                   False),
+    ("past length, bit set",          True,   10,  0,       (0, 0, 0, 0),  _fixed(8, 4, sign=1),  0,                   False),
+    ("slot, negative, bit set",       True,   64,  0,       (9, 0, 0, 0),  _slot(0, 2, sign=1),   0xFFFFFFFFFFFF8A89,  True),
+    ("slot, negative, bit clear",     True,   64,  0,       (9, 0, 0, 0),  _slot(0, 2),           0x8A89,              True),
 ]
 
 
@@ -494,6 +543,36 @@ def check_field_rule(check, plant):
             row, limit = store.read_row(pointer)
             label = "pointer 0x%03X, %s" % (pointer, name)
             check.expect(label, extract_field(row, limit, descriptor), (value, valid))
+
+
+def check_sign_extension(check, plant):
+    cases = list(SIGN_CASES)
+    if plant:
+        name, negative, length, nulls, offsets, descriptor, value, valid = cases[6]
+        cases[6] = (name, negative, length, nulls, offsets, descriptor, value | 0xFFFFFFFFFF000000, valid)
+
+    for name, negative, length, nulls, offsets, descriptor, value, valid in cases:
+        store = RowStore()
+        pointer = 2 << 9 | 40
+        make_row = _negative_row if negative else _pattern_row
+        _store_row(store, pointer, make_row(length, nulls, offsets))
+        row, limit = store.read_row(pointer)
+        width = descriptor.width + 1
+        check.expect(name, extract_field(row, limit, descriptor, sign_extension=True), (value, valid))
+        check.expect(name + ", frozen rule", extract_field(row, limit, descriptor),
+                     (value & ((1 << 8 * width) - 1), valid))
+
+    tmu = Tmu(4, sign_extension=True)
+    _store_row(tmu.store, 0x040, _negative_row(64))
+    tmu.ahb_write(REG_DESC, _fixed(8, 2, sign=1).to_word())
+    tmu.ahb_write(REG_DESC + 4, _fixed(8, 3, sign=1).to_word())
+    tmu.ahb_write(REG_CONTROL, 1)
+    tmu.finish_commit()
+    tmu.match(1, 0x040)
+    tmu.flush()
+    batches = tmu.take_batches()
+    check.expect("sign extension through a batch", [r.fields[:2] for r in batches[0].rows],
+                 [[0xFFFFFFFFFFFF8988, 0x8A8988]])
 
 
 def check_descriptor(check):
@@ -598,9 +677,10 @@ def check_commit(check):
     check.expect("unlisted address", tmu.ahb_read(REG_DESC + 4 * 4)[1], ERROR)
 
 
-def selftest(plant=False):
+def selftest(plant=False, plant_sign=False):
     check = Checker()
     check_field_rule(check, plant)
+    check_sign_extension(check, plant_sign)
     check_descriptor(check)
     check_beats(check)
     check_batches(check)
@@ -615,8 +695,10 @@ def main(argv=None):
     parser.add_argument("command", choices=["selftest"])
     parser.add_argument("--check-fails", action="store_true",
                         help="plant one wrong expectation, which must make the selftest fail")
+    parser.add_argument("--check-sign-fails", action="store_true",
+                        help="plant a sign extension on a 3-byte field, which must make the selftest fail")
     args = parser.parse_args(argv)
-    return 0 if selftest(plant=args.check_fails) else 1
+    return 0 if selftest(plant=args.check_fails, plant_sign=args.check_sign_fails) else 1
 
 
 if __name__ == "__main__":

@@ -210,6 +210,27 @@ top-routed-picture: $(TOP_FINAL_GDS)
 	  --gds $(TOP_FINAL_GDS)
 
 # ----------------------------------------------------------------------------
+# Sign-extension ECO on copies of the frozen sources
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-sources eco-bench
+
+ECO_SRC              := build/eco/src
+ECO_PATCHES          := eco/sign_extension.patch eco/sign_extension_bench.patch
+
+# A patch that needs fuzz or leaves a reject stops the target.
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+
+eco-bench: eco-sources
+	$(SIGNOFF) run signoff/tmu_slice_eco.toml --only design,bench --out build/eco/signoff-bench
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 

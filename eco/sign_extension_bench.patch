@@ -14,7 +14,7 @@
  
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -2993,6 +2993,122 @@
+@@ -2993,6 +2993,131 @@
    endtask
  
    // ==========================================================================
@@ -131,13 +131,22 @@
 +                     null_hits, short_hits, last_line_hits));
 +
 +    sweep_descriptors(list, pointers, 2);
++
++    // Commits while random rows are on their way to the slices
++    set_ready(READY_RANDOM, READY_RANDOM);
++    lane_rate = 70;
++    for (int round = 0; round < 3; round++) begin
++      wait_core(between(100, 200));
++      program_and_commit(random_set(between(1, 8)), "commit among signed rows");
++    end
++    stop_traffic();
 +  endtask
 +
 +  // ==========================================================================
    // Run
    // ==========================================================================
  
-@@ -3151,6 +3267,7 @@
+@@ -3151,6 +3276,7 @@
        "fabric_reset": test_fabric_reset();
        "random":       test_random(ready != "always");
        "slice":        test_slice();

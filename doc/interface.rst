@@ -283,10 +283,49 @@ A field is valid when all of the following hold:
 - E is at most 64,
 - E is at most 32 when the row starts at line 511.
 
-A valid field's value is bytes S to E-1 of the row, byte S least
-significant, zero-extended to 64 bits. An invalid field's value is zero. The
-descriptor's sign-extension bit is carried through the slice and has no
-effect in this release.
+A valid field's value holds bytes S to E-1 of the row in its bits 8W-1 to
+0, byte S least significant. The field's top bit is bit 7 of byte E-1, which
+is bit 8W-1 of the value. The descriptor's sign bit decides what the bits
+above the field hold, as the following table gives. The rule is the same for
+both kinds, since the kind only decides S. With the sign bit clear, every
+value is the zero-extended field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign bit
+     - Width W
+     - Field
+     - Bits 8W-1 to 0
+     - Bits 63 to 8W
+   * - 0
+     - 1 to 8
+     - Valid
+     - Bytes S to E-1
+     - Zero
+   * - 1
+     - 1, 2 or 4
+     - Valid, top bit 0
+     - Bytes S to E-1
+     - Zero
+   * - 1
+     - 1, 2 or 4
+     - Valid, top bit 1
+     - Bytes S to E-1
+     - One
+   * - 1
+     - 3, 5, 6, 7 or 8
+     - Valid
+     - Bytes S to E-1
+     - Zero
+   * - 0 or 1
+     - 1 to 8
+     - Invalid
+     - Zero
+     - Zero
+
+A field of 8 bytes has no bits above it. An invalid field, whether null or
+past a limit, keeps a zero value whatever the bytes at its place hold.
 
 4. Column-Batch Beats
 =====================
@@ -512,7 +551,7 @@ Each ``DESCi`` register holds one descriptor, laid out as follows.
      - Null bitmap bit of this field
    * - 16
      - sign
-     - Sign-extension select, no effect in this release
+     - Sign extension of a 1-, 2- or 4-byte field (section 3.3)
 
 6. Commit, Snapshot and Reload
 ==============================

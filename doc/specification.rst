@@ -143,11 +143,12 @@ which the slice's beat register holds a beat.
    * - 6 to 8
      - slice
      - Header decode and field offset, coarse shift to a 16-byte window,
-       fine shift to 8 bytes with width mask and validity
+       fine shift to 8 bytes with width mask, validity and the field's top
+       bit for sign extension (section 11)
    * - 9
      - slice
-     - Extractor output register, which also carries the descriptor's sign
-       bit
+     - Extractor output register, with the bits above a sign-extended
+       field set
    * - 10
      - slice
      - Corner-turn register write
@@ -1057,7 +1058,8 @@ set applies to which row. A cycle-level performance model of the same
 pipeline sizes ``QUEUE_DEPTH`` and ``OUTPUT_DEPTH`` and estimates the
 sustained rate. ``make model`` runs the model's self-test and the
 performance runs. Model figures are estimates until the testbench measures
-the RTL.
+the RTL. The model applies the sign extension of section 11 only when asked,
+and keeps the frozen field rule by default.
 
 9.2 Testbench
 -------------
@@ -1194,23 +1196,164 @@ starting utilization is 53.4%. The die area of 17,536.5 um2 is the goal on
 ``die_area_um2`` in the slice's sign-off configuration. Coverage is judged
 in every landing from the freeze on.
 
-11. ECO
-=======
+11. Sign-Extension ECO
+======================
 
-After sign-off, sign extension of 1-, 2- and 4-byte fields is added as an
-ECO. When a descriptor's sign bit is set and its width is 1, 2 or 4 bytes,
-the bit at the top of a valid field is copied into every higher bit of the
-64-bit value. Other widths, invalid fields and fields with the bit clear are
-unchanged. The frozen design already carries the sign bit to every
-extractor output register and ignores it.
+After sign-off, sign extension of 1-, 2- and 4-byte fields is added to the
+slice as an ECO. It is selected by the descriptor's sign bit, which the
+frozen design already carries to every extractor output register and
+ignores. The rule is given in Preshow-TMU Interface, section 3.3. With the
+bit clear, every value is the frozen design's.
 
-The extension is placed between the extractor output register and the
-corner-turn write, beside the SRAMs. That path is register to register with
-only the write multiplexer, and it keeps at least 150 ps of setup slack at
-SS before the ECO for the added logic. The ECO is a script on the
-signed-off slice database that keeps the outline, the pins and the macro
-placement. Its RTL and testbench changes are patches in ``eco/`` that make
-applies to copies, so the frozen design still rebuilds unchanged. The eight instances are then reassembled and the top is
-timed flat again. The ECO configurations have the same limits as the frozen
-design, with a ``[frozen]`` table that compares the final layout with the
-signed-off one.
+11.1 Extractor change
+---------------------
+
+The change is local to the last two stages of each extractor. At the masked
+stage a new one-bit register, ``masked_extend``, takes the field's top bit
+when the width is 1, 2 or 4 bytes and the sign bit is set. The width selects
+bit 7, 15 or 31 of the aligned register for it. At the output stage the bits
+above the field are set from that register, so the value register takes the
+masked field, ORed with ``masked_extend`` under the inverted width mask, and
+ANDed with the validity as before. The registers of the two stages are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Stage
+     - Change
+   * - ``masked``, ``masked_field_valid``
+     - Masked
+     - None
+   * - ``masked_extend``
+     - Masked
+     - New, one bit
+   * - ``value``
+     - Output
+     - Input cone takes the bits above the field
+   * - ``value_valid``, ``value_sign``
+     - Output
+     - None
+
+The function itself needs no new state. The masked register keeps the
+field's top bit, and the width and the sign bit come from the descriptor
+register, which holds still while a row is in flight (Preshow-TMU Interface,
+section 10), so the output stage may read them as the frozen design already
+reads the width at two stages. Selecting the top bit at the output stage,
+however, puts a three-way select and the sign bit in front of the 56 upper
+D pins of each value register, and synthesis of the extractor then gave 6
+gate levels from the masked register to the value register against 1 in
+the frozen design.
+The one piece of state carried one stage further is therefore the selected
+top bit, already ANDed with the sign bit at the masked stage, where the
+width is consumed. The width itself is not carried, because three more
+flops an extractor would only remove a path from the static descriptor
+register.
+
+11.2 Sources
+------------
+
+The frozen ``rtl/``, ``tb/`` and ``scripts/`` stay unchanged, so the frozen
+databases rebuild. The ECO's changes are two patches, the extractor's in
+``eco/sign_extension.patch`` and the testbench's in
+``eco/sign_extension_bench.patch``. ``make eco-sources`` copies ``rtl/``,
+``tb/`` and ``model/`` into ``build/eco/src`` and applies both, and stops
+when a hunk does not apply without fuzz. ``make eco-bench`` runs the design
+and bench checks of ``signoff/tmu_slice_eco.toml``, whose design file
+``designs/tmu_slice_eco.json`` names the patched copies. The reference model
+applies the rule when its ``sign_extension`` option is set and keeps the
+frozen rule by default.
+
+11.3 Verification
+-----------------
+
+The testbench's field rule applies the table of Preshow-TMU Interface,
+section 3.3, so every check of every run judges the ECO, and the random
+descriptors set the sign bit half of the time. The frozen testbench
+therefore fails on the patched design wherever a random descriptor extends a
+negative field. The sign run (``+test=sign``) writes, in every slice, a
+negative, a positive and two random rows of 64 bytes, a row whose fields are
+all null, a row of 11 bytes, and a negative row at line 511 with a negative
+line 0 beside it. Each width meets them with the bit set and clear, at byte 8
+and at slot 0. The run fails unless every row of the table was met for both
+kinds and both values of the top bit, and unless negative data met the bit
+set in a null field, in a field past the row length and in a field past
+byte 32. It ends with three commits under random lane traffic and
+backpressure. The slice's ECO configuration runs the workload, slice and
+sign runs. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Result
+   * - The top's twelve runs and the sign run, patched design
+     - All pass
+   * - The same runs on the frozen design
+     - 11 of 13 fail (burst and counters pass)
+   * - Sign run with its sign-clear descriptors removed
+     - Fails on the cells not met
+   * - Coverage of the patched slice
+     - Lines 100% (211 of 211), branches 100% (72 of 72)
+   * - Mutants of the patched slice
+     - 30 of 30 caught and 1 equivalent, control 20 of 20 caught
+
+11.4 Plan
+---------
+
+The cones that change are those of the 64 value registers of each extractor,
+320 in the slice, and the five new ``masked_extend`` registers. Yosys
+synthesis of the patched slice with the flow's synthesis script gives the
+figures in the following table against the frozen slice, whose synthesis
+the same script repeats exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - Patched
+   * - Cells in the slice
+     - 22,940
+     - 23,049
+   * - Flops in the slice
+     - 6,174
+     - 6,179
+   * - Cells in the changed cones
+     - 355
+     - 513
+   * - Levels to ``value`` from ``masked``
+     - 1
+     - 1
+   * - Levels to ``value`` from ``masked_field_valid``
+     - 3
+     - 3
+   * - Levels to ``value`` from ``masked_extend``
+     - None
+     - 3
+   * - Levels to ``value`` from the descriptor register
+     - None
+     - 5
+   * - Levels to ``masked_extend`` from ``aligned``
+     - None
+     - 5
+
+The ECO thus adds 158 cells and 5 flops in the changed cones. The slice as a
+whole grows by 109 cells and 18.2 um2, since synthesis maps some unchanged
+logic differently. In the slice's sign-off run 045s the value registers' D
+pins had at least 515.5 ps of setup slack at SS and the masked registers at
+least 391.7 ps, and the slice's worst path, 42.8 ps, ends at the beat
+register, which the ECO leaves alone.
+
+The new cells and flops are placed beside the extractors' output registers,
+in the band between the two SRAM rows, in the room that the placement
+density limit of section 6.1 keeps there. Each new flop is clocked by its
+extractor's masked-stage clock gate. The outline, the pins and their order,
+the macro placement, every other register and its cone, and the clock tree
+apart from the five new sinks stay as signed off. The ECO is a script on
+the signed-off slice database. The eight instances are then reassembled and
+the top is timed flat again. The ECO configurations have the same limits as
+the frozen design, with a ``[frozen]`` table that compares the final layout
+with the signed-off one.

@@ -217,6 +217,7 @@ top-routed-picture: $(TOP_FINAL_GDS)
 
 ECO_SRC              := build/eco/src
 ECO_PATCHES          := eco/sign_extension.patch eco/sign_extension_bench.patch
+ECO_CORES            := 4
 
 # A patch that needs fuzz or leaves a reject stops the target.
 eco-sources:
@@ -228,7 +229,7 @@ eco-sources:
 	done
 
 eco-bench: eco-sources
-	$(SIGNOFF) run signoff/tmu_slice_eco.toml --only design,bench --out build/eco/signoff-bench
+	$(SIGNOFF) run signoff/tmu_slice_eco.toml -j $(ECO_CORES) --only design,bench --out build/eco/signoff-bench
 
 # ----------------------------------------------------------------------------
 # Landing checks

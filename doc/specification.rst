@@ -1299,6 +1299,12 @@ sign runs. The results are given in the following table.
      - Lines 100% (211 of 211), branches 100% (72 of 72)
    * - Mutants of the patched slice
      - 30 of 30 caught and 1 equivalent, control 20 of 20 caught
+   * - Mutants of the patched slice, second draw (seed 2)
+     - 30 of 30 caught, control 19 of 20 caught
+
+The survivor of the second draw is control mutant 91, the lost reset of the
+rank swap's ``row_valid``. That register follows ``reading``, which is
+reset, so any reset of the allowed length clears it as well.
 
 11.4 Plan
 ---------

@@ -80,14 +80,20 @@ Open, each in `signoff/pending` with its figure:
   miss hold before repair; legalization then scatters those buffers
   through the south strip; without the kit's HB delay cells, hold misses
   by 177.4 ps at FF (046d). The flow keeps run 041's tree stage.
-- The ECO (sign extension).
+- The ECO (sign extension): its function is closed on patched copies of
+  the sources (Preshow-TMU Specification, section 11), with the top's
+  twelve runs and the sign run passing, coverage at 100% of lines and
+  branches and every drawn slice mutant caught; its layout is open.
 
 Weaknesses: the testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
 first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
 reset) survives, since a core reset of the allowed length cannot show it
 at the ports; the slice's
-control mutant 94 (`pipeline_empty`) survived the last draw. The COUNT6 and
+control mutant 94 (`pipeline_empty`) survived the last draw; the ECO's
+sign run, which commits with rows in flight, catches it. A second draw on
+the patched slice (seed 2) leaves control mutant 91, the lost reset of the
+rank swap's `row_valid`, which no reset of the allowed length shows. The COUNT6 and
 COUNT7 checks are upper bounds, not exact counts. Each clock gate of the
 top is split into copies of at most 16 registers that hang on their
 region's tree, which made the tree shallower (549 ps in run 025 against
@@ -191,6 +197,7 @@ The project needs these tools on PATH, as installed on the build machine:
 | `make slvt-share` | SLVT share of each level's final netlist |
 | `make level-budgets` | IR split and power across levels, from both levels' sign-off reports |
 | `make top-picture` | The layout picture above, from the placed top |
+| `make eco-sources`, `make eco-bench` | The ECO's patched copies of `rtl/`, `tb/` and `model/` in `build/eco/src`, and the testbench on them through sign-off |
 
 `build/` holds every result and is rebuilt from the committed files.
 

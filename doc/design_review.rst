@@ -257,3 +257,285 @@ run.
        (macro_mw.tmu_slice = 37.7, run 009). The top's ir check ran with
        it and failed on its drop (4.74% on VDD, 5.99% on VSS against 2.0%,
        runs 044 and 045); the top's power check passed (run 045)
+
+3. Sign-Extension ECO Review
+============================
+
+3.1 Scope
+---------
+
+The sign-extension ECO of Preshow-TMU Specification, section 11, was
+reviewed against Preshow-TMU Interface, sections 3.3, 5.5 and 10, by working
+concrete cases through the plan, the extractor patch, the testbench patch and
+the reference model. The review read the slice's RTL, the top's commit
+control and shadow registers, the setup and hold reports at SS of the
+slice's sign-off run 045s, the slice's placed database and the scan chain
+list of its placement.
+
+The design and bench checks of the ECO configuration pass. The patched
+testbench's thirteen runs, the top's twelve and the sign run, were also
+built with a behavioural model of the clock-gate cell and run on the
+patched design, and all pass. A review bench drives the patched slice
+alone and compares each extractor's value register with the rule table of
+Preshow-TMU Interface, section 3.3, which it implements independently of the
+RTL and of the reference model. It reads 3,115 rows, directed and random, and
+makes 15,575 field checks. It passes in two-state simulation and in
+four-state simulation, where the SRAM model returns X after an idle cycle,
+and it fails 1,183 checks on the frozen RTL. The reference model's
+self-test passes, and its planted extension of a 3-byte field fails it as
+intended.
+
+The ECO's synthesis, placement, routing and sign-off, its gate-level
+simulation, and the mutants and coverage of the patched slice were not run
+in this review. Their figures in Preshow-TMU Specification, sections 11.3
+and 11.4, are taken as given. Severities are those of section 1, and a low
+severity means a statement of the plan that is inexact but changes no
+result.
+
+3.2 Cases
+---------
+
+The cases of the following table were worked through the rule and the
+patched RTL, and each of them is among the review bench's checks. In every
+case the RTL gives the value of the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 34 10
+
+   * - Case
+     - Rule
+     - Patched RTL
+     - Right
+   * - 2-byte field 0x8001 (bytes 0x01, 0x80), sign bit set, at byte 8,
+       at byte 62 where it ends at byte 63, and at every byte between,
+       fixed and through a slot
+     - 0xFFFFFFFFFFFF8001
+     - ``masked_extend`` takes bit 15 of the aligned register, which is 1,
+       and the value takes ones above bit 15
+     - Yes
+   * - 2-byte field 0x7FFF with 0xFF in the byte above it, sign bit set,
+       at the same offsets
+     - 0x7FFF
+     - ``masked_extend`` is 0, and the width mask clears the byte above
+     - Yes
+   * - The same two fields with the sign bit clear
+     - 0x8001 and 0x7FFF
+     - ``masked_extend`` is 0
+     - Yes
+   * - Row at line 511, 0x8001 at byte 30, ending at byte 31
+     - Valid, 0xFFFFFFFFFFFF8001
+     - The same value
+     - Yes
+   * - Row at line 511, 2-byte field at byte 31, ending at byte 32, with
+       0xFF in byte 0 of line 0 beside it
+     - Invalid, zero
+     - The validity clears all 64 bits, extension included
+     - Yes
+   * - Widths 1, 2 and 4, sign bit set, top bit 1 or 0
+     - Ones or zeros above the field
+     - Bit 7, 15 or 31 of the aligned register, selected by the width
+     - Yes
+   * - Widths 3, 5, 6 and 7, sign bit set, top bit 1
+     - Zeros above the field
+     - The top-bit select has no term for these widths
+     - Yes
+   * - Width 8, sign bit set, top bit 1
+     - Eight bytes, no bits above
+     - No term for width 8, and the inverted width mask is zero
+     - Yes
+   * - Any width, sign bit clear
+     - The frozen value
+     - ``masked_extend`` is 0
+     - Yes
+   * - Null field, sign bit set, widths 1, 2 and 4, top byte 0xFF
+     - Invalid, zero
+     - ``masked_extend`` may be 1, and the validity clears all 64 bits
+     - Yes
+   * - Field past the row length (length 11, 4 bytes at byte 8), sign bit
+       set, top byte 0xFF
+     - Invalid, zero
+     - As for the null field
+     - Yes
+   * - Field past byte 64 (2 bytes at byte 63), sign bit set
+     - Invalid, zero
+     - As for the null field
+     - Yes
+   * - Kind 1 fields whose start comes from header slots at every byte
+       from 8 to 62, at bytes 28, 30 and 31 of line 511, and at random
+       bytes
+     - The rule of kind 0 at that start
+     - The start is taken at the start register, and the top bit is
+       selected after both shifts, so the kind never reaches the new logic
+     - Yes
+
+3.3 Descriptor timing
+---------------------
+
+The descriptor's fields and the field's data are read at the stages given
+in the following table. Cycles are those of Preshow-TMU Specification,
+section 2.2, and each register loads at the end of the cycle named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Register
+     - Cycle
+   * - Offset, kind and slot
+     - Field start
+     - 4
+   * - Width
+     - Field end
+     - 5
+   * - Data
+     - Aligned
+     - 6
+   * - Width, data
+     - Masked
+     - 7
+   * - Width, sign bit, data
+     - ``masked_extend`` (new)
+     - 7
+   * - Width
+     - Value (new read)
+     - 8
+   * - Sign bit
+     - ``value_sign`` (unread)
+     - 8
+
+The ECO thus holds a row's descriptor from cycle 4 to cycle 8 instead of to
+cycle 7. The slice's descriptor register follows ``desc_fields`` every
+cycle, and the shadow registers behind it load only at the copy step of a
+commit or reload. The copy comes after the whole core has been quiet for
+eight cycles, and a slice is quiet only when every pipeline token, those of
+the masked and output stages included, is clear. The lanes' ready rises in
+the cycle after the copy. The slice's descriptor register holds the new set
+from the second cycle after the copy, and the first new match loads its
+field start at the end of the sixth. A core reset clears every slice's tokens
+in the cycle in which it clears the shadow registers, because the reset
+stages have equal depth, so no row survives it to meet the reload.
+
+3.4 Findings
+------------
+
+Each finding is listed in the following table with its case, its severity,
+the fix or the reason that none is needed, the test or run that covers it
+and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 24 10
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - The cases of section 3.2, every width with the sign bit set and
+       clear and both values of the top bit, at every start byte, fixed and
+       through a slot, at line 511, and null fields and fields past the row
+       length, past byte 32 at line 511 and past byte 64.
+     - None
+     - None needed. The patched extractor gives the rule of Preshow-TMU
+       Interface, section 3.3, in every case.
+     - Review bench, 15,575 field checks in two-state and four-state
+       simulation, and the thirteen runs of the patched testbench
+     - Closed: all pass, and the review bench fails 1,183 checks on the
+       frozen RTL
+   * - E2
+     - The width mask is read at the output stage, one stage after the sign
+       bit and the top bit are taken, so a descriptor that changed between
+       the two stages would mix two sets in one value.
+     - None
+     - None needed. The descriptor cannot change while a row is in flight
+       (section 3.3 above), and the ECO only extends the stages at which it is
+       read from cycle 7 to cycle 8, inside the span that the commit drain
+       already covers.
+     - The shadow registers' in-flight assertion in all thirteen runs,
+       the sign run's three commits among random rows, and the core_reset
+       and fabric_reset runs
+     - Closed: all pass
+   * - E3
+     - The timing argument of Preshow-TMU Specification, section 11.4,
+       cites the value registers' D pins, at least 515.5 ps at SS in run
+       045s. Those paths start at ``masked`` and ``masked_field_valid``.
+       The new paths start at the descriptor register, 5 levels to the
+       value through the width mask in the plan's synthesis, and at the
+       aligned and descriptor registers, 5 levels to ``masked_extend``.
+       ``masked_extend`` itself drives 56 value bits. In run 045s the descriptor register's paths
+       to ``masked`` had at least 391.7 ps and its worst path, to a field
+       end register, 328.6 ps. The worst path of the slice, 42.8 ps, runs
+       from ``u_beat.column_select`` to the beat register, outside the
+       changed cones, as the plan says.
+     - Low
+     - In section 11.4, name the new start points and their frozen slack
+       (391.7 ps from the descriptor register to ``masked``, 328.6 ps on
+       its worst path), and require the ECO's SS setup report to list the
+       value and ``masked_extend`` endpoints with their slack.
+     - Slack check of the ECO configuration at SS, with those endpoints
+       reported
+     - Open
+   * - E4
+     - Section 11.4 places the new cells in the band between the SRAM
+       rows, in the reserve of section 6.1. In the placed slice, 173 of the
+       320 value registers stand in the reserve (y 41.0 to 49.6 um, density
+       limit 45%, 31.9% used, 613.4 um2 of filler), and 158 stand below the
+       band, in the channels between the south rank's SRAMs. Within 3 um of
+       each extractor's value registers there are 120.3 to 254.9 um2 of
+       filler. The ECO adds 158 cells and 5 flops, 18.2 um2 in the plan's
+       synthesis, so the room suffices wherever the registers stand.
+     - Low
+     - In section 11.4, place the new cells beside each extractor's value
+       registers, in the reserve and in the channels between the south
+       rank's SRAMs, and give the filler figures above.
+     - Placement check and ``[frozen]`` comparison of the ECO
+       configuration
+     - Open
+   * - E5
+     - The plan does not say how the five new flops are scanned. Section
+       8.3 requires every flop to be a scan flop in a chain of at most 250
+       flops. The slice's 28 chains hold 220 or 221 flops each, 6,174 in
+       all, and the sign-off equivalence checks compare only with
+       ``scan_en`` at 0, so a flop left out of the chains or stitched
+       wrongly would pass them.
+     - Medium
+     - In section 11.4, make each ``masked_extend`` an ``SDFHx1`` scan flop
+       with SE on ``scan_en``, stitched directly after its extractor's
+       ``masked[31]``. Chains 5, 8, 13, 21 and 25 then hold 222, 221, 222,
+       222 and 222 flops, and the slice 6,179 flops in 28 chains. The
+       chain list is written again and the shift mode is timed on the ECO
+       database.
+     - Shift-mode timing and the chain list of the ECO configuration
+     - Open
+   * - E6
+     - ``masked_extend`` has no reset, and after reset it holds X until the
+       first row.
+     - None
+     - None needed. It is a datapath register (Preshow-TMU Specification,
+       section 3.2). It loads at the same edge as ``masked``, from the same
+       row, and the value register loads only on the reset token of the
+       masked stage, so no X or stale bit reaches the corner turn.
+     - Review bench in four-state simulation, and the core_reset run
+     - Closed: no X at any checked value, and the run passes
+   * - E7
+     - The sign run's sweep gives list entry d to extractor d mod 5, so
+       extractor 0 never meets a width of 1, 2 or 4 with the sign bit set.
+       In the ECO configuration's runs (workload, slice and sign), extractor
+       0 of slice 0 loads no sign-extended valid field, against 42, 13, 48
+       and 13 for extractors 1 to 4. Only the random run, which the
+       configuration does not run, reaches it (11 fields). A fault in
+       extractor 0's ECO edit would then pass the gate-level simulation and
+       the mutants of that configuration.
+     - Medium
+     - In the testbench patch, sweep the sign run's list at each of its
+       five rotations, so that every entry meets every extractor, and count
+       the cells of the rule table for each extractor, failing unless every
+       extractor meets widths 1, 2 and 4 with the sign bit set and top bit
+       1, of both kinds. The sign run takes 0.14 s, so five sweeps stay
+       within the 40 s budget.
+     - Sign run with the change, and a count of sign-extended fields per
+       extractor in each run of the configuration
+     - Open

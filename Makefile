@@ -16,6 +16,7 @@ SIGNOFF     ?= signoff
 include flow/settings.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/eco.mk
 
 .PHONY: all model bench mutants ci signoff signoff-function reset-xcheck slice-scan-shift \
         top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture top-routed-picture \

@@ -1,0 +1,183 @@
+# ============================================================================
+# eco.mk
+# Sign-extension ECO on the signed-off routed slice
+# ============================================================================
+
+include flow/settings.mk
+
+.PHONY: eco-slice-synth eco-slice eco-slice-gds eco-slice-views eco-slice-signoff \
+        eco-slice-scan-shift eco-slice-check-planted
+
+ECO_SLICE_BUILD      := build/eco/slice
+ECO_SLICE_DESIGN     := designs/tmu_slice_eco.json
+ECO_SLICE_RTL         = $(shell $(DESIGN_FILES) $(ECO_SLICE_DESIGN))
+ECO_SLICE_THREADS    := 4
+ECO_ROUTE_THREADS    := 2
+
+# The frozen slice is read only. Its files stand here as plain inputs and no
+# rule of this file rebuilds them.
+ECO_FROZEN_DB        := $(SLICE_FINAL_DB)
+ECO_FROZEN_NETLIST   := $(SLICE_NETLIST)
+ECO_FROZEN_CHAINS    := $(SLICE_BUILD)/place/chains.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_NETLIST    := $(ECO_SLICE_BUILD)/synth/tmu_slice.v
+
+# ----------------------------------------------------------------------------
+# Patch, placement and routing
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_PREFIX     := eco_sign_
+ECO_SLICE_PATTERNS   := 4096
+ECO_SLICE_SCAN_AFTER := masked[31]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_SETUP_MARGIN := 0
+ECO_SLICE_HOLD_MARGIN := 0
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and views
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_FINAL_DB   := $(ECO_SLICE_BUILD)/final.odb
+ECO_SLICE_FINAL_NETLIST := $(ECO_SLICE_BUILD)/final.v
+ECO_SLICE_FINAL_GDS  := $(ECO_SLICE_BUILD)/final.gds
+ECO_SLICE_VIEWS      := $(ECO_SLICE_BUILD)/views
+
+# ----------------------------------------------------------------------------
+# Stage environment
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_ENV = $(SLICE_ENV) THREADS=$(ECO_SLICE_THREADS) STAGE_DIR=$(@D) \
+  NETLIST=$(ECO_SLICE_NETLIST) FROZEN_DB=$(ECO_FROZEN_DB) FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) \
+  FROZEN_CHAINS=$(ECO_FROZEN_CHAINS) ECO_NETLIST=$(ECO_SLICE_NETLIST) ECO_PREFIX=$(ECO_SLICE_PREFIX) \
+  ECO_PATTERNS=$(ECO_SLICE_PATTERNS) ECO_SCAN_AFTER='$(ECO_SLICE_SCAN_AFTER)' PLAN_DIR=$(ECO_SLICE_BUILD)/plan \
+  SYNC_LIST=$(ECO_SLICE_BUILD)/synth/sync_first_stages.txt FINAL_DB=$(ECO_SLICE_FINAL_DB) \
+  FINAL_NETLIST=$(ECO_SLICE_FINAL_NETLIST) VIEWS_DIR=$(ECO_SLICE_VIEWS)
+
+eco-force:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# The sources are copied and patched again on every call, and the stamp
+# stops the synthesis unless their content changed.
+$(ECO_SLICE_BUILD)/synth/inputs.sha: eco-sources eco-force
+	@$(STAMP) $@ $(ECO_SLICE_DESIGN) $(ECO_SLICE_RTL) flow/common/synth.tcl flow/common/vt_share.py \
+	  --value 'libs=$(LIBS_SLOW) $(SRAM_LIB) $(FLOP_LIB)' \
+	  --value 'dont_use=$(DONT_USE)' --value 'clock=$(SLICE_CLOCK_PS)' \
+	  --value 'abc=$(ABC_DRIVER) $(ABC_LOAD_FF)' --value 'vt=$(SLVT_SHARE_MAX)'
+
+$(ECO_SLICE_NETLIST): $(ECO_SLICE_BUILD)/synth/inputs.sha
+	$(ECO_SLICE_ENV) SYNTH_FILES='$(ECO_SLICE_RTL)' SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/common/synth.tcl
+	$(PYTHON) flow/common/vt_share.py $@ > $(@D)/vt_share.txt
+
+$(ECO_SLICE_BUILD)/plan/inputs.sha: $(ECO_SLICE_NETLIST) eco-force
+	@$(STAMP) $@ $(ECO_FROZEN_DB) $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_CHAINS) $(ECO_SLICE_NETLIST) \
+	  flow/eco/slice_plan.py \
+	  --value 'libs=$(LIBS_SLOW)' --value 'scan=$(SCAN_FLOP_MAP) $(SCAN_LENGTH_MAX)' \
+	  --value 'plan=$(ECO_SLICE_PREFIX) $(ECO_SLICE_PATTERNS) $(ECO_SLICE_SCAN_AFTER)'
+
+$(ECO_SLICE_BUILD)/plan/edits.tcl: $(ECO_SLICE_BUILD)/plan/inputs.sha
+	$(ECO_SLICE_ENV) $(OPENROAD_PYTHON) -log $(@D)/plan.log flow/eco/slice_plan.py
+
+$(ECO_SLICE_BUILD)/route/inputs.sha: $(ECO_SLICE_BUILD)/plan/edits.tcl eco-force
+	@$(STAMP) $@ $(ECO_FROZEN_DB) $< $(ECO_SLICE_BUILD)/plan/patch.txt $(SLICE_SDC_PIECES) \
+	  flow/common/corners.tcl flow/common/route_mend.tcl flow/eco/slice_eco.tcl \
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ITERATIONS) $(SLICE_ROUTE_MEND_ROUNDS) $(SLICE_FILL_CELLS) $(ECO_ROUTE_THREADS)'
+
+$(ECO_SLICE_BUILD)/route/tmu_slice.odb: $(ECO_SLICE_BUILD)/route/inputs.sha
+	MALLOC_ARENA_MAX=$(ECO_ROUTE_THREADS) $(ECO_SLICE_ENV) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  $(OPENROAD) -log $(@D)/eco.log flow/eco/slice_eco.tcl
+
+$(ECO_SLICE_BUILD)/repair/inputs.sha: $(ECO_SLICE_BUILD)/route/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/common/route_mend.tcl \
+	  flow/eco/slice_repair.tcl \
+	  --value 'repair=$(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(SLICE_ECO_HOLD_BUFFER)' \
+	  --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_ROUTE_MEND_ROUNDS) $(SLICE_FILL_CELLS)'
+
+$(ECO_SLICE_BUILD)/repair/tmu_slice.odb: $(ECO_SLICE_BUILD)/repair/inputs.sha
+	MALLOC_ARENA_MAX=$(ECO_ROUTE_THREADS) $(ECO_SLICE_ENV) ROUTED_DB=$(ECO_SLICE_BUILD)/route/tmu_slice.odb \
+	  ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  ECO_SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SLICE_HOLD_MARGIN) \
+	  $(OPENROAD) -log $(@D)/repair.log flow/eco/slice_repair.tcl
+
+# The check against the frozen slice runs before the final database stands,
+# so a changed outline, pin or macro leaves no final database behind.
+$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/repair/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
+	mkdir -p $(ECO_SLICE_BUILD)/finish
+	$(ECO_SLICE_ENV) STAGE_DIR=$(ECO_SLICE_BUILD)/finish FINAL_DB=$(ECO_SLICE_BUILD)/finish/tmu_slice.odb \
+	  INPUT_DB=$< $(OPENROAD) -log $(ECO_SLICE_BUILD)/finish/finish.log flow/eco/slice_finish.tcl
+	$(OPENROAD_PYTHON) flow/eco/slice_check.py $(ECO_FROZEN_DB) $(ECO_SLICE_BUILD)/finish/tmu_slice.odb \
+	  --changes $(ECO_SLICE_BUILD)/changes.txt
+	cp $(ECO_SLICE_BUILD)/finish/tmu_slice.odb $@
+
+# Extracted timing at SS and FF, of the ECO slice and of the frozen one
+$(ECO_SLICE_BUILD)/timing/summary.txt: $(ECO_SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/eco/slice_timing.tcl
+	mkdir -p $(@D)
+	$(ECO_SLICE_ENV) TIMING_DB=$< TIMING_DIR=$(@D) $(OPENROAD) -log $(@D)/timing.log flow/eco/slice_timing.tcl
+
+$(ECO_SLICE_BUILD)/frozen_timing/inputs.sha: $(ECO_SLICE_BUILD)/plan/edits.tcl eco-force
+	@$(STAMP) $@ $(ECO_FROZEN_DB) $(ECO_SLICE_BUILD)/plan/patch.txt $(SLICE_SDC_PIECES) flow/eco/slice_timing.tcl
+
+$(ECO_SLICE_BUILD)/frozen_timing/summary.txt: $(ECO_SLICE_BUILD)/frozen_timing/inputs.sha
+	$(ECO_SLICE_ENV) TIMING_DB=$(ECO_FROZEN_DB) TIMING_DIR=$(@D) $(OPENROAD) -log $(@D)/timing.log \
+	  flow/eco/slice_timing.tcl
+
+$(ECO_SLICE_FINAL_GDS): $(ECO_SLICE_FINAL_DB) flow/common/stream_gds.py
+	$(KLAYOUT) -zz -rd design=tmu_slice -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
+	  -rd def_file=$(ECO_SLICE_BUILD)/finish/tmu_slice.def -rd gds_files='$(SLICE_GDS_FILES)' \
+	  -rd black_boxes='$(SRAM_MASTER)' -rd out_file=$@ \
+	  -r flow/common/stream_gds.py > $(ECO_SLICE_BUILD)/finish/stream.log 2>&1 || \
+	  { tail -20 $(ECO_SLICE_BUILD)/finish/stream.log; exit 1; }
+
+$(ECO_SLICE_VIEWS)/tmu_slice_%.lib: $(ECO_SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/slice/views.tcl
+	mkdir -p $(@D)
+	$(ECO_SLICE_ENV) VIEW_CORNER=$* VIEW_LIBS='$(SLICE_LIBS_$*)' $(OPENROAD) \
+	  -log $(@D)/views_$*.log flow/slice/views.tcl
+
+$(ECO_SLICE_VIEWS)/tmu_slice.lef: $(ECO_SLICE_FINAL_DB) flow/slice/abstract.tcl flow/slice/abstract_lef.py
+	mkdir -p $(@D)
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(@D)/abstract.log flow/slice/abstract.tcl
+	$(PYTHON) flow/slice/abstract_lef.py $(@D)/tmu_slice_raw.lef $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+eco-slice-synth: $(ECO_SLICE_NETLIST)
+eco-slice-route: $(ECO_SLICE_BUILD)/route/tmu_slice.odb
+eco-slice: $(ECO_SLICE_FINAL_DB) $(ECO_SLICE_BUILD)/timing/summary.txt \
+  $(ECO_SLICE_BUILD)/frozen_timing/summary.txt
+eco-slice-gds: $(ECO_SLICE_FINAL_GDS)
+eco-slice-views: $(ECO_SLICE_VIEWS)/tmu_slice.lef \
+  $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib)
+
+eco-slice-signoff: eco-slice eco-slice-gds eco-slice-views
+	$(SIGNOFF) run signoff/tmu_slice_eco.toml -j $(ECO_SLICE_THREADS) --out $(ECO_SLICE_BUILD)/signoff
+
+# Each planted database must fail the check against the frozen slice.
+eco-slice-check-planted: $(ECO_SLICE_FINAL_DB)
+	mkdir -p $(ECO_SLICE_BUILD)/planted
+	for plant in outline pin macro; do \
+	  ! $(OPENROAD_PYTHON) flow/eco/slice_check.py $(ECO_FROZEN_DB) $< --plant $$plant \
+	    > $(ECO_SLICE_BUILD)/planted/$$plant.log 2>&1 || exit 1; \
+	  grep "^FAIL $$plant" $(ECO_SLICE_BUILD)/planted/$$plant.log || exit 1; \
+	done
+
+# The shift runs through the ECO's final netlist with its own chain list.
+ECO_SLICE_SCAN = $(PYTHON) scripts/scan_shift.py --netlist $(ECO_SLICE_FINAL_NETLIST) --top tmu_slice \
+  --chains $(ECO_SLICE_BUILD)/plan/chains.txt --clocks clk --models tb/models/fakeram_256x64.v
+
+eco-slice-scan-shift: $(ECO_SLICE_FINAL_DB)
+	$(ECO_SLICE_SCAN) --out build/eco/scan/slice
+	! $(ECO_SLICE_SCAN) --out build/eco/scan/slice-planted --break-chain 0

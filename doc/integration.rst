@@ -242,9 +242,11 @@ block in ``tmu/``. They are listed in the following table.
    * - GDS
      - Layout of ``tmu`` with its eight slices, and of ``tmu_slice``
    * - LEF
-     - Abstract with outline, pins and obstructions. The block's
-       obstructions cover the L on every layer and leave the notch free;
-       its supply pins are the M8 and M9 straps that the bumps land on
+     - Abstract with outline, pins and obstructions. The slice's
+       obstructions cover its whole outline on M1 to M6, the layers that it
+       routes on, so that the top routes over it only on M7. The block's
+       obstructions cover the L on every layer and leave the notch free,
+       and its supply pins are the M8 and M9 straps that the bumps land on
    * - Liberty
      - Timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), one file for each corner, each written in a session of its

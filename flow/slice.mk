@@ -278,9 +278,10 @@ $(SLICE_VIEWS)/tmu_slice_%.lib: $(SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/slice
 	$(SLICE_ENV) VIEW_CORNER=$* VIEW_LIBS='$(SLICE_LIBS_$*)' $(OPENROAD) \
 	  -log $(@D)/views_$*.log flow/slice/views.tcl
 
-$(SLICE_VIEWS)/tmu_slice.lef: $(SLICE_FINAL_DB) flow/slice/abstract.tcl
+$(SLICE_VIEWS)/tmu_slice.lef: $(SLICE_FINAL_DB) flow/slice/abstract.tcl flow/slice/abstract_lef.py
 	mkdir -p $(@D)
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/abstract.log flow/slice/abstract.tcl
+	$(PYTHON) flow/slice/abstract_lef.py $(@D)/tmu_slice_raw.lef $@
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -95,15 +95,59 @@ if {$spef_warnings} {
   fail "$spef_warnings SPEF reader warnings, see $stem.spef.log"
 }
 
+# A driver whose net has no load and no wire has nothing to annotate: the
+# 16 AHB inputs that no register reads, and the five sign bits that each
+# slice keeps for the sign-extension ECO. Those are listed with their
+# reason, and any other driver without parasitics fails.
+proc loads_of {driver} {
+  set pin [get_pins -quiet $driver]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver]}]
+  if {$net eq ""} {
+    return -1
+  }
+  set count [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  if {[get_ports -quiet [get_full_name $net]] ne "" && [get_property [get_ports [get_full_name $net]] direction] eq "output"} {
+    incr count
+  }
+  return $count
+}
+
 report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
 set annotation [text_of $stem.annotation.rpt]
 foreach kind {unannotated "partially unannotated"} {
   if {![regexp "Found (\\d+) $kind drivers" $annotation -> count]} {
     fail "no count of $kind drivers in $stem.annotation.rpt"
-  } elseif {$count > 0} {
-    fail "$count $kind drivers, see $stem.annotation.rpt"
   }
 }
+set section ""
+set listed 0
+set unloaded 0
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> driver]} {
+    continue
+  }
+  incr listed
+  set loads [loads_of $driver]
+  if {$section eq "unannotated" && $loads == 0} {
+    incr unloaded
+    puts "annotation: $driver drives no load and has no wire"
+  } else {
+    lappend missing "$driver ($section, $loads loads)"
+  }
+}
+if {[llength $missing]} {
+  fail "[llength $missing] loaded drivers unannotated, first [join [lrange $missing 0 4] {, }], see $stem.annotation.rpt"
+}
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {$listed != $unannotated + $partial} {
+  fail "$listed drivers listed in $stem.annotation.rpt, $unannotated + $partial counted"
+}
+puts "annotation: every loaded driver annotated, $unloaded drivers without a load"
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -5,7 +5,7 @@
 
 read_db $::env(FINAL_DB)
 
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tmu_slice.lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tmu_slice_raw.lef
 
 # Fill and taps have no function, so the hand-off netlist leaves them out.
 set physical {}

@@ -536,6 +536,18 @@ and its state.
        extractor meets widths 1, 2 and 4 with the sign bit set and top bit
        1, of both kinds. The sign run takes 0.14 s, so five sweeps stay
        within the 40 s budget.
-     - Sign run with the change, and a count of sign-extended fields per
-       extractor in each run of the configuration
-     - Open
+     - The sign run of ``make eco-bench`` with the change, a count of
+       sign-extended fields per extractor of slice 0 in each run of the
+       configuration, a variant that skips one rotation, and a fault in
+       extractor 0's ECO edit
+     - Closed: the bench passes, and so do coverage (211 of 211 lines, 72
+       of 72 branches) and mutants (30 of 30, control 20 of 20) in run
+       ``signoff-coverage-mutants-e7``. The sign run gives each of the five
+       extractors 232 sign-extended valid fields over the eight slices: 33,
+       34 and 45 of widths 1, 2 and 4 of kind 0, and 34, 47 and 39 of
+       kind 1. In slice 0 the configuration's runs load 32, 68, 38, 68 and
+       32 in extractors 0 to 4, against 0, 42, 13, 48 and 13 before. With
+       one rotation skipped the sign run fails on extractor 0 (kind 0,
+       width 1) and on extractors 1 and 2. A fault that drops extractor 0's
+       top bit of a 1-byte field passes the three runs before the change
+       and fails the sign run after it. The sign run takes 0.3 s.

@@ -14,7 +14,7 @@
  
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -2993,6 +2993,131 @@
+@@ -2993,6 +2993,165 @@
    endtask
  
    // ==========================================================================
@@ -49,6 +49,11 @@
 +    bit                      sign;
 +    bit                      top;
 +    int                      valid_hits [2][8][2][2];
++    int                      extractor_hits [MAX_FIELDS][2][8][2][2];
++    logic [DESC_BITS-1:0]    rotated  [$];
++    logic [DESC_BITS-1:0]    desc;
++    int                      sweep_sets;
++    int                      extended [2][3];
 +    int                      null_hits;
 +    int                      short_hits;
 +    int                      last_line_hits;
@@ -86,40 +91,57 @@
 +    list.push_back(make_descriptor(1, 0, 3, 2, 1, 1));
 +    list.push_back(make_descriptor(0, 60, 0, 4, 2, 1));
 +
-+    // Rule table cells that the rows meet
++    // Rule table cells that the rows meet, in all and at each extractor
 +    for (int k = 0; k < 2; k++)
 +      for (int w = 0; w < 8; w++)
 +        for (int b = 0; b < 2; b++)
-+          for (int t = 0; t < 2; t++)
++          for (int t = 0; t < 2; t++) begin
 +            valid_hits[k][w][b][t] = 0;
++            for (int e = 0; e < MAX_FIELDS; e++)
++              extractor_hits[e][k][w][b][t] = 0;
++          end
 +    null_hits      = 0;
 +    short_hits     = 0;
 +    last_line_hits = 0;
-+    foreach (list[d]) begin
-+      kind  = list[d][DESC_KIND];
-+      sign  = list[d][DESC_SIGN];
-+      width = int'(list[d][DESC_WIDTH_HI:DESC_WIDTH_LO]) + 1;
-+      foreach (pointers[p]) begin
-+        row = row_image(pointers[p]);
-+        if (at_last_line(pointers[p]))
-+          row[ROW_BITS-1:LINE_BITS] = store[{pointers[p][POINTER_BITS-1:LINE_ADDR_BITS], LINE_ADDR_BITS'(0)}];
-+        nulls = row[8*HEADER_NULLS +: 16];
-+        start = kind ? int'(row[8*(HEADER_SLOTS + int'(list[d][DESC_SLOT_HI:DESC_SLOT_LO])) +: 8])
-+                     : int'(list[d][DESC_OFFSET_HI:DESC_OFFSET_LO]);
-+        top   = row[8*(start + width) - 1];
-+        field = extract_field(row_image(pointers[p]), at_last_line(pointers[p]), list[d]);
-+        if (field[64])
-+          valid_hits[kind][width-1][sign][top]++;
-+        else if (sign && top && (width == 1 || width == 2 || width == 4)) begin
-+          if (nulls[list[d][DESC_NULL_HI:DESC_NULL_LO]])
-+            null_hits++;
-+          else if (at_last_line(pointers[p]))
-+            last_line_hits++;
-+          else
-+            short_hits++;
++
++    // The sweep gives entry d to extractor d mod F, so the list is swept at
++    // each of its F rotations and every entry meets every extractor.
++    sweep_sets = (list.size() + extractors - 1) / extractors;
++    for (int r = 0; r < extractors; r++) begin
++      rotated = {};
++      foreach (list[d])
++        rotated.push_back(list[(d + r) % list.size()]);
++      for (int base = 0; base < rotated.size(); base += extractors)
++        for (int e = 0; e < extractors; e++) begin
++          desc  = rotated[(base + e) % rotated.size()];
++          kind  = desc[DESC_KIND];
++          sign  = desc[DESC_SIGN];
++          width = int'(desc[DESC_WIDTH_HI:DESC_WIDTH_LO]) + 1;
++          foreach (pointers[p]) begin
++            row = row_image(pointers[p]);
++            if (at_last_line(pointers[p]))
++              row[ROW_BITS-1:LINE_BITS] = store[{pointers[p][POINTER_BITS-1:LINE_ADDR_BITS], LINE_ADDR_BITS'(0)}];
++            nulls = row[8*HEADER_NULLS +: 16];
++            start = kind ? int'(row[8*(HEADER_SLOTS + int'(desc[DESC_SLOT_HI:DESC_SLOT_LO])) +: 8])
++                         : int'(desc[DESC_OFFSET_HI:DESC_OFFSET_LO]);
++            top   = row[8*(start + width) - 1];
++            field = extract_field(row_image(pointers[p]), at_last_line(pointers[p]), desc);
++            if (field[64]) begin
++              valid_hits[kind][width-1][sign][top]++;
++              extractor_hits[e][kind][width-1][sign][top]++;
++            end else if (sign && top && (width == 1 || width == 2 || width == 4)) begin
++              if (nulls[desc[DESC_NULL_HI:DESC_NULL_LO]])
++                null_hits++;
++              else if (at_last_line(pointers[p]))
++                last_line_hits++;
++              else
++                short_hits++;
++            end
++          end
 +        end
-+      end
++      sweep_descriptors(rotated, pointers, 2 + r * sweep_sets);
 +    end
++
 +    for (int k = 0; k < 2; k++)
 +      for (int w = 0; w < 8; w++)
 +        for (int b = 0; b < 2; b++)
@@ -130,7 +152,19 @@
 +      fail($sformatf("invalid negative fields with the bit set: %0d null, %0d past the length, %0d past byte 32",
 +                     null_hits, short_hits, last_line_hits));
 +
-+    sweep_descriptors(list, pointers, 2);
++    // Sign-extended fields per extractor
++    for (int e = 0; e < extractors; e++) begin
++      for (int k = 0; k < 2; k++)
++        for (int n = 0; n < 3; n++) begin
++          extended[k][n] = extractor_hits[e][k][(1 << n) - 1][1][1];
++          if (extended[k][n] == 0)
++            fail($sformatf("extractor %0d meets no valid field of kind %0d, width %0d, sign bit 1, top bit 1",
++                           e, k, 1 << n));
++        end
++      $display("run sign: extractor %0d, %0d sign-extended fields; widths 1, 2, 4 of kind 0: %0d %0d %0d, of kind 1: %0d %0d %0d",
++               e, extended[0][0] + extended[0][1] + extended[0][2] + extended[1][0] + extended[1][1] + extended[1][2],
++               extended[0][0], extended[0][1], extended[0][2], extended[1][0], extended[1][1], extended[1][2]);
++    end
 +
 +    // Commits while random rows are on their way to the slices
 +    set_ready(READY_RANDOM, READY_RANDOM);
@@ -146,7 +180,7 @@
    // Run
    // ==========================================================================
  
-@@ -3151,6 +3276,7 @@
+@@ -3151,6 +3310,7 @@
        "fabric_reset": test_fabric_reset();
        "random":       test_random(ready != "always");
        "slice":        test_slice();

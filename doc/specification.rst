@@ -827,7 +827,10 @@ The top's ports are placed on the edges given in the following table.
    * - ``col0_*``, ``col1_*``, ``scan_*``
      - South edge, with the column-writer ports centred under column B and
        spread over 369.6 um, the two streams' bits side by side in beat
-       order, and the scan ports at either end
+       order, and the scan ports at either end. Each slice's chain ports
+       stand at the end nearer its column (column A at the west end,
+       columns B and C at the east end), the top's own chain inputs and
+       ``scan_en`` at the west end and its chain outputs at the east end
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - West edge, within the south strip
 
@@ -912,6 +915,39 @@ The top carries power on M8 and M9 from bump pads of 16 um on a 50 um pitch
 for each rail, about 215,824 / 2,500 = 86 bumps a rail over the L.
 Sign-off is given each bump as the points on the straps under its pad, as
 the pad feeds the grid, not as a single point and not as whole straps.
+
+The grid is sized from the current that it carries. The block draws 333 mW
+(run 045), 476 mA a rail at 0.70 V. Over a slice, 37.7 mW on 17,536 um2
+gives 3.1 uA/um2, so each 50 x 50 um bump cell there carries about 7.7 mA.
+M7, M8 and M9 have 0.40 ohm a square in the kit's sign-off resistances.
+With one 1.6 um strap a rail every 50 um on M8 and M9, each bump's current
+ran 25 um sideways on M8 (about 12 mV) and then on the M7 straps (about 9
+mV), and the drop reached 5.99% on VSS (run 045). The grid therefore has
+the straps given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps of each rail
+     - Share of the layer a rail
+   * - M9, M8
+     - 1.4 um every 5 um, VDD centred on multiples of 5 um from the die
+       origin and VSS between them
+     - 28%
+   * - M7
+     - 0.544 um every 12.8 um
+     - 4%
+   * - M6, M5
+     - 0.288 um every 4.32 um, and 0.12 um every 2.16 um
+     - 7%, 6%
+
+The straps stay under the 2 um width limit of M8 and M9, and the gap of
+1.1 um meets their wide-metal spacing. Each pad covers three straps of its
+own rail on each of the two layers, and M7 carries current only the 5 um
+between M8 straps. The crossings above M7 take via arrays of at most 4 x 4
+and 3 x 3 cuts. The grid keeps 1 um from each slice, since with 2 um the
+VSS rails of the first rows above two slices lost every via to M5.
 
 7.3 IR-drop budget
 ------------------
@@ -1348,15 +1384,29 @@ the same script repeats exactly.
 
 The ECO thus adds 158 cells and 5 flops in the changed cones. The slice as a
 whole grows by 109 cells and 18.2 um2, since synthesis maps some unchanged
-logic differently. In the slice's sign-off run 045s the value registers' D
-pins had at least 515.5 ps of setup slack at SS and the masked registers at
-least 391.7 ps, and the slice's worst path, 42.8 ps, ends at the beat
-register, which the ECO leaves alone.
+logic differently.
 
-The new cells and flops are placed beside the extractors' output registers,
-in the band between the two SRAM rows, in the room that the placement
-density limit of section 6.1 keeps there. Each new flop is clocked by its
-extractor's masked-stage clock gate. The outline, the pins and their order,
+The new paths start at the descriptor register and at ``aligned``, and end
+at the value registers and at ``masked_extend``. In the slice's sign-off run
+045s the paths from ``masked`` and ``masked_field_valid`` to the value
+registers' D pins had at least 515.5 ps of setup slack at SS, the paths
+from the descriptor register to ``masked`` at least 391.7 ps, and the
+descriptor register's worst path 328.6 ps. The slice's worst path, 42.8
+ps, ends at the beat register, which the ECO leaves alone. The ECO's setup
+report at SS lists the value and ``masked_extend`` endpoints with their
+slack.
+
+The new cells and flops are placed beside the extractors' output
+registers. Of the 320 value registers, 173 stand in the band between the
+two SRAM rows, in the room that the placement density limit of section 6.1
+keeps there, and the others in the channels between the south SRAMs. Each
+extractor has at least 120 um2 free within 3 um of its value registers.
+Each new flop is clocked by its extractor's masked-stage clock gate. It is
+an SDFHx1 scan flop, stitched into the chain directly after its
+extractor's ``masked[31]``, which leaves each of the five chains that take
+one at 222 flops or fewer, under the limit of 250. The ECO writes its own
+chain list, and its shift mode is timed and simulated like the frozen
+design's. The outline, the pins and their order,
 the macro placement, every other register and its cone, and the clock tree
 apart from the five new sinks stay as signed off. The ECO is a script on
 the signed-off slice database. The eight instances are then reassembled and

@@ -23,6 +23,7 @@ TOP_SLICE_LEF        := $(TOP_SLICE_VIEWS)/tmu_slice.lef
 TOP_SLICE_LIB        := $(TOP_SLICE_VIEWS)/tmu_slice_ss.lib
 TOP_SLICE_LIB_FF     := $(TOP_SLICE_VIEWS)/tmu_slice_ff.lib
 TOP_SLICE_INSERTION  := $(TOP_SLICE_VIEWS)/tmu_slice_ss.insertion
+TOP_SLICE_INSERTION_FF := $(TOP_SLICE_VIEWS)/tmu_slice_ff.insertion
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,6 +67,9 @@ TOP_SOUTH_CELLS      := u_scheduler.* g_response* u_column_merge.* u_stream_* \
 
 TOP_BUMP_PITCH       := 50
 TOP_BUMP_SIZE        := 16
+# Supply straps of each rail on M8 and M9
+TOP_STRAP_PITCH_HIGH := 5
+TOP_STRAP_WIDTH_HIGH := 1.4
 
 # ----------------------------------------------------------------------------
 # Placement and scan
@@ -93,13 +97,19 @@ TOP_CLOCK_OPTIONS    := -sink_clustering_size 16 -sink_clustering_max_diameter 4
 TOP_CLOCK_WIRE_MAX   := 150
 TOP_CLOCK_GATE_CELL  := ICGx2_ASAP7_75t_R
 TOP_CLOCK_GATE_SINKS := 16
+TOP_CLOCK_GATE_SPAN  := 30
+TOP_CLOCK_GATE_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
 TOP_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 TOP_CLOCK_TOLERANCE  := 10
 TOP_CLOCK_DELAY_STEPS := 40
 # A delay buffer beside a slice's feed buffer, at SS
 TOP_CLOCK_DELAY_STEP_PS := 18
+# Placement parasitics against the routed top, region by region (run 044)
+TOP_CLOCK_REGION_OFFSETS := south:-35 stream:-35
 TOP_SETUP_MARGIN     := 10
 TOP_HOLD_MARGIN      := 10
+TOP_REPAIR_SLEW_MARGIN := 30
+TOP_REPAIR_CAP_MARGIN := 20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -148,14 +158,18 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' FEED_A_CELLS='$(TOP_FEED_A_CELLS)' \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) M7_TRACK_PITCH=$(TOP_M7_TRACK_PITCH) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
+  STRAP_PITCH_HIGH=$(TOP_STRAP_PITCH_HIGH) STRAP_WIDTH_HIGH=$(TOP_STRAP_WIDTH_HIGH) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_CHAINS) REPEATER_ROUNDS=$(TOP_REPEATER_ROUNDS) \
   REPEATER_CLEARANCE=$(TOP_REPEATER_CLEARANCE) \
   SCAN_FABRIC_CHAINS=$(TOP_FABRIC_CHAINS) SCAN_BAND=$(TOP_CHAIN_BAND) \
   SDC_FUNC=$(TOP_SDC_FUNC) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
-  SLICE_INSERTION=$(TOP_SLICE_INSERTION) CLOCK_PORT=$(TOP_CLOCK_PORT) \
+  SLICE_INSERTION=$(TOP_SLICE_INSERTION) SLICE_INSERTION_FF=$(TOP_SLICE_INSERTION_FF) CLOCK_PORT=$(TOP_CLOCK_PORT) \
   CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER) \
   CTS_OPTIONS='$(TOP_CLOCK_OPTIONS)' CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) \
   CLOCK_GATE_CELL=$(TOP_CLOCK_GATE_CELL) CLOCK_GATE_SINKS=$(TOP_CLOCK_GATE_SINKS) \
+  CLOCK_GATE_SPAN=$(TOP_CLOCK_GATE_SPAN) CLOCK_GATE_ENABLE_BUFFER=$(TOP_CLOCK_GATE_ENABLE_BUFFER) \
+  CLOCK_REGION_OFFSETS='$(TOP_CLOCK_REGION_OFFSETS)' \
+  REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
   CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_TARGET_TOLERANCE=$(TOP_CLOCK_TOLERANCE) \
   CLOCK_DELAY_STEPS_MAX=$(TOP_CLOCK_DELAY_STEPS) CLOCK_DELAY_STEP_PS=$(TOP_CLOCK_DELAY_STEP_PS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) GUARD_LAYER=$(TOP_GUARD_LAYER) \
@@ -195,7 +209,7 @@ $(TOP_BUILD)/floorplan/tmu.odb: $(TOP_BUILD)/floorplan/inputs.sha
 
 $(TOP_BUILD)/pdn/inputs.sha: $(TOP_BUILD)/floorplan/tmu.odb top-force
 	@$(STAMP) $@ $< flow/top/pdn.tcl \
-	  --value 'grid=$(TOP_BUMP_PITCH) $(TOP_CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) $(RAIL_WIDTH) $(RAIL_PITCH)'
+	  --value 'grid=$(TOP_BUMP_PITCH) $(TOP_CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) $(RAIL_WIDTH) $(RAIL_PITCH) $(TOP_STRAP_PITCH_HIGH) $(TOP_STRAP_WIDTH_HIGH)'
 
 $(TOP_BUILD)/pdn/tmu.odb: $(TOP_BUILD)/pdn/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/pdn.log flow/top/pdn.tcl
@@ -229,19 +243,20 @@ $(TOP_BUILD)/place/tmu.odb: $(TOP_BUILD)/place/scan-inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/place.log flow/top/place.tcl
 
 $(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/tmu.odb top-force
-	@$(STAMP) $@ $< $(TOP_SDC_PIECES) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) \
-	  flow/common/corners.tcl flow/common/timing_reports.tcl flow/top/cts.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) $(TOP_SLICE_INSERTION_FF) \
+	  flow/common/corners.tcl flow/common/timing_reports.tcl flow/common/clock_groups.tcl flow/top/cts.tcl \
 	  --value 'libs=$(LIBS_SLOW) $(LIBS_FAST) $(SRAM_LIB)' \
 	  --value 'tree=$(TOP_CLOCK_PORT) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_RC_LAYER) $(TOP_CLOCK_OPTIONS) $(TOP_CLOCK_WIRE_MAX)' \
-	  --value 'gates=$(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_SINKS)' \
-	  --value 'target=$(TOP_CLOCK_DELAY_BUFFER) $(TOP_CLOCK_TOLERANCE) $(TOP_CLOCK_DELAY_STEPS) $(TOP_CLOCK_DELAY_STEP_PS)' \
-	  --value 'repair=$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)'
+	  --value 'gates=$(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_SPAN) $(TOP_CLOCK_GATE_ENABLE_BUFFER)' \
+	  --value 'target=$(TOP_CLOCK_DELAY_BUFFER) $(TOP_CLOCK_TOLERANCE) $(TOP_CLOCK_DELAY_STEPS) $(TOP_CLOCK_DELAY_STEP_PS) $(TOP_CLOCK_REGION_OFFSETS)' \
+	  --value 'repair=$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_REPAIR_SLEW_MARGIN) $(TOP_REPAIR_CAP_MARGIN)'
 
 $(TOP_BUILD)/cts/tmu.odb: $(TOP_BUILD)/cts/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/cts.log flow/top/cts.tcl
 
 $(TOP_BUILD)/groute/inputs.sha: $(TOP_BUILD)/cts/tmu.odb top-force
-	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/corners.tcl flow/common/timing_reports.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) $(TOP_SLICE_INSERTION) $(TOP_SLICE_INSERTION_FF) \
+	  flow/common/corners.tcl flow/common/timing_reports.tcl flow/common/clock_groups.tcl \
 	  flow/top/groute.tcl \
 	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP) $(TOP_ROUTE_CONGESTION_ITERATIONS)' \
 	  --value 'repair=$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_GROUTE_REPAIR)'

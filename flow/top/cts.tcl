@@ -6,6 +6,7 @@
 set_thread_count $::env(THREADS)
 read_db $::env(TOP_BUILD)/place/tmu.odb
 source flow/common/corners.tcl
+source flow/common/clock_groups.tcl
 read_liberty -corner ss $::env(SLICE_LIB)
 read_liberty -corner ff $::env(SLICE_LIB_FF)
 read_sdc $::env(SDC_FUNC)
@@ -39,29 +40,68 @@ puts "cts: [llength $slice_pins] slice clock pins held off the tree"
 # registers that write them. The 5% derates on those separate branches
 # then made hold miss at about 11,000 endpoints, mostly the FIFO entries
 # (runs 019 to 022). Each gate is therefore split into copies of at most
-# CLOCK_GATE_SINKS registers, each copy at its registers' centre, and the
-# copies are leaves of their region's tree beside the ungated registers.
+# CLOCK_GATE_SINKS registers within CLOCK_GATE_SPAN, each copy at its
+# registers' centre, and the copies are leaves of their region's tree beside
+# the ungated registers. Copies of up to 16 registers spread over a FIFO
+# entry drove 60 um of leaf wire, and 160 clock pins broke the clock slew
+# limit at TT (run 045).
 proc location_of {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc split_by_place {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($width, $height)}]
+  if {[llength $items] == 1 || ([llength $items] <= $limit && $span <= [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)])} {
+    return [list $items]
+  }
+  set wide [expr {$width >= $height}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
                  [split_by_place [lrange $sorted $half end] $limit]]
 }
 
+proc region_of {inst} {
+  set property [odb::dbStringProperty_find $inst region]
+  return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+}
+
+proc set_region {inst region} {
+  set property [odb::dbStringProperty_find $inst region]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+  if {$region ne ""} {
+    odb::dbStringProperty_create $inst region $region
+  }
+}
+
+# A gate copy belongs to the region of most of its registers. The gate that
+# drives a request bank stands in the hub, and its copies on the hub's tree
+# left the banks' registers up to 300 ps from the target (run 047).
+proc cluster_region {cluster} {
+  set votes {}
+  foreach item $cluster {
+    set region [region_of [[lindex $item 0] getInst]]
+    if {$region ne ""} {
+      dict incr votes $region
+    }
+  }
+  if {![dict size $votes]} {
+    return ""
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set enable_master [[ord::get_db] findMaster $::env(CLOCK_GATE_ENABLE_BUFFER)]
 set split_count 0
+set enable_buffers 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -81,6 +121,7 @@ foreach gate [$block getInsts] {
   }
   $gate swapMaster $gate_master
   set clusters [split_by_place $sinks $::env(CLOCK_GATE_SINKS)]
+  set copies {}
   for {set index 0} {$index < [llength $clusters]} {incr index} {
     set cluster [lindex $clusters $index]
     set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
@@ -103,9 +144,34 @@ foreach gate [$block getInsts] {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    set_region $copy [cluster_region $cluster]
+    lappend copies $copy
+  }
+
+  # One buffer drives the test enable of all copies of a gate. Copied onto
+  # the enable tree's leaf, they loaded it with up to 18 pins spread over a
+  # FIFO, and the SE pins saw 1,043 ps of slew (run 045).
+  set test_net [[$gate findITerm SE] getNet]
+  if {[llength $copies] > 1 && $test_net ne "NULL"} {
+    set enable [odb::dbNet_create $block "[$gate getName]_test_enable"]
+    set buffer [odb::dbInst_create $block $enable_master "[$gate getName]_test_enable_buffer"]
+    [$buffer findITerm A] connect $test_net
+    [$buffer findITerm Y] connect $enable
+    set x 0
+    set y 0
+    foreach copy $copies {
+      [$copy findITerm SE] disconnect
+      [$copy findITerm SE] connect $enable
+      set x [expr {$x + [lindex [$copy getLocation] 0]}]
+      set y [expr {$y + [lindex [$copy getLocation] 1]}]
+    }
+    $buffer setLocation [expr {$x / [llength $copies]}] [expr {$y / [llength $copies]}]
+    $buffer setPlacementStatus PLACED
+    set_region $buffer [region_of [lindex $copies 0]]
+    incr enable_buffers
   }
 }
-puts "cts: clock gates split into $split_count more copies"
+puts "cts: clock gates split into $split_count more copies, $enable_buffers test enable buffers"
 
 # ----------------------------------------------------------------------------
 # Region roots
@@ -114,33 +180,37 @@ puts "cts: clock gates split into $split_count more copies"
 # One tree over the whole L put its upper branch points over the slices,
 # between the hub and the south strip, and reached some south leaves from a
 # north branch through 300 um of repeaters. Its registers spread from 498 to
-# 737 ps and hold repair then added 7,378 buffers (run 018). Each region
-# therefore gets a root buffer at the middle of its clock pins, and one
-# tree over its registers and clock gate copies.
+# 737 ps and hold repair then added 7,378 buffers (run 018). Each placement
+# region (the south strip, the stream band, the hub, column A's feed and
+# each request bank) therefore gets a root buffer at the middle of its clock
+# pins, and one tree over its registers and clock gate copies. With the
+# banks and column A's feed on the hub's tree, the build port's registers
+# spread from 346 to 662 ps (run 046b).
 set root_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) end]]
 set south_top [ord::microns_to_dbu $::env(SOUTH_STRIP)]
-set regions {south hub}
-foreach region $regions {
-  dict set gate_pins $region {}
-  dict set register_pins $region {}
-}
+set gate_pins {}
+set register_pins {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
   set inst [$iterm getInst]
-  set group [$inst getGroup]
-  if {$group ne "NULL" && [lsearch $regions [$group getName]] >= 0} {
-    set region [$group getName]
-  } elseif {[lindex [$inst getLocation] 1] < $south_top} {
-    set region south
-  } else {
-    set region hub
+  set region [region_of $inst]
+  if {$region eq ""} {
+    set region [expr {[lindex [$inst getLocation] 1] < $south_top ? "south" : "hub"}]
   }
   if {[string match ICG* [[$inst getMaster] getName]]} {
     dict lappend gate_pins $region $iterm
   } else {
     dict lappend register_pins $region $iterm
+  }
+}
+set regions [lsort -unique [concat [dict keys $gate_pins] [dict keys $register_pins]]]
+foreach region $regions {
+  foreach table {gate_pins register_pins} {
+    if {![dict exists [set $table] $region]} {
+      dict set $table $region {}
+    }
   }
 }
 
@@ -215,12 +285,13 @@ foreach region $regions {
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 
-# Part of the clock network is estimated with the signal wires' setting.
-# The balance and the latency target use the same setting as the repair
-# after them, M7: with the platform's signal setting they saw the
-# registers 80 ps later than the repair did (run 021).
+# Part of the clock network (the feed's repeaters and the delay chains) is
+# estimated with the signal wires' setting. The balance and the latency
+# target use the same setting as the repair after them, M4: with another
+# setting there, the repair saw the registers 80 ps later (run 021), and
+# 10 to 40 ps later (run 047).
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
-set_wire_rc -signal -layer M7
+set_wire_rc -signal -layer M4
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   {*}$::env(CTS_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end]
 
@@ -265,6 +336,14 @@ proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc mean_arrival_min {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -314,8 +393,7 @@ detailed_placement -max_displacement {140 140}
 # region's ungated registers by delay buffers in front of the gate. A late
 # group stays late. Moving its gate one level up the tree, to the input of
 # the buffer that drove it, took the latest group from 553 to 615 ps (run
-# 024). The regions then meet each other by delay buffers in front of the
-# earlier region's root.
+# 024).
 proc group_mean {sinks} {
   set sum 0.0
   set count 0
@@ -363,6 +441,9 @@ for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
   set late 0
   foreach group $timed mean $means {
     lassign $group entry sinks region
+    if {[dict get $reference $region] eq ""} {
+      continue
+    }
     set offset [expr {$mean - [dict get $reference $region]}]
     if {$offset < -$::env(CLOCK_DELAY_STEP_PS)} {
       delay_pin $entry clock_group_delay_${delayed}_$round
@@ -371,87 +452,111 @@ for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
       incr late
     }
   }
-  puts [format "cts: gated groups from %.1f to %.1f ps, ungated south %.1f ps, hub %.1f ps, %d delayed, %d late" \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
-    [dict get $reference south] [dict get $reference hub] $delayed $late]
+  puts [format "cts: gated groups from %.1f to %.1f ps, %d delayed, %d late" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $delayed $late]
   if {!$delayed} {
     break
   }
 }
 
-for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
-  estimate_parasitics -placement
-  foreach region $regions {
-    set sinks [dict get $ungated $region]
-    foreach group $gate_groups {
-      if {[lindex $group 2] eq $region} {
-        lappend sinks {*}[lindex $group 1]
-      }
-    }
-    dict set region_mean $region [group_mean $sinks]
-  }
-  set gap [expr {[dict get $region_mean south] - [dict get $region_mean hub]}]
-  puts [format "cts: south %.1f ps, hub %.1f ps" [dict get $region_mean south] [dict get $region_mean hub]]
-  if {abs($gap) <= $::env(CLOCK_DELAY_STEP_PS)} {
-    break
-  }
-  set early [expr {$gap > 0 ? "hub" : "south"}]
-  delay_pin clock_root_$early/A clock_region_delay_$round
-}
 detailed_placement -max_displacement {140 140}
 
 # ----------------------------------------------------------------------------
 # Latency target
 # ----------------------------------------------------------------------------
 
-# Every top register of the core clock is clocked at the trunk's latency to
-# a slice clock pin plus the slice's own insertion delay. The register tree
-# or the slice feed is lengthened by delay buffers at its root until the
-# means meet within half a buffer.
-set slice_insertion [string trim [read [open $::env(SLICE_INSERTION)]]]
-
-set core_registers {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock==1"] {
-  lappend core_registers $pin
+# Every region's registers are clocked at the trunk's latency to a slice
+# clock pin plus the slice's own insertion delay. A region whose mean is
+# early gets delay buffers at its root, and one that is late delays the
+# slice feed for all. Against the routed top of run 044, placement
+# parasitics saw the south strip's and the stream band's registers 35 ps
+# early and the slice pins 7 ps late, while the hub's stayed within 10 ps.
+# Those regions' targets therefore carry the offsets of
+# CLOCK_REGION_OFFSETS.
+set region_offsets {}
+foreach entry $::env(CLOCK_REGION_OFFSETS) {
+  lassign [split $entry :] region offset
+  dict set region_offsets $region $offset
 }
+set slice_insertion [string trim [read [open $::env(SLICE_INSERTION)]]]
+set slice_insertion_fast [string trim [read [open $::env(SLICE_INSERTION_FF)]]]
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == tmu_slice"] -filter "name == $::env(CLOCK_PORT)"]
-set register_roots {}
-foreach pin [get_pins -of_objects [get_nets $::env(CLOCK_PORT)] -filter "direction == input"] {
-  if {[get_full_name [get_cells -of_objects $pin]] ne "slice_clock_root"} {
-    lappend register_roots $pin
+set tolerance $::env(CLOCK_TARGET_TOLERANCE)
+
+proc region_sinks {region} {
+  set sinks [dict get $::ungated $region]
+  foreach group $::gate_groups {
+    if {[lindex $group 2] eq $region} {
+      lappend sinks {*}[lindex $group 1]
+    }
   }
+  return $sinks
 }
 
 set steps 0
-while {1} {
+for {set round 0} {$round < $::env(CLOCK_DELAY_STEPS_MAX)} {incr round} {
   estimate_parasitics -placement
-  set registers_mean [mean_arrival $core_registers]
   set slices_mean [mean_arrival $slice_clock_pins]
   set target [expr {$slices_mean + $slice_insertion}]
-  set gap [expr {$target - $registers_mean}]
-  puts [format "cts: registers %.1f ps, slice pins %.1f ps + %.1f ps, gap %.1f ps" \
-    $registers_mean $slices_mean $slice_insertion $gap]
-  if {abs($gap) <= $::env(CLOCK_TARGET_TOLERANCE) || $steps >= $::env(CLOCK_DELAY_STEPS_MAX)} {
+  set latest -1e9
+  set early {}
+  set line {}
+  foreach region $regions {
+    set mean [group_mean [region_sinks $region]]
+    if {$mean eq ""} {
+      error "cts: region $region has no timed clock pin"
+    }
+    set offset [expr {[dict exists $region_offsets $region] ? [dict get $region_offsets $region] : 0}]
+    set gap [expr {$mean - $offset - $target}]
+    dict set region_gap $region $gap
+    set latest [expr {max($latest, $gap)}]
+    if {$gap < -$tolerance} {
+      lappend early $region
+    }
+    lappend line [format "%s %+.1f" $region $gap]
+  }
+  puts [format "cts: target %.1f ps (slice pins %.1f ps), %s" $target $slices_mean [join $line ", "]]
+  # Each round inserts as many buffers as the gap holds whole steps, at
+  # least one, and then measures again.
+  if {$latest > $tolerance} {
+    set count [expr {max(1, int($latest / $::env(CLOCK_DELAY_STEP_PS)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_pin slice_clock_root/A clock_feed_delay_${round}_$index
+    }
+    incr steps $count
+    detailed_placement -max_displacement {140 140}
+    continue
+  }
+  if {![llength $early]} {
     break
   }
-  if {$gap > 0} {
-    set load $register_roots
-  } else {
-    set load [get_pins slice_clock_root/A]
+  foreach region $early {
+    set count [expr {max(1, int(-[dict get $region_gap $region] / $::env(CLOCK_DELAY_STEP_PS)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_pin clock_root_$region/A clock_region_delay_${region}_${round}_$index
+    }
+    incr steps $count
   }
-  insert_buffer -buffer_cell $delay_buffer -load_pins $load \
-    -buffer_name clock_delay_$steps -net_name clock_delay_net_$steps
-  incr steps
+
+  # Legalization spreads a chain that was inserted at one point, so each
+  # round measures the legal placement. Measured before it, the regions
+  # came out up to 64 ps later than the loop had left them (run 047).
+  detailed_placement -max_displacement {140 140}
 }
 detailed_placement -max_displacement {140 140}
-if {abs($gap) > $::env(CLOCK_TARGET_TOLERANCE)} {
-  puts "cts: latency target missed by [format %.1f $gap] ps after $steps delay buffers"
-}
+
 set report [open $::env(STAGE_DIR)/latency_target.rpt w]
-puts $report [format "%-28s %10.1f" "top registers (ps)" $registers_mean]
 puts $report [format "%-28s %10.1f" "slice clock pins (ps)" $slices_mean]
 puts $report [format "%-28s %10.1f" "slice insertion (ps)" $slice_insertion]
-puts $report [format "%-28s %10.1f" "gap (ps)" $gap]
+puts $report [format "%-28s %10.1f" "target (ps)" $target]
+puts $report "region gaps after the offsets of CLOCK_REGION_OFFSETS (ps)"
+foreach region $regions {
+  set gap [dict get $region_gap $region]
+  puts $report [format "%-28s %+10.1f" $region $gap]
+  if {abs($gap) > $tolerance} {
+    puts "cts: $region misses the latency target by [format %+.1f $gap] ps"
+  }
+}
 puts $report [format "%-28s %10d" "delay buffers" $steps]
 close $report
 
@@ -459,16 +564,22 @@ close $report
 # Repair
 # ----------------------------------------------------------------------------
 
+# Signal wires are estimated as M4 here. With M7, whose resistance is a
+# third of the routed top's average, the repair left 3,227 slew misses at
+# global route, and with M4 and the margins below, 713 (runs 041, 046b).
 # The SDC is read once the parasitics are estimated, since the port budgets
 # count from the register nearest the mean clock arrival as it then stands.
-set_wire_rc -signal -layer M7
+set_wire_rc -signal -layer M4
 estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
+clock_group_report $::env(STAGE_DIR)/clock_groups.rpt $target \
+  [expr {[mean_arrival_min $slice_clock_pins] + $slice_insertion_fast}] clk
+
 # Setup with scan_en held low, as sign-off times the functional mode. Left
 # free, the enable tree's paths to the SE pins missed by up to 314 ps at
 # the core clock (run 018), though the enable switches only between shift
 # cycles at 10 ns.
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -486,6 +597,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_per
   puts "cts: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells */HB*xp67*]
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 detailed_placement -max_displacement {140 140}
 optimize_mirroring

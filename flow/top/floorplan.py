@@ -350,10 +350,38 @@ streams = (stream_data[:half]
            + terms_matching(["col0_valid", "col1_valid", "col0_ready", "col1_ready"])
            + stream_data[half:])
 place_row(streams, "M5", south_edge, stream_start, stream_step)
-scan_inputs = terms_matching(["scan_en", "scan_in*"])
-place_row(scan_inputs, "M5", south_edge, centred(len(scan_inputs), 3, "M5", stream_start / 2), 3)
-scan_outputs = terms_matching(["scan_out*"])
-place_row(scan_outputs, "M5", south_edge, centred(len(scan_outputs), 3, "M5", (stream_end + die_width) / 2), 3)
+
+# Each slice's chain ports sit at the end of the south edge nearer its
+# column: column A's at the west end, columns B and C's at the east end. With
+# every input at the west end and every output at the east end, column C's
+# chains began 500 um from their ports and column A's ended 900 um from
+# theirs, and those wires missed setup in the functional mode (run 045). The
+# top's own chains keep their inputs west and their outputs east.
+slice_chains = sum(1 for term in slices[0].getITerms() if term.getMTerm().getName().startswith("scan_in"))
+
+
+def chain_ports(columns):
+    terms = []
+    for index in sorted(slices):
+        if arrangement[index][0] in columns:
+            for chain in range(index * slice_chains, (index + 1) * slice_chains):
+                terms += [block.findBTerm(f"scan_in[{chain}]"), block.findBTerm(f"scan_out[{chain}]")]
+    assert None not in terms, "a slice chain has no top scan port"
+    return terms
+
+
+top_chains = [bit for _, bit in map(bit_order, terms_matching(["scan_in*"])) if bit >= len(slices) * slice_chains]
+west_scan = (terms_matching(["scan_en"]) + chain_ports({0})
+             + [block.findBTerm(f"scan_in[{bit}]") for bit in top_chains])
+east_scan = (chain_ports({1, 2})
+             + [block.findBTerm(f"scan_out[{bit}]") for bit in top_chains])
+scan_pitch = 3 * pitch_of("M5")
+for terms, low, high in ((west_scan, corner_gap, stream_start - corner_gap),
+                         (east_scan, stream_end + corner_gap, die_width - corner_gap)):
+    first = centred(len(terms), 3, "M5", (low + high) / 2)
+    assert first >= low and first + len(terms) * scan_pitch <= high, \
+        f"{len(terms)} scan ports do not fit between {low:.1f} and {high:.1f} um"
+    place_row(terms, "M5", south_edge, first, 3)
 
 # AHB-Lite and the fabric clock on the west edge, inside the south strip.
 fabric = terms_matching(["hclk", "hresetn", "ahb_*"])

@@ -102,6 +102,19 @@ global_connect
 estimate_parasitics -global_routing
 source flow/common/timing_reports.tcl
 timing_reports $::env(STAGE_DIR)
+
+# Clock arrivals by register group against the latency target
+source flow/common/clock_groups.tcl
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == tmu_slice"] -filter "name == $::env(CLOCK_PORT)"]
+set late 0.0
+set early 0.0
+foreach pin $slice_clock_pins {
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+}
+set late [expr {$late / [llength $slice_clock_pins] + [string trim [read [open $::env(SLICE_INSERTION)]]]}]
+set early [expr {$early / [llength $slice_clock_pins] + [string trim [read [open $::env(SLICE_INSERTION_FF)]]]}]
+clock_group_report $::env(STAGE_DIR)/clock_groups.rpt $late $early clk
 set_case_analysis 0 [get_ports scan_en]
 puts [format "functional setup at ss, scan_en low: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 report_tns -digits 1

@@ -217,8 +217,13 @@ puts "place: [llength $repeaters] repeaters moved between their driver and loads
 # ----------------------------------------------------------------------------
 
 # The fences have put the hub and south logic in place. Repair buffers
-# belong to none, so the fences are dissolved before legalization.
+# belong to none, so the fences are dissolved before legalization. Each
+# member keeps its region's name as a property, by which the tree stage
+# gives every region a root of its own.
 foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    odb::dbStringProperty_create $inst region [$group getName]
+  }
   set region [$group getRegion]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region

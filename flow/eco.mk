@@ -12,7 +12,6 @@ ECO_SLICE_BUILD      := build/eco/slice
 ECO_SLICE_DESIGN     := designs/tmu_slice_eco.json
 ECO_SLICE_RTL         = $(shell $(DESIGN_FILES) $(ECO_SLICE_DESIGN))
 ECO_SLICE_THREADS    := 4
-ECO_ROUTE_THREADS    := 2
 
 # The frozen slice is read only. Its files stand here as plain inputs and no
 # rule of this file rebuilds them.
@@ -33,6 +32,16 @@ ECO_SLICE_NETLIST    := $(ECO_SLICE_BUILD)/synth/tmu_slice.v
 ECO_SLICE_PREFIX     := eco_sign_
 ECO_SLICE_PATTERNS   := 4096
 ECO_SLICE_SCAN_AFTER := masked[31]
+# Untouched wiring within this distance of a touched net's guides stands as
+# obstructions in the route of the touched nets
+ECO_SLICE_ROUTE_MARGIN_UM := 1.0
+# Largest window of the touched nets' route, as a share of the die, and the
+# room around their guides, which takes in their cells
+ECO_SLICE_ROUTE_WINDOW := 0.5
+ECO_SLICE_ROUTE_HALO_UM := 6.0
+# The router's sixth pass, on stubborn tiles, took one window from 5.4 to
+# 15.7 GB, so each window stops after five passes.
+ECO_SLICE_ROUTE_PASSES := 5
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -60,6 +69,13 @@ ECO_SLICE_ENV = $(SLICE_ENV) THREADS=$(ECO_SLICE_THREADS) STAGE_DIR=$(@D) \
   ECO_PATTERNS=$(ECO_SLICE_PATTERNS) ECO_SCAN_AFTER='$(ECO_SLICE_SCAN_AFTER)' PLAN_DIR=$(ECO_SLICE_BUILD)/plan \
   SYNC_LIST=$(ECO_SLICE_BUILD)/synth/sync_first_stages.txt FINAL_DB=$(ECO_SLICE_FINAL_DB) \
   FINAL_NETLIST=$(ECO_SLICE_FINAL_NETLIST) VIEWS_DIR=$(ECO_SLICE_VIEWS)
+
+# The touched nets' route, one session a step
+ECO_ROUTE = $(ECO_SLICE_ENV) ROUTE_THREADS=$(ECO_SLICE_THREADS) PATCHED_DB=$(@D)/patched.odb \
+  TOUCHED_NETS=$(@D)/touched_nets.txt OUTPUT_DB=$(@D)/spliced.odb \
+  ECO_ROUTE_WINDOW=$(ECO_SLICE_ROUTE_WINDOW) ECO_ROUTE_HALO_UM=$(ECO_SLICE_ROUTE_HALO_UM) \
+  ECO_ROUTE_MARGIN_UM=$(ECO_SLICE_ROUTE_MARGIN_UM) ECO_ROUTE_PASSES=$(ECO_SLICE_ROUTE_PASSES) \
+  $(OPENROAD_PYTHON) flow/eco/slice_route.py
 
 eco-force:
 
@@ -91,24 +107,38 @@ $(ECO_SLICE_BUILD)/plan/edits.tcl: $(ECO_SLICE_BUILD)/plan/inputs.sha
 
 $(ECO_SLICE_BUILD)/route/inputs.sha: $(ECO_SLICE_BUILD)/plan/edits.tcl eco-force
 	@$(STAMP) $@ $(ECO_FROZEN_DB) $< $(ECO_SLICE_BUILD)/plan/patch.txt $(SLICE_SDC_PIECES) \
-	  flow/common/corners.tcl flow/common/route_mend.tcl flow/eco/slice_eco.tcl \
-	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ITERATIONS) $(SLICE_ROUTE_MEND_ROUNDS) $(SLICE_FILL_CELLS) $(ECO_ROUTE_THREADS)'
+	  flow/common/corners.tcl flow/eco/slice_eco.tcl flow/eco/slice_route.py flow/eco/slice_fill.tcl \
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'
 
 $(ECO_SLICE_BUILD)/route/tmu_slice.odb: $(ECO_SLICE_BUILD)/route/inputs.sha
-	MALLOC_ARENA_MAX=$(ECO_ROUTE_THREADS) $(ECO_SLICE_ENV) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  $(OPENROAD) -log $(@D)/eco.log flow/eco/slice_eco.tcl
+	$(ECO_SLICE_ENV) $(OPENROAD) -log $(@D)/eco.log flow/eco/slice_eco.tcl
+	$(ECO_ROUTE) windows
+	for window in $$(awk '$$1 == "window" {print $$2}' $(@D)/windows.txt); do \
+	  $(ECO_ROUTE) route --window $$window || exit 1; \
+	done
+	$(ECO_ROUTE) splice
+	$(ECO_SLICE_ENV) SPLICED_DB=$(@D)/spliced.odb $(OPENROAD) -log $(@D)/fill.log flow/eco/slice_fill.tcl
 
 $(ECO_SLICE_BUILD)/repair/inputs.sha: $(ECO_SLICE_BUILD)/route/tmu_slice.odb eco-force
-	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/common/route_mend.tcl \
-	  flow/eco/slice_repair.tcl \
+	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/eco/slice_repair.tcl \
+	  flow/eco/slice_route.py flow/eco/slice_fill.tcl \
 	  --value 'repair=$(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(SLICE_ECO_HOLD_BUFFER)' \
-	  --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_ROUTE_MEND_ROUNDS) $(SLICE_FILL_CELLS)'
+	  --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'
 
 $(ECO_SLICE_BUILD)/repair/tmu_slice.odb: $(ECO_SLICE_BUILD)/repair/inputs.sha
-	MALLOC_ARENA_MAX=$(ECO_ROUTE_THREADS) $(ECO_SLICE_ENV) ROUTED_DB=$(ECO_SLICE_BUILD)/route/tmu_slice.odb \
-	  ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	rm -f $(@D)/patched.odb
+	$(ECO_SLICE_ENV) ROUTED_DB=$(ECO_SLICE_BUILD)/route/tmu_slice.odb \
 	  ECO_SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SLICE_HOLD_MARGIN) \
 	  $(OPENROAD) -log $(@D)/repair.log flow/eco/slice_repair.tcl
+	if [ -f $(@D)/patched.odb ]; then \
+	  $(ECO_ROUTE) windows && \
+	  for window in $$(awk '$$1 == "window" {print $$2}' $(@D)/windows.txt); do \
+	    $(ECO_ROUTE) route --window $$window || exit 1; \
+	  done && \
+	  $(ECO_ROUTE) splice && \
+	  $(ECO_SLICE_ENV) SPLICED_DB=$(@D)/spliced.odb $(OPENROAD) -log $(@D)/fill.log \
+	    flow/eco/slice_fill.tcl; \
+	fi
 
 # The check against the frozen slice runs before the final database stands,
 # so a changed outline, pin or macro leaves no final database behind.

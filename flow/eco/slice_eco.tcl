@@ -100,41 +100,17 @@ dict for {name net} $touched {
   }
   incr rerouted
 }
-# The incremental global route leaves guides on every net, and the detailed
-# router then works through the whole slice, past 12 GB on 4 threads. Only
-# the touched nets keep their guides, so the others' wires stand as they are.
-set guided 0
+# The incremental global route leaves guides on every net. Only the touched
+# nets keep theirs, for the route in slice_route.py.
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
     $net clearGuides
-  } elseif {![$net isSpecial]} {
-    incr guided
   }
 }
-puts "slice_eco: $guided nets keep their guides"
 
 set touched_list [open $::env(STAGE_DIR)/touched_nets.txt w]
 puts $touched_list [join [dict keys $touched] "\n"]
 close $touched_list
-puts "slice_eco: $rerouted touched nets routed again"
+puts "slice_eco: $rerouted touched nets lose their wires"
 
-# The router's first pass still sweeps the whole slice, and on 4 threads it
-# grew past 9.5 GB before a tenth of it was done. It runs on fewer threads,
-# with as many allocator arenas as threads (MALLOC_ARENA_MAX in eco.mk).
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-
-source flow/common/route_mend.tcl
-route_mend $::env(STAGE_DIR)/route_drc.rpt $::env(ROUTE_MEND_ROUNDS) $::env(ROUTE_ITERATIONS)
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-
-# ----------------------------------------------------------------------------
-# Fill and database
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-write_db $::env(STAGE_DIR)/tmu_slice.odb
+write_db $::env(STAGE_DIR)/patched.odb

@@ -20,11 +20,13 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(STAGE_DIR)/extracted.spef
 }
 
+# Violators are counted from the report, as slice_timing.tcl does.
 proc electrical_violators {} {
-  set count 0
-  foreach check {max_slew max_capacitance max_fanout} {
-    incr count [sta::${check}_violation_count]
-  }
+  set report $::env(STAGE_DIR)/electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set channel [open $report]
+  set count [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
   return $count
 }
 
@@ -87,7 +89,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Touched nets
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
@@ -110,18 +112,15 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "slice_repair: [dict size $touched] touched nets routed again"
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net clearGuides
+  }
+}
+set touched_list [open $::env(STAGE_DIR)/touched_nets.txt w]
+puts $touched_list [join [dict keys $touched] "\n"]
+close $touched_list
+puts "slice_repair: [dict size $touched] touched nets lose their wires"
 
-# Fewer threads for the router, as in slice_eco.tcl
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-source flow/common/route_mend.tcl
-route_mend $::env(STAGE_DIR)/route_drc.rpt $::env(ROUTE_MEND_ROUNDS) $::env(ROUTE_ITERATIONS)
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-write_db $::env(STAGE_DIR)/tmu_slice.odb
+# slice_route.py routes them and slice_fill.tcl fills the slice again.
+write_db $::env(STAGE_DIR)/patched.odb

@@ -752,6 +752,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,701 with slices
      - 045
+   * - 048
+     - slice
+     - sign-extension ECO, routed in windows, before repair
+     - 39.5
+     - 0.0
+     - -2.6 (FF)
+     - \-
+     - 37
+     - 478 cells added, 315 removed
+     - 048
 
 2. Figures
 ==========

@@ -184,9 +184,28 @@ level-budgets:
 # A run whose every miss stands in signoff/pending ends SIGNOFF OPEN with
 # exit status 0, and the project's own checks follow; they fail on whatever
 # input is missing.
-top-signoff: top-gds
-	$(SIGNOFF) run signoff/tmu.toml --out $(TOP_BUILD)/signoff
+# Each run is redone only when what it reads has changed; the slice's own
+# run comes first, since the top's levels check reads its report.
+TOP_SIGNOFF_JOBS     := 10
+TOP_SIGNOFF_READS     = $(TOP_DESIGN) $(TOP_RTL) $(wildcard tb/*.sv tb/models/*.v) \
+                        $(TOP_NETLIST) $(TOP_FINAL_DB) $(TOP_FINAL_GDS) $(TOP_SLICE_GDS) \
+                        $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/tmu_slice_$(corner).lib) \
+                        $(SLICE_SIGNOFF_REPORT) $(TOP_SDC_PIECES) constraints/tmu_shift.sdc \
+                        constraints/func_scan_off.sdc \
+                        $(wildcard signoff/tmu.toml signoff/tmu.limits.toml signoff/pending)
 
+$(TOP_BUILD)/signoff-inputs.sha: $(TOP_FINAL_GDS) $(SLICE_BUILD)/signoff.done top-force
+	@$(STAMP) $@ $(TOP_SIGNOFF_READS)
+
+$(TOP_BUILD)/signoff.done: $(TOP_BUILD)/signoff-inputs.sha
+	rm -f $@
+	$(SIGNOFF) run signoff/tmu.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_BUILD)/signoff
+	touch $@
+
+top-signoff: top-gds slice-views $(TOP_BUILD)/signoff.done
+
+# The levels' flows run side by side under make -j; the project's checks
+# follow both sign-off runs.
 signoff: slice-signoff top-signoff
 	$(MAKE) -k reset-xcheck slice-check top-check slice-scan-shift top-scan-shift \
 	  flat-timing slvt-share level-budgets

@@ -982,22 +982,29 @@ section is to be derived again from these figures. Both are estimates.
 --------------
 
 The core clock enters at the notch. A trunk distributes it to the eight
-slice clock pins and to one root buffer in each region, at the middle of
-the region's clock pins. One tree over the whole L put its branch points
-over the slices and spread the registers over 240 ps (run 018). Each clock
-gate is split into copies of at most 16 registers, each beside its
-registers, and each region has one tree over its registers and gate
-copies, so that gated and ungated registers share the tree down to its
-leaves. A gated group that arrives early is delayed to its region's
-ungated registers, and the earlier region to the later one, by delay
-buffers at the group's entry. Every top register, port
-registers included, is then clocked at one latency target.
-The target is the sum of the trunk's latency to a slice clock pin and the
-slice's own insertion delay, as the slice's run reports it. Paths between
-the levels and the paths at the port registers then see little skew. Flat
-timing across both levels judges the balance (section 9.4). The fabric clock
-enters at the west edge and has its own small tree at the west end of the
-south strip.
+slice clock pins and to one root buffer in each placement region, at the
+middle of the region's clock pins: the south strip, the stream band, the
+hub, column A's copy of the shared registers, and each request bank. Each
+cell keeps its region's name from placement, and each clock gate is split
+into copies of at most 16 registers within 30 um, each beside its
+registers and on the tree of the region that holds most of them. One
+buffer drives the test enable of all copies of a gate. Each region has one
+tree over its registers and gate copies, so that gated and ungated
+registers share the tree down to its leaves, and a gated group that
+arrives early is delayed to its region's ungated registers.
+
+Every top register is then clocked at one latency target, the sum of the
+trunk's latency to a slice clock pin and the slice's own insertion delay
+(197.4 ps at SS), as the slice's views report it. Delay buffers at a
+region's root bring its mean to the target, and delay buffers at the slice
+feed's root move the target when a region is late. Against the routed top,
+placement parasitics see the south strip and the stream band 35 ps early,
+so those regions aim 35 ps early (runs 044 and 047). The tree stage and the global
+route stage report the arrivals of each register group against the target
+at SS and FF. Paths between the levels and at the port registers then see
+little skew, which flat timing across both levels judges (section 9.4).
+The fabric clock enters at the west edge and has its own small tree at the
+west end of the south strip.
 
 8. Implementation Flow
 ======================

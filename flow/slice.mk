@@ -298,8 +298,23 @@ slice-eco: $(SLICE_BUILD)/mend/tmu_slice.odb
 slice-gds: $(SLICE_FINAL_GDS) $(SLICE_BUILD)/slice.png
 slice-views: $(SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/tmu_slice_$(corner).lib)
 
-slice-signoff: slice-gds slice-views
-	$(SIGNOFF) run signoff/tmu_slice.toml --out $(SLICE_BUILD)/signoff
+# A sign-off run is redone only when what it reads has changed, and only a
+# run that ends PASS or OPEN (exit status 0) leaves its stamp.
+SLICE_SIGNOFF_JOBS   := 4
+SLICE_SIGNOFF_READS   = $(SLICE_DESIGN) $(SLICE_RTL) $(wildcard tb/*.sv tb/models/*.v) \
+                        $(SLICE_NETLIST) $(SLICE_FINAL_DB) $(SLICE_FINAL_GDS) \
+                        $(SLICE_SDC_PIECES) constraints/func_scan_off.sdc \
+                        $(wildcard signoff/tmu_slice.toml signoff/tmu_slice.limits.toml signoff/pending)
+
+$(SLICE_BUILD)/signoff-inputs.sha: $(SLICE_FINAL_GDS) $(SLICE_FINAL_DB) top-force
+	@$(STAMP) $@ $(SLICE_SIGNOFF_READS)
+
+$(SLICE_BUILD)/signoff.done: $(SLICE_BUILD)/signoff-inputs.sha
+	rm -f $@
+	$(SIGNOFF) run signoff/tmu_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(SLICE_BUILD)/signoff
+	touch $@
+
+slice-signoff: slice-gds slice-views $(SLICE_BUILD)/signoff.done
 
 slice-ci: $(SLICE_BUILD)/place/scan.odb
 	$(SLICE_ENV) INPUT_DB=$< SDC=$(SLICE_SDC_FUNC) $(OPENROAD) \

@@ -95,8 +95,14 @@ the flow keeps 047a.
 ==========================
 
 The following table compares the global routes of runs 046b (run 041's
-floorplan and tree with the repair margins), 047a and 047b. Setup is at SS
-with ``scan_en`` low, as the functional mode times it.
+floorplan and tree with the repair margins), 047a, 047b and 047. Run 047
+repeats 047a from its placed database with the same files: its tree
+stage's log is the same line for line (6,264 hold buffers, the same
+targets and gaps), but the database differs in its bytes and the global
+route came out 13.7 ps better. Run 047 is the one that goes on to
+detailed routing. Setup is at SS with ``scan_en`` low, as the functional
+mode times it, and the slew count is that of the global route stage's
+report.
 
 .. list-table::
    :header-rows: 1
@@ -105,41 +111,48 @@ with ``scan_en`` low, as the functional mode times it.
      - 046b
      - 047a
      - 047b
+     - 047
    * - Setup at SS, WNS (ps)
      - -270.9
      - -206.0
      - -188.8
+     - -192.3
    * - Setup at SS, TNS (ps)
      - -79,075.6
      - -12,362.5
      - -12,900.5
+     - -12,247.6
    * - Hold at FF and SS (ps)
      - -44.8, -26.2
      - -12.9, -26.5
      - -48.8, -62.1
+     - -12.5, -27.5
    * - Hold buffers of the tree stage
      - 9,337
      - 6,264
      - 6,956
-   * - Slew and capacitance reports
+     - 6,264
+   * - Slew and capacitance misses
      - 713
-     - 230
+     - 225
      - 362
+     - 180
    * - Overflow
      - 0
      - 0
      - 0
+     - 0
 
-On the global route's parasitics, run 047a's groups stand within 20 ps of
+On the global route's parasitics, run 047's groups stand within 20 ps of
 one another region by region, but the south strip and the stream band read
-48 to 55 ps before the target, against the 35 ps that the tree stage aimed
-for, and the hub's lanes 21 ps before it::
+47 to 58 ps before the target, against the 35 ps that the tree stage aimed
+for, and the hub's lanes 20 ps before it::
 
     group                   registers   median at SS   against target
-    g_response.u_response        2188          546.9           -55.5
-    u_stream_0                   3838          555.0           -47.5
-    u_lane_0                       48          581.9           -20.6
-    u_build_port                 2935          612.3            +9.9
+    g_response.u_response        2188          544.3           -58.2
+    u_stream_0                   3838          555.1           -47.4
+    u_lane_0                       48          582.0           -20.5
+    u_build_port                 2935          613.4           +11.0
     desc_fields_bc                 85          672.9           +70.5
 
 The hold buffers fell by a third but stay in the thousands. Before hold
@@ -169,8 +182,15 @@ An estimate of the placed grid with OpenROAD's own drop analysis (bumps
 every 50 um, default activity, the slices at 37.7 mW each, the kit's
 resistances) gives 2.13% at worst on VSS. It is an estimate on a
 different source model from sign-off's, and the routed run's sign-off ir
-check is the figure. The row channels read at most 4 mV, and the worst
-nodes are the slices' own, 9 to 15 mV.
+check is the figure. The row channels read at most 4 mV (20 to 42 mV in
+run 045), and the worst nodes are the slices' own, 9 to 15 mV, 2.00% on
+VDD and 2.13% on VSS at worst.
+
+The worst nodes are those at which the analysis joins each slice's 37.7
+mW to the slice's M6 supply pins, 15 mV in column A and 9 to 11 mV in
+columns B and C. Where that current meets the top's M7 straps, and
+whether straps over each slice's centre would lower it, is the next
+question for the grid; run 047 does not change it.
 
 5. Scan ports and the slice's abstract
 ======================================

@@ -752,6 +752,37 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,701 with slices
      - 045
+   * - 047a
+     - top
+     - global route, trees by region at the latency target, dense M8 and
+       M9 grid, chain ports by column
+     - -206.0
+     - -12,362.5
+     - -12.9 (FF)
+     - 0
+     - \-
+     - 153,132 with slices
+     - 047
+   * - 047b
+     - top
+     - as 047a with port registers on trees of their own (trial)
+     - -188.8
+     - -12,900.5
+     - -48.8 (FF)
+     - 0
+     - \-
+     - 153,205 with slices
+     - 047
+   * - 047
+     - top
+     - global route, 047a repeated from its placement
+     - -192.3
+     - -12,247.6
+     - -12.5 (FF)
+     - 0
+     - \-
+     - 153,132 with slices
+     - 047
    * - 048
      - slice
      - sign-extension ECO, routed in windows, before repair

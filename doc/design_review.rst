@@ -147,8 +147,14 @@ run.
        (run 025). Flat timing of the routed top of run 041 with the
        slice of run 043 (run 044): the top's clk registers arrive 46.0 ps
        before the slices' on average at SS (481.1 against 527.1 ps, at
-       most 30 ps), 28.8 ps at FF; in shift mode 82.9 ps at SS. Failed
-       across levels
+       most 30 ps), 28.8 ps at FF; in shift mode 82.9 ps at SS. The hub's
+       own registers stood 100 ps before the target on that tree, and the
+       south strip came out 35 ps later routed than placement said. With a
+       tree for each placement region brought to the target (run 047),
+       every region meets it within 7.5 ps after the tree, and at global
+       route the south strip reads 47 to 58 ps early and the build port's
+       registers spread over 200 ps. Failed across levels; open until the
+       routed top of run 047 is timed flat
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)
@@ -189,8 +195,10 @@ run.
        Detailed routing then ends with 2 violations, one short at a
        slice's edge (run 041). Routing that net again sweeps the whole top
        in each of the router's first passes (about 35 minutes a pass, run
-       044), and the top's GDS is made with the short in it.
-       Passed at global route (run 041); detailed route open
+       044), and the top's GDS is made with the short in it. The slice's
+       abstract now obstructs its whole outline on M1 to M6 (run 047), and
+       the rebuilt top's global route overflows by 0 after the clock tree.
+       Passed at global route (runs 041 and 047); detailed route open
    * - R10
      - A slice drops about 0.2% of a 1.0% share, while bumps fed as single
        points on a 50 um pitch drop about 2.0% at the top, over a 1.5%
@@ -203,7 +211,11 @@ run.
        of the 22 mW of the budget (run 009). Passed in the slice: 0.294%
        with the M5 straps at half the M6 pitch (runs 039b and 043). Failed at
        the top: 4.74% on VDD and 5.99% on VSS against 2.0%, at the bump
-       points under the 16 um pads (run 044)
+       points under the 16 um pads (run 044). The top's grid was rebuilt
+       with 1.4 um straps every 5 um for each rail on M8 and M9 and a 1 um
+       halo round the slices (run 047), and an estimate before routing
+       reads 2.00% on VDD and 2.13% on VSS; open until the ir check of the
+       routed top
    * - R11
      - Slice pins on M4 and M5 use the same pitch at both levels. Origins at
        x 160 and y 160 or 290 put six slices' pins 8 to 16 nm off the top's

@@ -215,3 +215,93 @@ parasitics. On run 044's netlists::
 
 and the planted run, which reads no SPEF for one slice, fails on 33,930
 drivers.
+
+7. Detailed route
+=================
+
+A first detailed route of run 047a's database was stopped at half of its
+first pass, and run 047's database was routed instead, with 8 threads, in
+2 h 30 min. The violations after each pass::
+
+    53932 18419 14770 1737 327 76 44 30 30 7 7 5 5 5 5 3 3 3 3 3 3 3 3
+
+The memory grew over the late passes, to a peak of 41.2 GB in pass 20
+against 27.6 GB in run 041, near the build machine's 48 GB. The route
+ends with 1,967,743 um of wire, 919,353 vias, no antenna violation and
+three violations of one net::
+
+    violation type: Short
+        srcs: net:VSS net:net46075
+        bbox = (125.3490, 328.1920) - (125.4830, 328.2240) on Layer M6
+    violation type: Short
+        srcs: inst:u_slice_1 net:net46075
+    violation type: Short
+        srcs: net:net36404 net:net46075
+        bbox = (125.4400, 213.1730) - (125.4720, 328.2350) on Layer M7
+
+``net46075`` runs on M7 over ``u_slice_1`` and drops to M6 inside the
+slice's outline, 3.8 um below its north edge, where the slice's VSS strap
+and its new obstruction are. The mend stage, which would route that net
+again, stays off at the top, since each of the router's first passes
+sweeps the whole die. The short of run 041 at ``u_slice_3``'s edge strip
+is gone.
+
+8. The routed top
+=================
+
+The routed database goes through the mend stage (no rounds at the top),
+the finish stage, which extracts the top's SPEF, and the GDS in 3 minutes.
+Read in one OpenROAD session with the extracted SPEF at both corners and
+``scan_en`` held low, the flow's own timing (not a sign-off run) gives the
+figures in the following table, beside those of run 042 on the layout of
+run 041.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted
+     - Run 042
+     - Run 047
+   * - Setup at SS, WNS (ps)
+     - -308.9
+     - -197.4
+   * - Setup TNS (ps)
+     - \-
+     - -10,968.7
+   * - Hold at SS and FF (ps)
+     - -47.9, -43.1
+     - -18.3, -15.9
+   * - Slew and capacitance misses
+     - 4,129 (sign-off)
+     - 178
+   * - Router violations
+     - 2
+     - 3
+
+The worst setup paths run from the input port ``col1_ready`` to the 273
+``col1_data_reg`` registers' data pins and ``u_stream_1.stall`` (-197.4
+ps). The worst hold path ends at ``u_slice_2``'s reset pin from
+``u_reset.slice_stage[2]`` (-15.9 ps at FF).
+
+The clock arrivals by group moved again between the global route and the
+extracted top, the other way from run 044 (medians at SS against the
+target of the slice pins plus the slice's insertion delay)::
+
+    group                   global route   extracted
+    u_slice_* clock pins       about 405   about 401
+    g_response.u_response          -58.2       -71.0
+    u_stream_0                     -47.4       -54.5
+    u_lane_0                       -20.5       -74.3
+    u_build_port                   +11.0        -9.3
+    desc_fields_bc                 +70.5        -3.9
+
+So the top's registers now stand 50 to 75 ps before the slices' own, and
+the 35 ps that the south strip and the stream band aimed early added to
+that. Neither the placement parasitics nor the global route predicts the
+routed trees within 30 ps, and the direction differs by region and from
+run to run. The next step for the clock plan is to measure each region on
+the extracted top and take those offsets into the tree stage, or to move
+the balance to the routed database as a scripted ECO of the region roots'
+delay buffers; a sign-off run of this layout has not been made.
+
+The figure ``figures/tmu_routed.png`` is drawn from this GDS.

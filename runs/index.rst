@@ -783,6 +783,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 153,132 with slices
      - 047
+   * - 047r
+     - top
+     - detailed route and GDS of 047, extracted (flow timing, scan_en low)
+     - -197.4
+     - -10,968.7
+     - -15.9 (FF)
+     - \-
+     - 3
+     - 153,132 with slices
+     - 047
    * - 048
      - slice
      - sign-extension ECO, routed in windows, before repair
@@ -809,7 +819,7 @@ request banks and the repeaters held beside the slices show as dark lines
 in the row channels, and column A's copy of the shared-bus registers as the
 dark band in the north strip over column A.
 
-``figures/tmu_routed.png`` is the top's GDS of run 044, drawn by
+``figures/tmu_routed.png`` is the top's GDS of run 047, drawn by
 ``scripts/layout_picture.py`` (``make top-routed-picture``): the L-shaped
 outline with the eight slices and their SRAMs, under the top's fill and
 power grid.

@@ -13,11 +13,10 @@ slice (`tmu_slice`, eight 256x64 SRAMs each).
 
 ## Status
 
-The design is **not signed off**: the slice is (SIGNOFF PASS, runs 043
-and 045s), the top is not. RTL freeze is declared at commit d3fe8a3
+The design is **not signed off**: the slice is (SIGNOFF PASS, runs 043,
+045s and 047s), the top is not. RTL freeze is declared at commit d3fe8a3
 (Preshow-TMU Specification, section 10), and the slice's outline at freeze
-is 148.032 x 118.464 um (17,536.5 um2), a goal of its sign-off
-configuration.
+is 148.032 x 118.464 um (17,536.5 um2), a goal in the locked limits.
 
 Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
@@ -25,97 +24,95 @@ run, coverage and mutants (30 of 30 slice mutants caught, control mutant 94
 surviving), the four-state reset simulation, the constraints of both modes
 at both levels, and the slice's flow from synthesis through two routed ECO
 rounds to GDS and views, and the slice's whole sign-off run, SIGNOFF
-PASS with 28 checks passed and its figures in `runs/signoff.csv` (run 043,
-repeated with the present testbench as run 045s: setup +42.8 ps at SS,
-hold +4.3 ps at FF, port skew 45.1 ps, 0 routing violations). The slice's
+PASS, repeated on the present files as run 047s (29 passed, setup +42.8 ps
+at SS, hold +4.3 ps at FF, 37.7 mW, 20 minutes with `-j 4`). The slice's
 IR drop is within its share (0.294% against 0.5%). The top reaches GDS
-(run 044) and its hand-off views: Liberty at SS, TT and FF and an abstract
-with the L outline (run 045). At the top, every gate-level run passes from
-every starting state, and so does the crossings check (run 045), since the
-testbench arms the design's assertions once the power-up reset has
-reached every register. The scan shift runs through every chain of each
-level's final netlist (28 chains in the slice; 296 at the top with the
-slices' chains, run 045). The top's global route overflows by 0 at
-placement and after the clock tree (run 041).
+(run 044) and its hand-off views (run 045). At the top, every gate-level
+run passes from every starting state, and so does the crossings check (run
+045). The scan shift runs through every chain of each level's final
+netlist (run 045). Flat timing now annotates every driver that has a load;
+the 56 drivers without parasitics have no load and are listed with that
+reason (run 047).
 
-Open, each in `signoff/pending` with its figure:
+In progress, the top's closure (run 047, Preshow-TMU runs, record 047):
+the top was rebuilt from its floorplan with a clock tree built and balanced
+region by region at the latency target (review finding R8), a test-enable
+buffer for each split clock gate, M8 and M9 supply straps of 1.4 um every
+5 um for each rail, each slice's chain ports at the end of the south edge
+nearer its column, and the slice's abstract obstructing its whole outline
+on M1 to M6. At global route, against the trials of run 046b, functional
+setup at SS goes from -270.9 to -192.3 ps (TNS -79,076 to -12,248 ps),
+slew and capacitance misses from 713 to 180, and the tree stage's hold
+buffers from 9,337 to 6,264, with no overflow. An estimate of the new grid
+before routing (OpenROAD's own analysis, default activity) reads 2.00% on
+VDD and 2.13% on VSS, against 4.74% and 5.99% signed off on the old grid;
+the worst nodes are where the analysis joins each slice's power to its
+pins. The routed top of
+run 047 (2 h 30 min on 8 threads) ends with 3 router violations on one net
+over `u_slice_1`, no antenna violation, and, in the flow's own timing on
+its extracted parasitics (not a sign-off run), functional setup -197.4 ps
+at SS (the `col1_ready` input to the stream output registers), hold -15.9
+ps at FF and 178 slew and capacitance misses; its registers' clocks stand
+50 to 75 ps before the slices' own, and no sign-off run of it has been
+made yet.
 
-- The top's layout (runs 041 and 044): its detailed route keeps 2
-  violations, one M6 short at u_slice_3's east edge, where the slice's
-  abstract leaves a 1.1 um strip open; routing that net again sweeps the
-  whole top in each of the router's first passes (about 35 minutes a
-  pass), so the mend stage is off at the top, and sign-off's lvs finds the
-  short (VDD to net39774). The timing ECO stage (`flow/top/eco.tcl`) did
-  not converge: its route met 1.3 million violations in its first pass
-  (run 042), and it is out of the chain.
-- The top's whole sign-off run (run 045, on the layout of run 044):
-  SIGNOFF FAIL after 3 h 1 min on 10 cores, with 20 checks passed. gatesim
-  and crossings failed only on their pending rows, since nothing failed
-  under them any more, and the rows are gone; levels was open because the
-  configuration did not point at the slice's own run, and passes with it
-  (run 045p). The open checks: slack (setup -270.9 ps at SS at the chain
-  inputs of column C, which run about 500 um from the scan ports at the
-  west end of the south edge; output setup -309.3 ps at `scan_out[93]`;
-  hold -47.9 ps at SS and -43.1 ps at FF at the response registers),
-  electrical (4,129 slew misses at SS, the worst 1,043 ps at the scan
-  enable pins of the stream stage's clock-gate copies; 65 capacitance
-  misses), clocks (port skew 175.1 ps at the build port's registers, clock
-  slew 187.6 ps at TT), ir (4.74% on VDD, 5.99% on VSS, against 2.0%) and
-  lvs (the short). The routing check, which routes the top's wiring again
-  tile by tile and took 2 h 53 min of the run, finds the same short
-  (Short/M6 at 186.654 um, 526.288 um).
-- Flat timing of both levels (`make flat-timing`, run 044): functional
-  setup -481.6 ps at SS, hold -32.5 ps at FF, and the top's registers
-  46.0 ps earlier on average than the slices' at SS (at most 30 ps); 56
-  drivers have no parasitics in every session. `make level-budgets` on
-  runs 045s and 045: the top drops 5.991% and both levels together 6.285%,
-  against 2.0% and 2.5%; the power across levels passes (333.0 mW at the
-  top, at least its own cells' 31.4 mW and eight slices of 37.7 mW).
-- The top's closure: trials of the tree stage's repair (runs 046a to
-  046d) take the slew misses at global route from 3,227 to about 700 with
-  repair margins and M4 wire estimates, and setup at SS from -377.2 to
-  -270.9 ps. The rest sit on the 9,000 hold buffers of the response
-  registers, whose clocks arrive from 559 to 615 ps at SS, about 50 ps
-  after the latency plan's target (R8), so that the slices' beat outputs
-  miss hold before repair; legalization then scatters those buffers
-  through the south strip; without the kit's HB delay cells, hold misses
-  by 177.4 ps at FF (046d). The flow keeps run 041's tree stage.
+Open, each in `signoff/pending` with its figure from the last sign-off run
+of the top (run 045, on the layout of run 044), which run 047 replaces:
+
+- slack (setup -270.9 ps at SS, output setup -309.3 ps at `scan_out[93]`,
+  hold -47.9 ps at SS and -43.1 ps at FF), electrical (4,129 slew misses),
+  clocks (port skew 175.1 ps, clock slew 187.6 ps at TT), ir (4.74% on VDD,
+  5.99% on VSS), lvs and routing (one M6 short at u_slice_3's east edge,
+  whose cause the full-outline abstract removes).
+- Flat timing (run 044): setup -481.6 ps at SS, hold -32.5 ps at FF, the
+  top's registers 46.0 ps before the slices' at SS. The level budgets (runs
+  045s and 045): the IR split fails on the top's drop; the power across
+  levels passes.
+- The clock plan at global route (run 047): the south strip and the stream
+  band read 47 to 58 ps before the target, the hub's lanes 20 ps, and the
+  build port's registers spread over 200 ps, so port skew is expected to
+  stay open. The tree stage still adds 6,264 hold buffers. A trial with the
+  port registers on trees of their own (run 047b) left the lanes 55 ps
+  early and made hold and slew worse.
+- The top's timing ECO stage (`flow/top/eco.tcl`) met 1.3 million
+  violations in its route's first pass (run 042) and is out of the chain.
 - The ECO (sign extension): its function is closed on patched copies of
-  the sources (Preshow-TMU Specification, section 11), with the top's
-  twelve runs and the sign run passing, coverage at 100% of lines and
-  branches and every drawn slice mutant caught; its layout is open.
+  the sources (Preshow-TMU Specification, section 11; review findings E1 to
+  E7 in the design review, E3 to E5 answered in the specification), with
+  the top's runs and the sign run passing, coverage at 100% of lines and
+  branches and every drawn slice mutant caught. Its layout (run 048) is
+  placed and routed in windows beside the frozen wiring (793 changed
+  instances, outline, pins and macros unchanged by query), but its repair
+  stage stopped with a crash, so hold (-2.6 ps at FF before repair), 25 slew
+  misses and 37 router violations stand, and it has no views or sign-off
+  run yet.
+- `make signoff` from a clean checkout has not run whole: its stages take
+  about ten hours (the top's detailed route about two and a half, the top's
+  sign-off run three, of which its routing check is 2 h 53 min). Each
+  sign-off run is now stamped by the content that it reads, so a stopped
+  run resumes with `make signoff`.
 
 Weaknesses: the testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
 first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
 reset) survives, since a core reset of the allowed length cannot show it
-at the ports; the slice's
-control mutant 94 (`pipeline_empty`) survived the last draw; the ECO's
-sign run, which commits with rows in flight, catches it. A second draw on
-the patched slice (seed 2) leaves control mutant 91, the lost reset of the
-rank swap's `row_valid`, which no reset of the allowed length shows. The COUNT6 and
-COUNT7 checks are upper bounds, not exact counts. Each clock gate of the
-top is split into copies of at most 16 registers that hang on their
-region's tree, which made the tree shallower (549 ps in run 025 against
-597 ps in run 022, 490 ps in run 029). Some gated groups still arrive up
-to about 150 ps after the south region's ungated registers (377.2 to 602.8
-ps against 459.4 ps in run 034b), and the flow has no step that makes a
-late group earlier. The top's timing ECO stage (`flow/top/eco.tcl`) times the nets that
-it changes by wire load, since placement estimates beside the extracted
-SPEF stop it (EST-0104), and so buffers no long wire.
-The figure of -554.6 ps at the top chains' scan outputs that run 034b
-gave came from a timing script that read the port delays against the
-ideal clock; read as the flow reads them, the scan outputs pass (+354.3 ps,
-run 037). The slices' chain inputs to columns B and C cross the die from
-the west end of the south edge. The top's global route keeps a guard layer
-(M8) and M7 on 80 nm tracks, and its repair on the global route's
-parasitics is off, since it did not end in any run. The slice's abstract
-leaves a 1.1 um strip open on M1 to M6 along its east and west edges. The
-slice's rebuild on the present build machine did not repeat run 014 from
-the same files, and why was not found; the top's flow repeated run 029
-exactly (run 036). The stage stamps hash each input file's path with its
-content, so a build folder copied under another name starts again from
-its floorplan.
+at the ports; the slice's control mutant 94 (`pipeline_empty`) survived
+the last draw; the ECO's sign run, which commits with rows in flight,
+catches it. A second draw on the patched slice (seed 2) leaves control
+mutant 91, the lost reset of the rank swap's `row_valid`, which no reset of
+the allowed length shows. The COUNT6 and COUNT7 checks are upper bounds,
+not exact counts. The clock plan offsets the south strip and the stream
+band by 35 ps for the difference between placement and routed parasitics
+that run 044 showed; the global route reads them further early, and only
+the routed top can tell which is right. The tree stage's database is not
+the same byte for byte when repeated from the same placement, although
+its log is, and the global route that follows differed by 13.7 ps (runs
+047a and 047). The top's global route keeps a guard layer (M8) and M7 on
+80 nm tracks, and its repair on the global route's parasitics is off,
+since it did not end in any run. The slice's rebuild on the present build
+machine did not repeat run 014 from the same files, and why was not found.
+The stage stamps hash each input file's path with its content, so a build
+folder copied under another name starts again from its floorplan.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit a30ac15, the slice figures
@@ -133,7 +130,11 @@ to 044 from the flow of the commit that adds
 `runs/042-top-eco-and-route-mend.rst`, on the top's routed database of
 run 041, and runs 045 and 046 from the flow of the commit that adds
 `runs/045-signoff-runs-and-tree-repair-trials.rst`, with the changes to
-the tree stage that the record names for the trials. Figures that rest on the
+the tree stage that the record names for the trials, and runs 047 and 048
+from the flow of the commits that add or last change their records
+(`runs/047-top-clock-plan-and-grid.rst`,
+`runs/048-slice-sign-extension-eco.rst`), with the changes that the record
+names for the trials 047a and 047b. Figures that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -154,17 +155,17 @@ the top is timed through the slice's views.
 | Scan chains | <= 250 flops | slice 28, longest 221; top 72, longest 232; all 296 shifted through the final netlists | runs 003, 012, 045, `make top-scan-shift` |
 | SLVT share | <= 28% of cells | slice 0.4% (130 of 32,995 final cells); top 3.2% (1,936 of 60,516) | run 044, `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
-| Top floorplan route | no overflow | 0 placed, 0 after the clock tree | run 041 |
-| Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044 (open) |
-| Top setup WNS at SS | >= 0 ps | -310.5 ps placed (scan_en free); -308.9 ps extracted (scan_en low) | runs 041, 042 (open) |
-| Top hold after the tree | >= 0 ps | +9.6 ps at SS, +7.1 ps at FF, 8,886 hold buffers; -47.9 ps at SS, -43.1 ps at FF extracted | runs 041, 042 (open) |
-| Top clock latency target (R8) | one target for every top register | mean within 2.9 ps (493.1 ps), slice pins within 12.2 ps; gated groups 377.2 to 602.8 ps | run 041 (open) |
+| Top floorplan route | no overflow | 0 after the clock tree | run 047 |
+| Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044; run 047: 3 violations on one net over `u_slice_1` (open) |
+| Top setup WNS at SS | >= 0 ps | -192.3 ps at global route (scan_en low, TNS -12,247.6 ps); -308.9 ps extracted in run 042 | run 047 (open) |
+| Top hold after the tree | >= 0 ps | -12.5 ps at FF, -27.5 ps at SS at global route, 6,264 hold buffers | run 047 (open) |
+| Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps | run 047 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
-| Flat timing | >= 0 ps at SS and FF, both modes | setup -481.6 ps (func, SS), hold -32.5 ps (func, FF), -32.1 ps (shift, FF); 56 drivers without parasitics | run 044, `make flat-timing` (open) |
+| Flat timing | >= 0 ps at SS and FF, both modes | setup -481.6 ps (func, SS), hold -32.5 ps (func, FF), -32.1 ps (shift, FF); every loaded driver annotated (56 without a load, listed) | runs 044, 047, `make flat-timing` (open) |
 | Skew across levels | top and slice registers' mean within 30 ps | 46.0 ps at SS, 28.8 ps at FF (func); 82.9 ps at SS (shift) | run 044, `make flat-timing` (open) |
-| Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) | runs 044, 045 (open) |
+| Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) signed off on the old grid; estimate on the new grid before routing 2.00% (VDD), 2.13% (VSS) | runs 045, 047 (open) |
 | IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
 | Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |
 | Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing | run 045 (open) |

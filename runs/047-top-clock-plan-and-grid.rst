@@ -305,3 +305,19 @@ the balance to the routed database as a scripted ECO of the region roots'
 delay buffers; a sign-off run of this layout has not been made.
 
 The figure ``figures/tmu_routed.png`` is drawn from this GDS.
+
+Flat timing of both levels on run 047's extracted top and the slice of run
+043 (``make flat-timing``, ``FLAT_OUT=build/flat-047r``) annotates every
+loaded driver and gives::
+
+    mode, corner   setup WNS   hold WNS   top minus slice, mean clk arrival
+    func, SS       -295.6 ps   -27.1 ps   -123.4 ps
+    func, FF        +38.1 ps   -35.2 ps    -68.6 ps
+    shift, SS      +368.7 ps    -3.0 ps   -173.0 ps
+    shift, FF      +494.9 ps   -25.2 ps   -100.4 ps
+
+against -481.6 ps of setup, -32.5 ps of hold and -46.0 ps of clock offset
+at SS in run 044. The slices' registers arrive 233 ps after their clock
+pins at SS in flat timing, against the 197.4 ps that the slice's own view
+reports as its insertion delay, so the latency target itself is 36 ps
+early by the flat reading, on top of the routed trees' 50 to 75 ps.

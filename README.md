@@ -64,8 +64,11 @@ of the top (run 045, on the layout of run 044), which run 047 replaces:
   clocks (port skew 175.1 ps, clock slew 187.6 ps at TT), ir (4.74% on VDD,
   5.99% on VSS), lvs and routing (one M6 short at u_slice_3's east edge,
   whose cause the full-outline abstract removes).
-- Flat timing (run 044): setup -481.6 ps at SS, hold -32.5 ps at FF, the
-  top's registers 46.0 ps before the slices' at SS. The level budgets (runs
+- Flat timing of the routed top of run 047: setup -295.6 ps at SS (run
+  044: -481.6 ps), hold -35.2 ps at FF, and the top's registers 123.4 ps
+  before the slices' at SS (run 044: 46.0 ps), since the routed trees came
+  out 50 to 75 ps early and the slices' registers arrive 36 ps later in
+  flat timing than the slice's own view says. The level budgets (runs
   045s and 045): the IR split fails on the top's drop; the power across
   levels passes.
 - The clock plan at global route (run 047): the south strip and the stream
@@ -163,8 +166,8 @@ the top is timed through the slice's views.
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
-| Flat timing | >= 0 ps at SS and FF, both modes | setup -481.6 ps (func, SS), hold -32.5 ps (func, FF), -32.1 ps (shift, FF); every loaded driver annotated (56 without a load, listed) | runs 044, 047, `make flat-timing` (open) |
-| Skew across levels | top and slice registers' mean within 30 ps | 46.0 ps at SS, 28.8 ps at FF (func); 82.9 ps at SS (shift) | run 044, `make flat-timing` (open) |
+| Flat timing | >= 0 ps at SS and FF, both modes | setup -295.6 ps (func, SS), hold -35.2 ps (func, FF), -25.2 ps (shift, FF); every loaded driver annotated (56 without a load, listed) | run 047, `make flat-timing` (open) |
+| Skew across levels | top and slice registers' mean within 30 ps | 123.4 ps at SS, 68.6 ps at FF (func); 173.0 ps at SS (shift), the top early | run 047, `make flat-timing` (open) |
 | Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) signed off on the old grid; estimate on the new grid before routing 2.00% (VDD), 2.13% (VSS) | runs 045, 047 (open) |
 | IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
 | Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |

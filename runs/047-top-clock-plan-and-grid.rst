@@ -321,3 +321,27 @@ at SS in run 044. The slices' registers arrive 233 ps after their clock
 pins at SS in flat timing, against the 197.4 ps that the slice's own view
 reports as its insertion delay, so the latency target itself is 36 ps
 early by the flat reading, on top of the routed trees' 50 to 75 ps.
+
+9. Sign-off slack of the routed top (047p)
+==========================================
+
+``signoff run signoff/tmu.toml --only slack -j 8`` on run 047's final
+database (26 min)::
+
+    OPEN  slack        21 of 30 items passed, 1565 s
+      fail setup/func/SS: -0.19711 ns, col1_ready to col1_data_reg[5]/D;
+        179 of 38459 endpoints miss
+      fail output_setup/func/SS: -0.097394 ns, u_slice_3/scan_out[27] to
+        scan_out[111]; 18 of 881 endpoints miss
+      fail hold/func/SS: -0.018304 ns, u_build_port.input_line[7]/QN to
+        u_build_port.decode_line_bc[8]/SI; 14 of 38451 endpoints miss
+      fail hold/func/FF: -0.015898 ns, u_reset.slice_stage[2]/QN to
+        u_slice_2/rst_n; 38 of 38451 endpoints miss
+
+Against run 045 (setup -270.9 ps at 959 endpoints, output setup -309.3
+ps, hold -47.9 ps at SS and -43.1 ps at FF at 409 endpoints), the chain
+inputs of column C no longer miss, the output miss at the chain outputs of
+column A falls to -97.4 ps, and the beat outputs' hold misses are gone.
+What remains is the stream outputs' ready input, the slice reset's hold
+and the chain outputs of the column A slices furthest from the west end.
+The other checks of this layout have not been run.

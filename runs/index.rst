@@ -793,6 +793,16 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 3
      - 153,132 with slices
      - 047
+   * - 047p
+     - top
+     - sign-off slack check of 047r
+     - -197.1
+     - \-
+     - -15.9 (FF)
+     - \-
+     - \-
+     - \-
+     - 047
    * - 048
      - slice
      - sign-extension ECO, routed in windows, before repair

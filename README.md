@@ -54,7 +54,10 @@ its extracted parasitics (not a sign-off run), functional setup -197.4 ps
 at SS (the `col1_ready` input to the stream output registers), hold -15.9
 ps at FF and 178 slew and capacitance misses; its registers' clocks stand
 50 to 75 ps before the slices' own, and no sign-off run of it has been
-made yet.
+made yet, except its slack check (run 047p, `--only slack`): setup
+-197.1 ps at SS at 179 endpoints, output setup -97.4 ps, hold -18.3 ps at
+SS and -15.9 ps at FF, against -270.9, -309.3, -47.9 and -43.1 ps in run
+045.
 
 Open, each in `signoff/pending` with its figure from the last sign-off run
 of the top (run 045, on the layout of run 044), which run 047 replaces:
@@ -160,8 +163,8 @@ the top is timed through the slice's views.
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
 | Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044; run 047: 3 violations on one net over `u_slice_1` (open) |
-| Top setup WNS at SS | >= 0 ps | -192.3 ps at global route (scan_en low, TNS -12,247.6 ps); -308.9 ps extracted in run 042 | run 047 (open) |
-| Top hold after the tree | >= 0 ps | -12.5 ps at FF, -27.5 ps at SS at global route, 6,264 hold buffers | run 047 (open) |
+| Top setup WNS at SS | >= 0 ps | -197.1 ps in sign-off (179 endpoints, the stream outputs' ready input); output setup -97.4 ps | run 047p (open) |
+| Top hold | >= 0 ps | -18.3 ps at SS, -15.9 ps at FF in sign-off (38 endpoints at FF); 6,264 hold buffers from the tree stage | runs 047, 047p (open) |
 | Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps | run 047 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |

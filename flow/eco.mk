@@ -75,7 +75,7 @@ ECO_ROUTE = $(ECO_SLICE_ENV) ROUTE_THREADS=$(ECO_SLICE_THREADS) PATCHED_DB=$(@D)
   TOUCHED_NETS=$(@D)/touched_nets.txt OUTPUT_DB=$(@D)/spliced.odb \
   ECO_ROUTE_WINDOW=$(ECO_SLICE_ROUTE_WINDOW) ECO_ROUTE_HALO_UM=$(ECO_SLICE_ROUTE_HALO_UM) \
   ECO_ROUTE_MARGIN_UM=$(ECO_SLICE_ROUTE_MARGIN_UM) ECO_ROUTE_PASSES=$(ECO_SLICE_ROUTE_PASSES) \
-  $(OPENROAD_PYTHON) flow/eco/slice_route.py
+  $(OPENROAD_PYTHON) flow/common/window_route.py
 
 eco-force:
 
@@ -107,7 +107,7 @@ $(ECO_SLICE_BUILD)/plan/edits.tcl: $(ECO_SLICE_BUILD)/plan/inputs.sha
 
 $(ECO_SLICE_BUILD)/route/inputs.sha: $(ECO_SLICE_BUILD)/plan/edits.tcl eco-force
 	@$(STAMP) $@ $(ECO_FROZEN_DB) $< $(ECO_SLICE_BUILD)/plan/patch.txt $(SLICE_SDC_PIECES) \
-	  flow/common/corners.tcl flow/eco/slice_eco.tcl flow/eco/slice_route.py flow/eco/slice_fill.tcl \
+	  flow/common/corners.tcl flow/eco/slice_eco.tcl flow/common/window_route.py flow/eco/slice_fill.tcl \
 	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'
 
 $(ECO_SLICE_BUILD)/route/tmu_slice.odb: $(ECO_SLICE_BUILD)/route/inputs.sha
@@ -121,7 +121,7 @@ $(ECO_SLICE_BUILD)/route/tmu_slice.odb: $(ECO_SLICE_BUILD)/route/inputs.sha
 
 $(ECO_SLICE_BUILD)/repair/inputs.sha: $(ECO_SLICE_BUILD)/route/tmu_slice.odb eco-force
 	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/eco/slice_repair.tcl \
-	  flow/eco/slice_route.py flow/eco/slice_fill.tcl \
+	  flow/common/window_route.py flow/eco/slice_fill.tcl \
 	  --value 'repair=$(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(SLICE_ECO_HOLD_BUFFER)' \
 	  --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'
 

@@ -101,7 +101,7 @@ dict for {name net} $touched {
   incr rerouted
 }
 # The incremental global route leaves guides on every net. Only the touched
-# nets keep theirs, for the route in slice_route.py.
+# nets keep theirs, for the route in window_route.py.
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
     $net clearGuides

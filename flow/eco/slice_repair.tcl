@@ -122,5 +122,5 @@ puts $touched_list [join [dict keys $touched] "\n"]
 close $touched_list
 puts "slice_repair: [dict size $touched] touched nets lose their wires"
 
-# slice_route.py routes them and slice_fill.tcl fills the slice again.
+# window_route.py routes them and slice_fill.tcl fills the slice again.
 write_db $::env(STAGE_DIR)/patched.odb

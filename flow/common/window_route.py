@@ -1,5 +1,5 @@
 # ============================================================================
-# slice_route.py
+# window_route.py
 # Detailed route of the touched nets in windows beside held wiring
 # ============================================================================
 
@@ -18,11 +18,11 @@ stage = env["STAGE_DIR"]
 
 
 def fail(message):
-    sys.exit(f"slice_route.py: {message}")
+    sys.exit(f"window_route.py: {message}")
 
 
 def note(message):
-    print(f"slice_route.py: {message}", flush=True)
+    print(f"window_route.py: {message}", flush=True)
 
 
 def read(path):
@@ -91,7 +91,7 @@ if args.step == "windows":
             best["box"] = merge(best["box"], box)
             best["nets"].append(name)
     with open(f"{stage}/windows.txt", "w") as listing:
-        listing.write("# Written by flow/eco/slice_route.py: window x0 y0 x1 y1, then its nets\n")
+        listing.write("# Written by flow/common/window_route.py: window x0 y0 x1 y1, then its nets\n")
         for index, window in enumerate(windows):
             x0, y0, x1, y1 = (max(window["box"][0], die.xMin()), max(window["box"][1], die.yMin()),
                               min(window["box"][2], die.xMax()), min(window["box"][3], die.yMax()))

@@ -11,7 +11,7 @@ import odb
 
 env = os.environ
 parser = argparse.ArgumentParser()
-parser.add_argument("step", choices=["windows", "route", "splice"])
+parser.add_argument("step", choices=["windows", "waves", "route", "splice"])
 parser.add_argument("--window", type=int, default=0)
 args = parser.parse_args()
 stage = env["STAGE_DIR"]
@@ -76,6 +76,22 @@ if args.step == "windows":
             boxes.append((box, name))
     boxes.sort(key=lambda item: -area(item[0]))
     windows = []
+    # With ECO_ROUTE_TILES (columns and rows), each net goes to the tile of
+    # its centre and a window spans its tile's nets. Tiles are listed by
+    # the parity of their column and row, so that windows of one class
+    # rarely overlap and can be routed side by side.
+    tiles = env.get("ECO_ROUTE_TILES", "").split()
+    if tiles:
+        columns, rows = int(tiles[0]), int(tiles[1])
+        grouped = {}
+        for box, name in boxes:
+            column = min(columns - 1, max(0, ((box[0] + box[2]) // 2 - die.xMin()) * columns // die.dx()))
+            row = min(rows - 1, max(0, ((box[1] + box[3]) // 2 - die.yMin()) * rows // die.dy()))
+            tile = grouped.setdefault((column % 2, row % 2, column, row), {"box": box, "nets": []})
+            tile["box"] = merge(tile["box"], box)
+            tile["nets"].append(name)
+        windows = [grouped[key] for key in sorted(grouped)]
+        boxes = []
     for box, name in boxes:
         best = None
         for window in windows:
@@ -97,7 +113,7 @@ if args.step == "windows":
                               min(window["box"][2], die.xMax()), min(window["box"][3], die.yMax()))
             listing.write(f"window {index} {x0} {y0} {x1} {y1}\n")
             listing.writelines(f"  {name}\n" for name in window["nets"])
-    note(f"{len(boxes)} routed nets in {len(windows)} windows, "
+    note(f"{sum(len(w['nets']) for w in windows)} routed nets in {len(windows)} windows, "
          + ", ".join(f"{100 * area(w['box']) / (die.dx() * die.dy()):.0f}%" for w in windows))
     sys.exit(0)
 
@@ -109,6 +125,22 @@ with open(f"{stage}/windows.txt") as listing:
             windows.append({"box": tuple(int(value) for value in fields[2:6]), "nets": []})
         elif fields and not line.startswith("#"):
             windows[-1]["nets"].append(fields[0])
+
+# ----------------------------------------------------------------------------
+# Waves
+# ----------------------------------------------------------------------------
+
+# A window waits only for the earlier windows that it overlaps, since only
+# their wires can stand as its obstructions. Windows of one wave can be
+# routed side by side.
+if args.step == "waves":
+    waves = []
+    for index, window in enumerate(windows):
+        waves.append(1 + max([waves[earlier] for earlier in range(index)
+                              if overlaps(windows[earlier]["box"], *window["box"])], default=-1))
+    for index, wave in enumerate(waves):
+        print(f"{wave} {index}")
+    sys.exit(0)
 
 # ----------------------------------------------------------------------------
 # One window
@@ -177,6 +209,8 @@ if args.step == "route":
         odb.dbNet_destroy(net)
         held += 1
     for earlier in range(args.window):
+        if not overlaps(windows[earlier]["box"], *box):
+            continue
         routed = read(f"{stage}/window_{earlier}.odb").getChip().getBlock()
         tech_layers = {layer.getName(): layer for layer in design.getDb().getTech().getLayers()}
         for name in windows[earlier]["nets"]:

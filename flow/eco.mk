@@ -48,7 +48,18 @@ ECO_SLICE_ROUTE_PASSES := 5
 # ----------------------------------------------------------------------------
 
 ECO_SLICE_SETUP_MARGIN := 0
-ECO_SLICE_HOLD_MARGIN := 0
+# Hold is repaired to 1 ps over, since the new buffers' nets are timed
+# without wires until the route: 9 buffers, against 32 at 4 ps.
+ECO_SLICE_HOLD_MARGIN := 1
+# Buffer beside a frozen driver whose net gained the patch's loads
+ECO_SLICE_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+# Held nets with shapes this close to a violation of the last route are
+# routed again with the nets in violation
+ECO_SLICE_RELEASE_HALO_UM := 0.2
+# The router numbers its passes from zero, so a round's windows stop before
+# the stubborn-tile pass, which took a repair window from 7.2 to 15.6 GB.
+# What is left goes to the next round.
+ECO_SLICE_REPAIR_ROUTE_PASSES := 4
 
 # ----------------------------------------------------------------------------
 # Final database, GDS and views
@@ -74,7 +85,7 @@ ECO_SLICE_ENV = $(SLICE_ENV) THREADS=$(ECO_SLICE_THREADS) STAGE_DIR=$(@D) \
 ECO_ROUTE = $(ECO_SLICE_ENV) ROUTE_THREADS=$(ECO_SLICE_THREADS) PATCHED_DB=$(@D)/patched.odb \
   TOUCHED_NETS=$(@D)/touched_nets.txt OUTPUT_DB=$(@D)/spliced.odb \
   ECO_ROUTE_WINDOW=$(ECO_SLICE_ROUTE_WINDOW) ECO_ROUTE_HALO_UM=$(ECO_SLICE_ROUTE_HALO_UM) \
-  ECO_ROUTE_MARGIN_UM=$(ECO_SLICE_ROUTE_MARGIN_UM) ECO_ROUTE_PASSES=$(ECO_SLICE_ROUTE_PASSES) \
+  ECO_ROUTE_MARGIN_UM=$(ECO_SLICE_ROUTE_MARGIN_UM) ECO_ROUTE_PASSES=$(or $(ECO_ROUND_PASSES),$(ECO_SLICE_ROUTE_PASSES)) \
   $(OPENROAD_PYTHON) flow/common/window_route.py
 
 eco-force:
@@ -119,16 +130,17 @@ $(ECO_SLICE_BUILD)/route/tmu_slice.odb: $(ECO_SLICE_BUILD)/route/inputs.sha
 	$(ECO_ROUTE) splice
 	$(ECO_SLICE_ENV) SPLICED_DB=$(@D)/spliced.odb $(OPENROAD) -log $(@D)/fill.log flow/eco/slice_fill.tcl
 
-$(ECO_SLICE_BUILD)/repair/inputs.sha: $(ECO_SLICE_BUILD)/route/tmu_slice.odb eco-force
-	@$(STAMP) $@ $< $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/eco/slice_repair.tcl \
-	  flow/common/window_route.py flow/eco/slice_fill.tcl \
-	  --value 'repair=$(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(SLICE_ECO_HOLD_BUFFER)' \
-	  --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'
-
-$(ECO_SLICE_BUILD)/repair/tmu_slice.odb: $(ECO_SLICE_BUILD)/repair/inputs.sha
-	rm -f $(@D)/patched.odb
-	$(ECO_SLICE_ENV) ROUTED_DB=$(ECO_SLICE_BUILD)/route/tmu_slice.odb \
+# A repair round: the nets that the last route left in violation and the
+# held nets beside them are released, timing and slew are repaired, and the
+# touched nets are routed in windows. Arguments: the routed database and
+# the violation reports of its route.
+define ECO_REPAIR_ROUND
+	rm -f $(@D)/patched.odb $(@D)/windows.txt $(@D)/route_drc_*.rpt $(@D)/window_*.odb
+	$(OPENROAD_PYTHON) flow/eco/slice_release.py $(1) $(@D)/release_nets.txt $(wildcard $(2)) \
+	  --halo-um $(ECO_SLICE_RELEASE_HALO_UM)
+	$(ECO_SLICE_ENV) ROUTED_DB=$(1) RELEASE_NETS=$(@D)/release_nets.txt \
 	  ECO_SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SLICE_HOLD_MARGIN) \
+	  ECO_SLEW_BUFFER=$(ECO_SLICE_SLEW_BUFFER) \
 	  $(OPENROAD) -log $(@D)/repair.log flow/eco/slice_repair.tcl
 	if [ -f $(@D)/patched.odb ]; then \
 	  $(ECO_ROUTE) windows && \
@@ -139,10 +151,42 @@ $(ECO_SLICE_BUILD)/repair/tmu_slice.odb: $(ECO_SLICE_BUILD)/repair/inputs.sha
 	  $(ECO_SLICE_ENV) SPLICED_DB=$(@D)/spliced.odb $(OPENROAD) -log $(@D)/fill.log \
 	    flow/eco/slice_fill.tcl; \
 	fi
+	test -f $@
+	cat $(@D)/route_drc_*.rpt 2>/dev/null | grep -c "^violation type" | \
+	  sed 's|^|$(@D): router violations left |' || true
+endef
+
+ECO_REPAIR_INPUTS = $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/eco/slice_repair.tcl \
+  flow/eco/slice_release.py flow/common/window_route.py flow/eco/slice_fill.tcl \
+  --value 'repair=$(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(ECO_SLICE_SLEW_BUFFER) $(ECO_SLICE_RELEASE_HALO_UM) $(ECO_SLICE_REPAIR_ROUTE_PASSES)' \
+  --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'
+
+$(ECO_SLICE_BUILD)/repair/inputs.sha: $(ECO_SLICE_BUILD)/route/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/route/route_drc_*.rpt) $(ECO_REPAIR_INPUTS)
+
+$(ECO_SLICE_BUILD)/repair/tmu_slice.odb: $(ECO_SLICE_BUILD)/repair/inputs.sha
+	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/route/tmu_slice.odb,$(ECO_SLICE_BUILD)/route/route_drc_*.rpt)
+
+# Two more rounds take what the last round's route left. A round with no
+# violation to take leaves its database unchanged.
+$(ECO_SLICE_BUILD)/mend/inputs.sha: $(ECO_SLICE_BUILD)/repair/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/repair/route_drc_*.rpt) $(ECO_REPAIR_INPUTS)
+
+$(ECO_SLICE_BUILD)/mend/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend/inputs.sha
+	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/repair/tmu_slice.odb,$(ECO_SLICE_BUILD)/repair/route_drc_*.rpt)
+
+$(ECO_SLICE_BUILD)/mend_last/inputs.sha: $(ECO_SLICE_BUILD)/mend/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/mend/route_drc_*.rpt) $(ECO_REPAIR_INPUTS)
+
+$(ECO_SLICE_BUILD)/mend_last/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend_last/inputs.sha
+	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/mend/tmu_slice.odb,$(ECO_SLICE_BUILD)/mend/route_drc_*.rpt)
+
+$(foreach round,repair mend mend_last,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.odb): \
+  ECO_ROUND_PASSES := $(ECO_SLICE_REPAIR_ROUTE_PASSES)
 
 # The check against the frozen slice runs before the final database stands,
 # so a changed outline, pin or macro leaves no final database behind.
-$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/repair/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
+$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/mend_last/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
 	mkdir -p $(ECO_SLICE_BUILD)/finish
 	$(ECO_SLICE_ENV) STAGE_DIR=$(ECO_SLICE_BUILD)/finish FINAL_DB=$(ECO_SLICE_BUILD)/finish/tmu_slice.odb \
 	  INPUT_DB=$< $(OPENROAD) -log $(ECO_SLICE_BUILD)/finish/finish.log flow/eco/slice_finish.tcl
@@ -198,7 +242,7 @@ eco-slice-signoff: eco-slice eco-slice-gds eco-slice-views
 # Each planted database must fail the check against the frozen slice.
 eco-slice-check-planted: $(ECO_SLICE_FINAL_DB)
 	mkdir -p $(ECO_SLICE_BUILD)/planted
-	for plant in outline pin macro; do \
+	for plant in outline pin macro cell; do \
 	  ! $(OPENROAD_PYTHON) flow/eco/slice_check.py $(ECO_FROZEN_DB) $< --plant $$plant \
 	    > $(ECO_SLICE_BUILD)/planted/$$plant.log 2>&1 || exit 1; \
 	  grep "^FAIL $$plant" $(ECO_SLICE_BUILD)/planted/$$plant.log || exit 1; \

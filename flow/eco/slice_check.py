@@ -1,6 +1,6 @@
 # ============================================================================
 # slice_check.py
-# ECO slice against the frozen slice: outline, pins, macros, changes
+# ECO slice against the frozen slice: outline, pins, macros, cells
 # ============================================================================
 
 import argparse
@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("frozen")
 parser.add_argument("eco")
 parser.add_argument("--changes", help="hand-off list of the changed instances and nets")
-parser.add_argument("--plant", choices=["outline", "pin", "macro"],
+parser.add_argument("--plant", choices=["outline", "pin", "macro", "cell"],
                     help="spoils the ECO database in memory, which the check must fail")
 args = parser.parse_args()
 
@@ -51,6 +51,13 @@ elif args.plant == "macro":
     macro.setPlacementStatus("PLACED")
     x, y = macro.getLocation()
     macro.setLocation(x + 576, y)
+elif args.plant == "cell":
+    kept = {inst.getName() for inst in frozen.getInsts()}
+    cell = sorted((inst for inst in eco.getInsts() if inst.getName() in kept and inst.getMaster().getType() == "CORE"),
+                  key=lambda inst: inst.getName())[0]
+    cell.setPlacementStatus("PLACED")
+    x, y = cell.getLocation()
+    cell.setLocation(x + 576, y)
 
 # ----------------------------------------------------------------------------
 # Outline, pins and macros
@@ -164,6 +171,10 @@ for name in sorted(set(frozen_insts) | set(eco_insts)):
     else:
         kind = "moved"
     changes.append(("fill" if fill else "instance", kind, name, (after or before)[0]))
+    # A frozen cell may only be removed: the patch and the repair add and
+    # move their own cells, and the repair keeps every frozen one.
+    if not fill and kind in ("resized", "moved"):
+        failures.append(f"cell {name}: {before[:3]} in the frozen slice, {after[:3]} after the ECO")
 
 frozen_nets = nets(frozen)
 eco_nets = nets(eco)
@@ -196,5 +207,5 @@ if args.changes and not failures:
 for failure in failures:
     print(f"FAIL {failure}")
 if failures:
-    sys.exit(f"slice_check.py: {len(failures)} differences in outline, pins or macros")
-print("slice_check.py: outline, pins and macros unchanged")
+    sys.exit(f"slice_check.py: {len(failures)} differences in outline, pins, macros or frozen cells")
+print("slice_check.py: outline, pins, macros and kept frozen cells unchanged")

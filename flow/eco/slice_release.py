@@ -1,0 +1,119 @@
+# ============================================================================
+# slice_release.py
+# Nets to route again after a windowed route's violations
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("listing")
+parser.add_argument("reports", nargs="*")
+parser.add_argument("--halo-um", type=float, default=0.3)
+args = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"slice_release.py: {message}")
+
+
+db = odb.dbDatabase.create()
+if odb.read_db(db, args.database) is None:
+    fail(f"{args.database} cannot be read")
+block = db.getChip().getBlock()
+tech = db.getTech()
+units = block.getDbUnitsPerMicron()
+halo = int(args.halo_um * units)
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+violations = []
+for report in args.reports:
+    with open(report) as listing:
+        text = listing.read()
+    for entry in re.split(r"^violation type:", text, flags=re.MULTILINE)[1:]:
+        found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", entry)
+        if found is None:
+            fail(f"a violation of {report} has no box")
+        names = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", entry)]
+        box = tuple(int(round(float(value) * units)) for value in found.groups()[:4])
+        violations.append({"layer": found.group(5), "box": box, "nets": names})
+
+# ----------------------------------------------------------------------------
+# Nets in violation and the held wiring beside them
+# ----------------------------------------------------------------------------
+
+released = set()
+for violation in violations:
+    for name in violation["nets"]:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"net {name} of the reports is not in {args.database}")
+        if not net.isSpecial():
+            released.add(name)
+
+# The violations lie mostly at a new cell's pins under untouched M2 tracks,
+# against the held wiring or between two touched nets that the held wiring
+# crowds onto one track. The untouched nets with shapes within the halo on
+# the violation's layer or its cut layers are therefore routed again too,
+# so that the router can move them as a full route would. Clock nets stay
+# held, to keep the tree's wiring and its non-default rule.
+def neighbours(layer):
+    found = tech.findLayer(layer)
+    names = {layer}
+    if found is not None:
+        for other in (found.getUpperLayer(), found.getLowerLayer()):
+            if other is not None:
+                names.add(other.getName())
+    return names
+
+
+for violation in violations:
+    violation["near"] = neighbours(violation["layer"])
+    x0, y0, x1, y1 = violation["box"]
+    violation["grown"] = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+
+
+def shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for part in via.getBoxes():
+                    yield (part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
+                           part.xMax() + x, part.yMax() + y)
+            else:
+                yield (shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def near(item):
+    layer, x0, y0, x1, y1 = item
+    return any(layer in violation["near"] and x0 <= violation["grown"][2] and violation["grown"][0] <= x1
+               and y0 <= violation["grown"][3] and violation["grown"][1] <= y1 for violation in violations)
+
+
+blockers = set()
+if violations:
+    for net in block.getNets():
+        if (net.isSpecial() or net.getSigType() == "CLOCK" or net.getName() in released
+                or net.getWire() is None):
+            continue
+        if any(near(item) for item in shapes(net.getWire())):
+            blockers.add(net.getName())
+
+with open(args.listing, "w") as listing:
+    listing.writelines(f"{name}\n" for name in sorted(released | blockers))
+print(f"slice_release.py: {len(violations)} violations in {len(args.reports)} reports, "
+      f"{len(released)} nets in violation, {len(blockers)} held nets beside them")

@@ -41,7 +41,7 @@ for report in args.reports:
         found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", entry)
         if found is None:
             fail(f"a violation of {report} has no box")
-        names = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", entry)]
+        names = re.findall(r"net:(\S+)", entry)
         box = tuple(int(round(float(value) * units)) for value in found.groups()[:4])
         violations.append({"layer": found.group(5), "box": box, "nets": names})
 
@@ -52,11 +52,13 @@ for report in args.reports:
 released = set()
 for violation in violations:
     for name in violation["nets"]:
-        net = block.findNet(name)
+        # The reports write a name as the database holds it, escapes and
+        # all, but not always; a name that is not found so is tried without.
+        net = block.findNet(name) or block.findNet(name.replace("\\", ""))
         if net is None:
             fail(f"net {name} of the reports is not in {args.database}")
         if not net.isSpecial():
-            released.add(name)
+            released.add(net.getName())
 
 # The violations lie mostly at a new cell's pins under untouched M2 tracks,
 # against the held wiring or between two touched nets that the held wiring

@@ -59,7 +59,7 @@ close $listing
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $released]} {
   puts "slice_repair: no violation on the routed ECO slice, database unchanged"
   write_db $::env(STAGE_DIR)/tmu_slice.odb
-  return
+  exit
 }
 
 # ----------------------------------------------------------------------------

@@ -43,7 +43,7 @@ handoff: slice-gds slice-views top-gds top-views
 	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tmu/tmu.spef
 	cp $(TOP_VIEWS)/tmu.lef $(TOP_VIEWS)/tmu_*.lib $(HANDOFF)/tmu/
 	cp constraints/tmu_func.sdc constraints/tmu_top_*.sdc constraints/tmu_shift.sdc \
-	  constraints/func_scan_off.sdc $(HANDOFF)/tmu/
+	  constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc $(HANDOFF)/tmu/
 
 # ----------------------------------------------------------------------------
 # Reference and performance model
@@ -116,7 +116,7 @@ FLAT_TOP_SPEF_ff     ?= $(TOP_BUILD)/final.spef
 FLAT_SLICE_NETLIST   ?= $(SLICE_FINAL_NETLIST)
 FLAT_SLICE_SPEF_ss   ?= $(SLICE_VIEWS)/tmu_slice_ss.spef
 FLAT_SLICE_SPEF_ff   ?= $(SLICE_VIEWS)/tmu_slice_ff.spef
-FLAT_SDC_func        ?= constraints/tmu_func.sdc constraints/func_scan_off.sdc
+FLAT_SDC_func        ?= constraints/tmu_func.sdc constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc
 FLAT_SDC_shift       ?= constraints/tmu_shift.sdc
 FLAT_LIBS_ss         := $(LIBS_SLOW)
 FLAT_LIBS_ff         := $(LIBS_FAST)
@@ -191,7 +191,7 @@ TOP_SIGNOFF_READS     = $(TOP_DESIGN) $(TOP_RTL) $(wildcard tb/*.sv tb/models/*.
                         $(TOP_NETLIST) $(TOP_FINAL_DB) $(TOP_FINAL_GDS) $(TOP_SLICE_GDS) \
                         $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/tmu_slice_$(corner).lib) \
                         $(SLICE_SIGNOFF_REPORT) $(TOP_SDC_PIECES) constraints/tmu_shift.sdc \
-                        constraints/func_scan_off.sdc \
+                        constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc \
                         $(wildcard signoff/tmu.toml signoff/tmu.limits.toml signoff/pending)
 
 $(TOP_BUILD)/signoff-inputs.sha: $(TOP_FINAL_GDS) $(SLICE_BUILD)/signoff.done top-force

@@ -1003,6 +1003,17 @@ so those regions aim 35 ps early (runs 044 and 047). The tree stage and the glob
 route stage report the arrivals of each register group against the target
 at SS and FF. Paths between the levels and at the port registers then see
 little skew, which flat timing across both levels judges (section 9.4).
+
+Neither placement nor global-route parasitics predict the routed trees
+within 30 ps (run 047), so the top's routed ECO stage measures the trees
+again on the extracted layout and sets the final latencies. Delay buffers
+in front of each region's root bring its mean to the target, and delay
+buffers in front of a leaf buffer or gate copy bring every leaf that stands
+more than 25 ps before the target within that distance. Late leaves stay as
+they are. The stage aims 18 ps after the view's target. The slices'
+registers arrive 233 ps after their clock pins in flat timing and 197.4 ps
+in the slice's view, so sign-off against the views and flat timing each see
+about 18 ps between the levels.
 The fabric clock enters at the west edge and has its own small tree at the
 west end of the south strip.
 
@@ -1043,7 +1054,9 @@ black box. The stages are listed in the following table.
      - Detailed routing and fill
    * - eco
      - Repair on extracted parasitics and routing of the changed nets
-       (the slice has two rounds)
+       (the slice has two rounds). At the top, the clock latencies are set
+       here first (section 7.4), and the changed nets are routed in windows
+       beside the kept wiring
    * - finish
      - Final database, netlist, parasitics and GDS
    * - views
@@ -1088,6 +1101,14 @@ the top has 72 chains, for up to 18,000 (16,465 at the first placement). The ASA
 output, so a chain may invert the shifted data. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``tmu_clock_gate``, with SE driven by
 ``scan_en``.
+
+In functional mode the scan ports carry no data, because every scan flop
+takes its D input while ``scan_en`` is low. The top's functional mode
+therefore keeps the hold checks of its scan ports and drops their setup
+checks, by a setup false path from ``scan_in`` and one to ``scan_out``.
+Sign-off's equivalence check of the scan netlist against the RTL with
+``scan_en`` held low proves that no scan input reaches a register in that
+mode. The scan ports' setup is timed in shift mode.
 
 9. Verification
 ===============

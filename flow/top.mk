@@ -81,6 +81,7 @@ TOP_REPEATER_CLEARANCE := 5
 TOP_CHAINS           := 72
 TOP_CHAIN_BAND       := 30
 TOP_SDC_FUNC         := constraints/tmu_func.sdc
+TOP_SDC_FUNC_SCAN    := constraints/tmu_func_scan_ports.sdc
 TOP_SDC_PIECES        = $(wildcard constraints/tmu_func.sdc constraints/tmu_top_*.sdc)
 
 # The constraints time the last two top chains on hclk.
@@ -129,7 +130,43 @@ TOP_ROUTE_MEND_ROUNDS := 0
 # Detailed routing starts only from a global route without overflow.
 TOP_ROUTE_OVERFLOW_MAX ?= 0
 TOP_FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
-TOP_ECO_SLEW_MARGIN  := 20
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# The slices' registers arrive 233 ps after their clock pins in flat timing
+# and 197.4 ps in the slice's view (run 047), so the top's registers aim
+# halfway between the two.
+TOP_ECO_CLOCK_OFFSET_PS := 18
+# Leaves further than this before the target get delay buffers of their own.
+TOP_ECO_LEAF_TOLERANCE_PS := 25
+TOP_ECO_SLEW_MARGIN  := 10
+TOP_ECO_CAP_MARGIN   := 10
+TOP_ECO_SETUP_MARGIN := 5
+TOP_ECO_HOLD_MARGIN  := 5
+TOP_ECO_PORT_HOLD_BUFFER := HB1xp67_ASAP7_75t_R
+TOP_ECO_PORT_HOLD_ROUNDS := 4
+# The ECO's nets are routed in windows beside the kept wiring (windows), or
+# the whole top is routed again from a new global route (full). In the
+# south strip the windows met over 20,000 violations in a first pass
+# (run 049), so the top takes the full route.
+TOP_ECO_ROUTE_MODE   := full
+# Kept wires on these layers over a changed cell are routed again.
+TOP_ECO_BLOCKER_LAYERS := M1 V1 M2
+TOP_ECO_BLOCKER_MARGIN_UM := 0.1
+TOP_ECO_ROUTE_THREADS := 4
+TOP_ECO_ROUTE_JOBS   := 3
+# The touched nets are routed in windows over a 6 x 6 grid of tiles, each
+# net in the tile of its centre. A window of a tenth of the die took 9.5 GB
+# in five passes (run 049).
+TOP_ECO_ROUTE_TILES  := 6 6
+TOP_ECO_ROUTE_WINDOW := 0.2
+TOP_ECO_ROUTE_HALO_UM := 6.0
+TOP_ECO_ROUTE_MARGIN_UM := 1.0
+TOP_ECO_ROUTE_PASSES := 5
+# Wires within this distance of a window's violation are routed again.
+TOP_ECO_MEND_MARGIN_UM := 0.3
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -271,21 +308,92 @@ $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/groute/tmu.odb top-force
 $(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) $(OPENROAD) -log $(@D)/route.log flow/top/route.tcl
 
-# The routed ECO repairs slew with a margin and hold on extracted parasitics.
+# The routed ECO balances the clock at the latency target, repairs slew,
+# setup and hold on extracted parasitics, and routes the touched nets in
+# windows beside the kept wiring.
 $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/tmu.odb top-force
-	@$(STAMP) $@ $< $(TOP_SDC_PIECES) flow/common/corners.tcl flow/top/eco.tcl flow/common/route_mend.tcl \
-	  --value 'eco=$(TOP_ECO_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS) $(TOP_ROUTE_MEND_ROUNDS)' \
-	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP) $(TOP_ROUTE_CONGESTION_ITERATIONS)'
+	@$(STAMP) $@ $< $(TOP_SDC_PIECES) $(TOP_SDC_FUNC_SCAN) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) \
+	  flow/common/corners.tcl flow/top/eco.tcl flow/common/route_mend.tcl flow/common/path_summary.tcl \
+	  flow/common/eco_blockers.py \
+	  --value 'clock=$(TOP_CLOCK_DELAY_BUFFER) $(TOP_CLOCK_TOLERANCE) $(TOP_CLOCK_DELAY_STEPS) $(TOP_CLOCK_DELAY_STEP_PS) $(TOP_ECO_CLOCK_OFFSET_PS) $(TOP_ECO_LEAF_TOLERANCE_PS)' \
+	  --value 'repair=$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CAP_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_BUFFER) $(TOP_ECO_PORT_HOLD_ROUNDS)' \
+	  --value 'route=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_GUARD_LAYER) $(TOP_ROUTE_ADJUSTMENT) $(TOP_ROUTE_ADJUSTMENT_TOP) $(TOP_ROUTE_CONGESTION_ITERATIONS)' \
+	  --value 'blockers=$(TOP_ECO_BLOCKER_LAYERS) $(TOP_ECO_BLOCKER_MARGIN_UM)'
 
-$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/inputs.sha
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	  $(OPENROAD) -log $(@D)/eco.log flow/top/eco.tcl
+$(TOP_BUILD)/eco/route-inputs.sha: $(TOP_BUILD)/eco/patched.odb top-force
+	@$(STAMP) $@ $< flow/common/window_route.py flow/top/eco_fill.tcl \
+	  --value 'windows=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_THREADS) $(TOP_ECO_ROUTE_JOBS) $(TOP_ECO_ROUTE_TILES) $(TOP_ECO_ROUTE_WINDOW) $(TOP_ECO_ROUTE_HALO_UM) $(TOP_ECO_ROUTE_MARGIN_UM) $(TOP_ECO_ROUTE_PASSES)'
 
-# The nets that the detailed route left in violation are routed again on
-# the routed database. The timing ECO above is left out of the chain: its
-# route of run 042 met 1.3 million violations a third of the way through
-# its first pass.
-$(TOP_BUILD)/mend/inputs.sha: $(TOP_BUILD)/route/tmu.odb top-force
+TOP_ECO_ENV = $(TOP_ENV) THREADS=$(TOP_THREADS) RCX_RULES=$(RCX_RULES) SDC_FUNC_SCAN=$(TOP_SDC_FUNC_SCAN) \
+  ECO_CLOCK_OFFSET_PS=$(TOP_ECO_CLOCK_OFFSET_PS) ECO_LEAF_TOLERANCE_PS=$(TOP_ECO_LEAF_TOLERANCE_PS) \
+  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  ECO_PORT_HOLD_BUFFER=$(TOP_ECO_PORT_HOLD_BUFFER) ECO_PORT_HOLD_ROUNDS=$(TOP_ECO_PORT_HOLD_ROUNDS)
+
+TOP_ECO_ROUTE_ENV = $(TOP_ECO_ENV) ROUTE_THREADS=$(TOP_ECO_ROUTE_THREADS) CLOCK_MIN_LAYER=M4 \
+  ECO_ROUTE_WINDOW=$(TOP_ECO_ROUTE_WINDOW) ECO_ROUTE_HALO_UM=$(TOP_ECO_ROUTE_HALO_UM) \
+  ECO_ROUTE_MARGIN_UM=$(TOP_ECO_ROUTE_MARGIN_UM) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+
+# $(call top_eco_windows,FOLDER,TILES): the touched nets of FOLDER's
+# patched.odb routed in windows, wave by wave, TOP_ECO_ROUTE_JOBS windows
+# side by side, and spliced into FOLDER/spliced.odb.
+define top_eco_windows
+	rm -f $(1)/window_* $(1)/route_drc_*.rpt
+	$(TOP_ECO_ROUTE_ENV) STAGE_DIR=$(1) PATCHED_DB=$(1)/patched.odb TOUCHED_NETS=$(1)/touched_nets.txt \
+	  OUTPUT_DB=$(1)/spliced.odb ECO_ROUTE_TILES='$(2)' sh -c '\
+	  $(OPENROAD_PYTHON) flow/common/window_route.py windows && \
+	  $(OPENROAD_PYTHON) flow/common/window_route.py waves | awk "\$$1 ~ /^[0-9]+\$$/" > $(1)/waves.txt && \
+	  for wave in $$(cut -d" " -f1 $(1)/waves.txt | sort -n -u); do \
+	    awk -v wave=$$wave "\$$1 == wave {print \$$2}" $(1)/waves.txt | xargs -n $(TOP_ECO_ROUTE_JOBS) echo | \
+	    while read group; do \
+	      for window in $$group; do \
+	        { $(OPENROAD_PYTHON) flow/common/window_route.py route --window $$window > $(1)/window_$$window.log 2>&1 || \
+	          touch $(1)/window_$$window.failed; } & \
+	      done; \
+	      wait; \
+	    done; \
+	    if ls $(1)/window_*.failed > /dev/null 2>&1; then tail -20 $(1)/window_*.log; exit 1; fi; \
+	  done && \
+	  $(OPENROAD_PYTHON) flow/common/window_route.py splice'
+	cat $(1)/route_drc_*.rpt > $(1)/route_drc.rpt
+endef
+
+$(TOP_BUILD)/eco/patched.odb: $(TOP_BUILD)/eco/inputs.sha
+	$(TOP_ECO_ENV) $(OPENROAD) -log $(@D)/eco.log flow/top/eco.tcl
+	PATCHED_DB=$@ TOUCHED_NETS=$(@D)/touched_nets.txt CHANGED_INSTANCES=$(@D)/changed_instances.txt \
+	  ECO_BLOCKER_LAYERS='$(TOP_ECO_BLOCKER_LAYERS)' ECO_BLOCKER_MARGIN_UM=$(TOP_ECO_BLOCKER_MARGIN_UM) \
+	  $(OPENROAD_PYTHON) flow/common/eco_blockers.py > $(@D)/blockers.log 2>&1 || \
+	  { tail -20 $(@D)/blockers.log; exit 1; }
+	grep 'eco_blockers.py:' $(@D)/blockers.log
+
+$(TOP_BUILD)/eco/spliced.odb: $(TOP_BUILD)/eco/route-inputs.sha
+	$(call top_eco_windows,$(@D),$(TOP_ECO_ROUTE_TILES))
+
+# The nets at the windows' violations, kept wires included, are routed
+# again in a second round, on fresh guides.
+$(TOP_BUILD)/eco/mend/spliced.odb: $(TOP_BUILD)/eco/spliced.odb flow/common/window_mend.py flow/eco/slice_release.py
+	mkdir -p $(@D)
+	$(OPENROAD_PYTHON) flow/eco/slice_release.py $< $(@D)/touched_nets.txt $(<D)/route_drc_*.rpt \
+	  --halo-um $(TOP_ECO_MEND_MARGIN_UM) > $(@D)/release.log 2>&1 || { tail -20 $(@D)/release.log; exit 1; }
+	grep 'slice_release.py:' $(@D)/release.log
+	$(TOP_ECO_ROUTE_ENV) SPLICED_DB=$< TOUCHED_NETS=$(@D)/touched_nets.txt PATCHED_DB=$(@D)/patched.odb \
+	  $(OPENROAD_PYTHON) flow/common/window_mend.py > $(@D)/mend.log 2>&1 || { tail -20 $(@D)/mend.log; exit 1; }
+	grep 'window_mend.py:' $(@D)/mend.log
+	$(call top_eco_windows,$(@D),)
+
+ifeq ($(TOP_ECO_ROUTE_MODE),windows)
+$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/mend/spliced.odb flow/top/eco_fill.tcl
+	$(TOP_ECO_ENV) STAGE_DIR=$(TOP_BUILD)/eco SPLICED_DB=$< $(OPENROAD) -log $(@D)/fill.log flow/top/eco_fill.tcl
+	cat $(TOP_BUILD)/eco/mend/route_drc.rpt > $(@D)/route_drc.rpt
+else
+$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/patched.odb flow/top/eco_route.tcl
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) \
+	  $(OPENROAD) -log $(@D)/eco_route.log flow/top/eco_route.tcl
+endif
+
+# The nets that a route left in violation are routed again on the guides
+# that the database keeps.
+$(TOP_BUILD)/mend/inputs.sha: $(TOP_BUILD)/eco/tmu.odb top-force
 	@$(STAMP) $@ $< flow/top/mend.tcl flow/common/route_mend.tcl \
 	  --value 'mend=$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_ROUTE_MEND_ROUNDS) $(TOP_ROUTE_ITERATIONS) $(TOP_FILL_CELLS)'
 

@@ -168,8 +168,23 @@ if args.step == "route":
             near.append((found.xMin() - margin, found.yMin() - margin,
                          found.xMax() + margin, found.yMax() + margin))
 
+    # The guide boxes are looked up by buckets, since a window can hold
+    # thousands of nets and every held shape in it is tested.
+    bucket = 4 * units
+    buckets = {}
+    for item in near:
+        for x in range(item[0] // bucket, item[2] // bucket + 1):
+            for y in range(item[1] // bucket, item[3] // bucket + 1):
+                buckets.setdefault((x, y), []).append(item)
+
     def wanted(x0, y0, x1, y1):
-        return overlaps(box, x0, y0, x1, y1) and any(overlaps(item, x0, y0, x1, y1) for item in near)
+        if not overlaps(box, x0, y0, x1, y1):
+            return False
+        for x in range(x0 // bucket, x1 // bucket + 1):
+            for y in range(y0 // bucket, y1 // bucket + 1):
+                if any(overlaps(item, x0, y0, x1, y1) for item in buckets.get((x, y), ())):
+                    return True
+        return False
 
     count = 0
 

@@ -1,0 +1,199 @@
+..
+   ============================================================================
+   049-top-routed-eco.rst
+   The top's routed ECO: clock latency, repair and windowed route
+   ============================================================================
+
+=========================================
+Run 049: The Top's Routed ECO
+=========================================
+
+Run 049 is the top's post-route ECO stage (``flow/top/eco.tcl``,
+``make top-eco``) on run 047's routed database. It measures the routed clock
+trees on the extracted layout and sets the final latencies, repairs slew,
+setup and hold on the extracted parasitics, and routes only the touched
+nets, in windows beside the kept wiring (``flow/common/window_route.py``),
+as the slice's ECO does. The stage replaces run 042's, whose route swept
+the whole top and met over a million violations in its first pass.
+
+1. Clock latency on the routed trees
+====================================
+
+Run 047's trees came out 50 to 75 ps before the slices' own registers,
+which neither the placement nor the global-route parasitics predicted. The
+stage traces each region's registers from its root through buffers and
+clock-gate copies, measures their mean late arrival at SS on the extracted
+parasitics, and inserts ``BUFx2_ASAP7_75t_L`` delay buffers in front of the
+region's root until the mean is within 10 ps of the target. Then every leaf
+buffer or gate copy whose registers stand more than 25 ps before the target
+gets delay buffers of its own at its input. The target is the slice clock
+pins' mean plus the view's insertion of 197.4 ps plus 18 ps, since the
+slices' registers arrive 233 ps after their pins in flat timing (run 047)::
+
+    eco: target 617.0 ps, bank_0 -37.8, bank_1 -32.8, bank_2 -26.2, bank_4 -41.9,
+      bank_6 -3.8, feed_a -29.5, hub -48.6, south -88.8, stream -70.2
+    eco: target 617.0 ps, bank_0 -2.0, bank_1 +2.9, bank_2 -8.6, bank_4 -5.5,
+      bank_6 -3.8, feed_a +4.6, hub +6.3, south +2.7, stream +2.4
+    eco: 1592 leaves, earliest -133.4 ps, 67 delayed, 1 left as they drive tree cells
+    eco: 1592 leaves, earliest -25.0 ps, 0 delayed, 1 left as they drive tree cells
+
+The stage's latency report (``build/top/eco/latency.rpt``, 232 delay
+buffers) gives each region's registers against the target at SS, before
+routing the new buffers' short nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+   * - bank_0
+     - 308
+     - -0.1
+     - -13.1
+     - +14.9
+   * - bank_1
+     - 308
+     - +3.5
+     - -23.1
+     - +27.1
+   * - bank_2
+     - 308
+     - -6.7
+     - -22.6
+     - +14.5
+   * - bank_4
+     - 308
+     - -3.9
+     - -15.7
+     - +15.8
+   * - bank_6
+     - 308
+     - -3.3
+     - -15.5
+     - +12.9
+   * - feed_a
+     - 738
+     - +10.1
+     - -22.8
+     - +38.9
+   * - hub
+     - 1,635
+     - +16.0
+     - -25.6
+     - +80.1
+   * - south
+     - 5,070
+     - +2.7
+     - -22.2
+     - +67.7
+   * - stream
+     - 7,678
+     - +2.9
+     - -17.2
+     - +26.4
+
+Late leaves stay late, since only delay can be added: the hub's latest
+registers stand 80 ps after the target.
+
+2. Repair
+=========
+
+Once the clocks moved, the extracted timing (scan_en low for setup) read::
+
+    eco: routed setup -197.4 ps, hold -18.3 ps, 178 electrical violators
+    eco: clock balanced setup -189.2 ps, hold -35.5 ps, 178 electrical violators
+    eco: slew repaired setup -189.2 ps, hold -50.7 ps, 28 electrical violators
+    eco: setup repaired setup -14.3 ps, hold -50.7 ps, 28 electrical violators
+    eco: port hold round 0, 22 delay cells
+    eco: port hold round 1, 9 delay cells
+    eco: hold repaired setup -14.3 ps, hold 5.0 ps, 25 electrical violators
+
+The slew repair (margin 10%) inserted 244 buffers in 255 nets, the setup
+repair resized 119 cells, and the hold repair inserted 1,144 hold buffers
+(6,264 in run 047's tree stage). The worst setup path left is
+``dispatch_valid[1]`` to ``req_line[40]`` (18 cells).
+
+Three trials before this one failed at the ``col1_ready`` input, whose
+path fans out to the 273 ``col1_data`` registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup after hold repair (ps)
+   * - 049a
+     - repair as run 042's stage
+     - -107.4
+   * - 049b
+     - a second setup repair after the hold repair
+     - -86.6, hold -12.8
+   * - 049e
+     - input ports' own nets left alone by the hold repair
+     - -119.9
+   * - 049g
+     - delay cells at the registers of port paths that miss hold first
+     - -14.3
+
+In 049a and 049e the hold repair put one ``HB4xp67`` on the shared part of
+the ``col1_ready`` path, for the short path to ``u_stream_1.transfer``,
+and every column data register lost 120 ps of setup. In 049g, port paths
+that miss hold get ``HB1xp67_ASAP7_75t_R`` cells at their registers' own
+pins (31 in two rounds), ahead of the general repair, which then leaves
+the input ports' nets alone.
+
+The remaining functional setup misses of 049b were the scan ports
+(``scan_in[111]`` to ``u_slice_3/scan_in[27]`` at -86.6 ps, and the top's
+own chain ends to ``scan_out[292]``, -53.8 ps). The ECO's later latencies
+move the port budgets' reference 60 ps later, and the slice's own
+functional scan budget leaves the top no time for the wire from its
+ports. In functional mode the scan ports carry no data, so the top's
+functional mode now drops their setup checks
+(``constraints/tmu_func_scan_ports.sdc``, setup false paths from
+``scan_in`` and to ``scan_out``, with the reason in the Preshow-TMU
+Specification, section 8.3). Their hold checks stay, and shift mode
+times their setup.
+
+3. Windowed route
+=================
+
+The stage lists every net whose pins changed or whose cells are new,
+resized or moved, 3,122 nets, and the three nets of run 047's router
+violations. A first window of run 049a's nets (259 nets, 188 x 174 um)
+took 17 min 46 s and 22 GB over eight passes and kept 21 violations,
+Shorts on M2 between new nets and kept wiring at the pins of new cells.
+Kept wires on M1, V1 and M2 over a pin of a changed cell are therefore
+routed again as well (``flow/common/eco_blockers.py``)::
+
+    eco_blockers.py: 1755 changed cells, 4011 kept nets cross them, 7133 nets to route
+
+The area-limited windows of the slice's ECO overlapped so much that the
+top's 7,133 nets needed ten waves one after another. With each net in the
+tile of its centre on a 6 x 6 grid, windows listed by tile parity, and
+each window waiting only for the earlier windows that it overlaps, 30
+windows fall in eight waves, routed three at a time on four threads each,
+five passes each.
+
+The first wave's seven windows (4 to 142 nets each) routed in 18 minutes
+and ended with 0 to 11 violations. The tiles of the south strip hold most
+of the nets, 1,461 in window 3 and 2,008 in window 19, since the hold
+buffers and the kept wires beside them gather there. Window 3 spent 12
+minutes choosing its obstructions (each held shape was tested against
+every guide box, now looked up by buckets), then placed 1,342,456
+obstructions in its 242 x 153 um, and its first pass ended with::
+
+    [INFO DRT-0199]   Number of violations = 21491.
+
+at 33 GB, with 2.4 GB of the machine left. The window was stopped. The
+router cannot move the held wiring, and where the ECO's nets are dense it
+has no room. The windowed route therefore stays for sparse changes (the
+slice's ECO), and the top takes a full route of the ECO's placement
+(``TOP_ECO_ROUTE_MODE = full``, ``flow/top/eco_route.tcl``): every signal
+wire is taken off, and the top is routed again from a new global route
+with the route stages' settings, which gives no overflow::
+
+    eco_route: wires taken off 59491 nets
+    Total         24535801       3453598           14.08%             0 /  0 /  0

@@ -138,7 +138,9 @@ define ECO_REPAIR_ROUND
 	rm -f $(@D)/patched.odb $(@D)/windows.txt $(@D)/route_drc_*.rpt $(@D)/window_*.odb
 	$(OPENROAD_PYTHON) flow/eco/slice_release.py $(1) $(@D)/release_nets.txt $(wildcard $(2)) \
 	  --halo-um $(ECO_SLICE_RELEASE_HALO_UM)
-	$(ECO_SLICE_ENV) ROUTED_DB=$(1) RELEASE_NETS=$(@D)/release_nets.txt \
+	$(ECO_SLICE_ENV) TIMING_DB=$(1) TIMING_DIR=$(@D)/timing $(OPENROAD) -log $(@D)/timing.log \
+	  flow/eco/slice_timing.tcl
+	$(ECO_SLICE_ENV) ROUTED_DB=$(1) ROUTED_SPEF=$(@D)/timing/extracted.spef RELEASE_NETS=$(@D)/release_nets.txt \
 	  ECO_SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_SLICE_HOLD_MARGIN) \
 	  ECO_SLEW_BUFFER=$(ECO_SLICE_SLEW_BUFFER) \
 	  $(OPENROAD) -log $(@D)/repair.log flow/eco/slice_repair.tcl
@@ -156,7 +158,7 @@ define ECO_REPAIR_ROUND
 	  sed 's|^|$(@D): router violations left |' || true
 endef
 
-ECO_REPAIR_INPUTS = $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/eco/slice_repair.tcl \
+ECO_REPAIR_INPUTS = $(SLICE_SDC_PIECES) flow/common/corners.tcl flow/eco/slice_repair.tcl flow/eco/slice_timing.tcl \
   flow/eco/slice_release.py flow/common/window_route.py flow/eco/slice_fill.tcl \
   --value 'repair=$(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(ECO_SLICE_SLEW_BUFFER) $(ECO_SLICE_RELEASE_HALO_UM) $(ECO_SLICE_REPAIR_ROUTE_PASSES)' \
   --value 'route=$(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_ROUTE_MARGIN_UM) $(ECO_SLICE_ROUTE_WINDOW) $(ECO_SLICE_ROUTE_HALO_UM) $(ECO_SLICE_ROUTE_PASSES)'

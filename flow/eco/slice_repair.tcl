@@ -12,12 +12,12 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set block [ord::get_db_block]
 
-# The kit has one set of extraction rules, so both corners read one SPEF.
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/extracted.spef
+# The extraction orders every net's wire anew, in other segments with the
+# same shapes, and KLayout's DEF reader then drops or joins some of the
+# short ones in the GDS. It therefore runs in a session of its own, by
+# slice_timing.tcl, and this session reads its SPEF at both corners.
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(STAGE_DIR)/extracted.spef
+  read_spef -corner $corner $::env(ROUTED_SPEF)
 }
 
 # Violators are counted from the report. sta::max_fanout_violation_count

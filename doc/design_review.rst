@@ -153,8 +153,12 @@ run.
        tree for each placement region brought to the target (run 047),
        every region meets it within 7.5 ps after the tree, and at global
        route the south strip reads 47 to 58 ps early and the build port's
-       registers spread over 200 ps. Failed across levels; open until the
-       routed top of run 047 is timed flat
+       registers spread over 200 ps. Flat timing of run 047's routed top:
+       the top's registers 123.4 ps before the slices' at SS. The routed
+       ECO (run 049) measures the trees on the extracted layout and sets
+       the latencies there: every region's mean within 16 ps of a target
+       18 ps after the view's, with 232 delay buffers, before the ECO's
+       route. Open until the ECO's routed top is timed flat
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)

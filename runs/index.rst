@@ -813,6 +813,60 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 37
      - 478 cells added, 315 removed
      - 048
+   * - 049a
+     - top
+     - routed ECO of 047 before its route, first form (hold buffers on
+       ``col1_ready``'s path)
+     - -107.4
+     - \-
+     - +0.4 (worst)
+     - \-
+     - \-
+     - 3,624 touched nets
+     - 049
+   * - 049g
+     - top
+     - routed ECO of 047 before its route: latencies on the extracted
+       trees, repair, port hold cells at the registers
+     - -14.3
+     - -14.3
+     - +5.0 (worst)
+     - \-
+     - \-
+     - 1,755 changed cells, 7,133 nets to route
+     - 049
+   * - 049w
+     - top
+     - 049g's nets routed in windows, stopped in the south strip
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,491 in one window's first pass
+     - \-
+     - 049
+   * - 050a
+     - slice
+     - ECO of 048 repaired in three rounds, with the extraction in the
+       repair session, which lost the wire patches; sign-off
+     - 40.7
+     - 0.0
+     - 0.7 (FF)
+     - \-
+     - 0
+     - 490 cells added, 315 removed
+     - 050
+   * - 050
+     - slice
+     - as 050a with each round's extraction in a session of its own, final
+       views and sign-off
+     - 40.7
+     - 0.0
+     - 0.7 (FF)
+     - \-
+     - 0
+     - 490 cells added, 315 removed
+     - 050
 
 2. Figures
 ==========

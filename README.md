@@ -59,6 +59,19 @@ made yet, except its slack check (run 047p, `--only slack`): setup
 SS and -15.9 ps at FF, against -270.9, -309.3, -47.9 and -43.1 ps in run
 045.
 
+The top's routed ECO stage (run 049, Preshow-TMU runs, record 049) measures
+run 047's routed trees on the extracted layout and sets the latencies
+there: 232 delay buffers bring every region's mean within 16 ps of a target
+18 ps after the slice view's. It then repairs slew, setup and hold on the
+extracted parasitics, with the hold cells of port paths at their registers.
+Before the ECO's route, functional setup at SS goes from -197.4 to -14.3
+ps and hold from -18.3 to +5.0 ps, with 1,144 hold buffers and 25 slew
+misses. In functional mode the scan ports carry no data, so the top's
+functional mode now drops their setup checks (Preshow-TMU Specification,
+section 8.3). Routing only the changed nets in windows beside the kept
+wiring met 21,491 violations in one window's first pass in the south strip,
+so the ECO's placement is routed again whole (run 049r).
+
 Open, each in `signoff/pending` with its figure from the last sign-off run
 of the top (run 045, on the layout of run 044), which run 047 replaces:
 
@@ -80,8 +93,6 @@ of the top (run 045, on the layout of run 044), which run 047 replaces:
   stay open. The tree stage still adds 6,264 hold buffers. A trial with the
   port registers on trees of their own (run 047b) left the lanes 55 ps
   early and made hold and slew worse.
-- The top's timing ECO stage (`flow/top/eco.tcl`) met 1.3 million
-  violations in its route's first pass (run 042) and is out of the chain.
 - The ECO (sign extension): its function is closed on patched copies of
   the sources (Preshow-TMU Specification, section 11; review findings E1 to
   E7 in the design review, E3 to E5 answered in the specification), with

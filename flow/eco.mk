@@ -60,6 +60,9 @@ ECO_SLICE_RELEASE_HALO_UM := 0.2
 # the stubborn-tile pass, which took a repair window from 7.2 to 15.6 GB.
 # What is left goes to the next round.
 ECO_SLICE_REPAIR_ROUTE_PASSES := 4
+# Violations of held wiring that the windows' router does not report, listed
+# a line each as sign-off's routing check writes them, for the third round
+ECO_SLICE_LISTED_VIOLATIONS :=
 
 # ----------------------------------------------------------------------------
 # Final database, GDS and views
@@ -137,7 +140,7 @@ $(ECO_SLICE_BUILD)/route/tmu_slice.odb: $(ECO_SLICE_BUILD)/route/inputs.sha
 define ECO_REPAIR_ROUND
 	rm -f $(@D)/patched.odb $(@D)/windows.txt $(@D)/route_drc_*.rpt $(@D)/window_*.odb
 	$(OPENROAD_PYTHON) flow/eco/slice_release.py $(1) $(@D)/release_nets.txt $(wildcard $(2)) \
-	  --halo-um $(ECO_SLICE_RELEASE_HALO_UM)
+	  --halo-um $(ECO_SLICE_RELEASE_HALO_UM) $(foreach file,$(3),--listed $(file))
 	$(ECO_SLICE_ENV) TIMING_DB=$(1) TIMING_DIR=$(@D)/timing $(OPENROAD) -log $(@D)/timing.log \
 	  flow/eco/slice_timing.tcl
 	$(ECO_SLICE_ENV) ROUTED_DB=$(1) ROUTED_SPEF=$(@D)/timing/extracted.spef RELEASE_NETS=$(@D)/release_nets.txt \
@@ -169,7 +172,7 @@ $(ECO_SLICE_BUILD)/repair/inputs.sha: $(ECO_SLICE_BUILD)/route/tmu_slice.odb eco
 $(ECO_SLICE_BUILD)/repair/tmu_slice.odb: $(ECO_SLICE_BUILD)/repair/inputs.sha
 	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/route/tmu_slice.odb,$(ECO_SLICE_BUILD)/route/route_drc_*.rpt)
 
-# Two more rounds take what the last round's route left. A round with no
+# Three more rounds take what the last round's route left. A round with no
 # violation to take leaves its database unchanged.
 $(ECO_SLICE_BUILD)/mend/inputs.sha: $(ECO_SLICE_BUILD)/repair/tmu_slice.odb eco-force
 	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/repair/route_drc_*.rpt) $(ECO_REPAIR_INPUTS)
@@ -177,18 +180,25 @@ $(ECO_SLICE_BUILD)/mend/inputs.sha: $(ECO_SLICE_BUILD)/repair/tmu_slice.odb eco-
 $(ECO_SLICE_BUILD)/mend/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend/inputs.sha
 	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/repair/tmu_slice.odb,$(ECO_SLICE_BUILD)/repair/route_drc_*.rpt)
 
-$(ECO_SLICE_BUILD)/mend_last/inputs.sha: $(ECO_SLICE_BUILD)/mend/tmu_slice.odb eco-force
-	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/mend/route_drc_*.rpt) $(ECO_REPAIR_INPUTS)
+$(ECO_SLICE_BUILD)/mend2/inputs.sha: $(ECO_SLICE_BUILD)/mend/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/mend/route_drc_*.rpt) $(ECO_SLICE_LISTED_VIOLATIONS) \
+	  $(ECO_REPAIR_INPUTS)
 
-$(ECO_SLICE_BUILD)/mend_last/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend_last/inputs.sha
-	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/mend/tmu_slice.odb,$(ECO_SLICE_BUILD)/mend/route_drc_*.rpt)
+$(ECO_SLICE_BUILD)/mend2/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend2/inputs.sha
+	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/mend/tmu_slice.odb,$(ECO_SLICE_BUILD)/mend/route_drc_*.rpt,$(ECO_SLICE_LISTED_VIOLATIONS))
 
-$(foreach round,repair mend mend_last,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.odb): \
+$(ECO_SLICE_BUILD)/mend3/inputs.sha: $(ECO_SLICE_BUILD)/mend2/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< $(wildcard $(ECO_SLICE_BUILD)/mend2/route_drc_*.rpt) $(ECO_REPAIR_INPUTS)
+
+$(ECO_SLICE_BUILD)/mend3/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend3/inputs.sha
+	$(call ECO_REPAIR_ROUND,$(ECO_SLICE_BUILD)/mend2/tmu_slice.odb,$(ECO_SLICE_BUILD)/mend2/route_drc_*.rpt)
+
+$(foreach round,repair mend mend2 mend3,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.odb): \
   ECO_ROUND_PASSES := $(ECO_SLICE_REPAIR_ROUTE_PASSES)
 
 # The check against the frozen slice runs before the final database stands,
 # so a changed outline, pin or macro leaves no final database behind.
-$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/mend_last/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
+$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
 	mkdir -p $(ECO_SLICE_BUILD)/finish
 	$(ECO_SLICE_ENV) STAGE_DIR=$(ECO_SLICE_BUILD)/finish FINAL_DB=$(ECO_SLICE_BUILD)/finish/tmu_slice.odb \
 	  INPUT_DB=$< $(OPENROAD) -log $(ECO_SLICE_BUILD)/finish/finish.log flow/eco/slice_finish.tcl

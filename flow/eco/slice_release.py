@@ -14,6 +14,8 @@ parser.add_argument("database")
 parser.add_argument("listing")
 parser.add_argument("reports", nargs="*")
 parser.add_argument("--halo-um", type=float, default=0.3)
+parser.add_argument("--listed", action="append", default=[],
+                    help="violations listed a line each: KIND/LAYER: NET [and NET] at X Y um")
 args = parser.parse_args()
 
 
@@ -45,6 +47,17 @@ for report in args.reports:
         box = tuple(int(round(float(value) * units)) for value in found.groups()[:4])
         violations.append({"layer": found.group(5), "box": box, "nets": names})
 
+# A listed violation is a point. Clock nets in it stay held, as below.
+for path in args.listed:
+    with open(path) as listing:
+        for line in listing:
+            found = re.match(r"([^/]+)/(\S+): (\S+)(?: and (\S+))? at ([-\d.]+) ([-\d.]+) um", line.strip())
+            if found is None:
+                fail(f"unparsed line of {path}: {line.strip()}")
+            x, y = (int(round(float(value) * units)) for value in found.groups()[4:6])
+            violations.append({"layer": found.group(2), "box": (x, y, x, y),
+                               "nets": [name for name in found.groups()[2:4] if name], "listed": True})
+
 # ----------------------------------------------------------------------------
 # Nets in violation and the held wiring beside them
 # ----------------------------------------------------------------------------
@@ -54,10 +67,11 @@ for violation in violations:
     for name in violation["nets"]:
         # The reports write a name as the database holds it, escapes and
         # all, but not always; a name that is not found so is tried without.
-        net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+        net = (block.findNet(name) or block.findNet(name.replace("\\", ""))
+               or block.findNet(name.replace("[", "\\[").replace("]", "\\]")))
         if net is None:
             fail(f"net {name} of the reports is not in {args.database}")
-        if not net.isSpecial():
+        if not net.isSpecial() and not (violation.get("listed") and net.getSigType() == "CLOCK"):
             released.add(net.getName())
 
 # The violations lie mostly at a new cell's pins under untouched M2 tracks,
@@ -115,7 +129,49 @@ if violations:
         if any(near(item) for item in shapes(net.getWire())):
             blockers.add(net.getName())
 
+# ----------------------------------------------------------------------------
+# Wires over the pins of other nets
+# ----------------------------------------------------------------------------
+
+# A held wire can cross a new cell's pin, such as the M2 pin SE of an
+# SDFHx1, and the windows' router, which takes the wire as an obstruction,
+# reports no violation there. Every net with a wire on a pin of another net
+# is therefore routed again.
+step = 2 * units
+pins = {}
+for inst in block.getInsts():
+    for term in inst.getITerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        owner = term.getNet().getName() if term.getNet() is not None else None
+        for layer, box in term.getGeometries():
+            if layer.getType() != "ROUTING":
+                continue
+            item = (layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), owner)
+            for gx in range(box.xMin() // step, box.xMax() // step + 1):
+                for gy in range(box.yMin() // step, box.yMax() // step + 1):
+                    pins.setdefault((layer.getName(), gx, gy), []).append(item)
+
+
+def on_foreign_pin(name, item):
+    layer, x0, y0, x1, y1 = item
+    for gx in range(x0 // step, x1 // step + 1):
+        for gy in range(y0 // step, y1 // step + 1):
+            for pin in pins.get((layer, gx, gy), []):
+                if pin[5] != name and x0 <= pin[3] and pin[1] <= x1 and y0 <= pin[4] and pin[2] <= y1:
+                    return True
+    return False
+
+
+crossing = set()
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    if any(on_foreign_pin(net.getName(), item) for item in shapes(net.getWire())):
+        crossing.add(net.getName())
+
 with open(args.listing, "w") as listing:
-    listing.writelines(f"{name}\n" for name in sorted(released | blockers))
+    listing.writelines(f"{name}\n" for name in sorted(released | blockers | crossing))
 print(f"slice_release.py: {len(violations)} violations in {len(args.reports)} reports, "
-      f"{len(released)} nets in violation, {len(blockers)} held nets beside them")
+      f"{len(released)} nets in violation, {len(blockers)} held nets beside them, "
+      f"{len(crossing)} nets on other nets' pins")

@@ -123,6 +123,10 @@ The windows ended at 14, 11 and 11 violations (Short, Metal Spacing and
 EOL keep-out against the obstructions and one SRAM, ``u_store.u_odd_1``),
 with the router's peak at 8.6 GB.
 
+The windowed route's script has since moved to
+``flow/common/window_route.py``, which prints the lines above under that
+name.
+
 3. Result
 =========
 

@@ -61,7 +61,9 @@ ECO_SLICE_RELEASE_HALO_UM := 0.2
 # What is left goes to the next round.
 ECO_SLICE_REPAIR_ROUTE_PASSES := 4
 # Violations of held wiring that the windows' router does not report, listed
-# a line each as sign-off's routing check writes them, for the third round
+# a line each as sign-off's routing check writes them, for the third round.
+# Run 050c gave it run 050b's 24 spacing lines, and the rounds traded them
+# for 6 shorts with held M3 and M4 wires, so run 050 leaves it empty.
 ECO_SLICE_LISTED_VIOLATIONS :=
 
 # ----------------------------------------------------------------------------

@@ -856,10 +856,31 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 0
      - 490 cells added, 315 removed
      - 050
+   * - 050b
+     - slice
+     - as 050a with each round's extraction in a session of its own; sign-off
+     - 40.7
+     - 0.0
+     - 0.7 (FF)
+     - \-
+     - 0
+     - 490 cells added, 315 removed
+     - 050
+   * - 050c
+     - slice
+     - as 050 with 050b's listed routing violations released in the third
+       round (trial); sign-off stopped after routing and lvs
+     - 40.9
+     - 0.0
+     - 0.7 (FF)
+     - \-
+     - 0
+     - 490 cells added, 315 removed
+     - 050
    * - 050
      - slice
-     - as 050a with each round's extraction in a session of its own, final
-       views and sign-off
+     - as 050b with the nets on other nets' pins released, four rounds;
+       final views and sign-off
      - 40.7
      - 0.0
      - 0.7 (FF)

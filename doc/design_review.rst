@@ -509,7 +509,8 @@ and its state.
        rank's SRAMs, and give the filler figures above.
      - Placement check and ``[frozen]`` comparison of the ECO
        configuration
-     - Open
+     - Closed: both pass in the ECO's sign-off run 050, with the 478 new
+       cells within 8.2 um of the registers that they feed (run 048)
    * - E5
      - The plan does not say how the five new flops are scanned. Section
        8.3 requires every flop to be a scan flop in a chain of at most 250
@@ -525,7 +526,9 @@ and its state.
        chain list is written again and the shift mode is timed on the ECO
        database.
      - Shift-mode timing and the chain list of the ECO configuration
-     - Open
+     - Closed: the slack check of run 050 passes in shift mode, and the
+       shift simulation of the final netlist passes on the ECO's chain
+       list (longest chain 222) and fails with one chain made a flop longer
    * - E6
      - ``masked_extend`` has no reset, and after reset it holds X until the
        first row.

@@ -197,3 +197,27 @@ with the route stages' settings, which gives no overflow::
 
     eco_route: wires taken off 59491 nets
     Total         24535801       3453598           14.08%             0 /  0 /  0
+
+On eight threads, beside the slice ECO's sign-off run, the full route's
+first pass took 1 h 40 min (46 min in run 047) and ended with::
+
+    [INFO DRT-0199]   Number of violations = 20694.
+
+against 53,932 in run 047's first pass.
+
+4. What failed or went unchecked
+================================
+
+- The full route of the ECO's placement did not end within the session's
+  time, and it was stopped in its second pass, so run 049 has no routed
+  database, extraction, GDS, flat timing or sign-off run. The figures of
+  section 2 are the stage's own, on run 047's extracted parasitics for
+  the kept nets and with the new and split nets timed without wires.
+- The top now routes twice, once in the route stage and once in the ECO
+  stage, which adds about two and a half hours to ``make signoff``.
+- Late leaves stay late: the hub's latest registers stand 80 ps after the
+  target and the south strip's 68 ps, so port skew is not expected to
+  close at every port register until the tree stage builds those leaves
+  nearer the target.
+- The windowed mode's mend round (``flow/common/window_mend.py`` with the
+  slice ECO's ``flow/eco/slice_release.py``) has not run at the top.

@@ -95,19 +95,22 @@ of the top (run 045, on the layout of run 044), which run 047 replaces:
   early and made hold and slew worse.
 - The ECO (sign extension): its function is closed on patched copies of
   the sources (Preshow-TMU Specification, section 11; review findings E1 to
-  E7 in the design review, E3 to E5 answered in the specification), with
-  the top's runs and the sign run passing, coverage at 100% of lines and
-  branches and every drawn slice mutant caught. Its layout (run 048) is
-  placed and routed in windows beside the frozen wiring (793 changed
-  instances, outline, pins and macros unchanged by query), but its repair
-  stage stopped with a crash, so hold (-2.6 ps at FF before repair), 25 slew
-  misses and 37 router violations stand, and it has no views or sign-off
-  run yet.
+  E7 in the design review), with the top's runs and the sign run passing,
+  coverage at 100% of lines and branches and every drawn slice mutant
+  caught. Its slice layout (runs 048 and 050) is placed, routed in windows
+  beside the frozen wiring and repaired in four rounds, with 805 changed
+  instances (490 added, 315 removed) and the outline, pins and macros
+  unchanged by query. Its whole sign-off run (run 050) passes 27 checks,
+  slack among them (setup +42.9 ps at SS), but fails routing with 24
+  end-of-line and corner-spacing lines between the ECO's nets and held
+  wires, and the goal of at most 793 changed instances, which the repair's
+  12 buffers exceed. `tmu_eco` (the top on the ECO slice) is not started.
 - `make signoff` from a clean checkout has not run whole: its stages take
-  about ten hours (the top's detailed route about two and a half, the top's
-  sign-off run three, of which its routing check is 2 h 53 min). Each
-  sign-off run is now stamped by the content that it reads, so a stopped
-  run resumes with `make signoff`.
+  about twelve and a half hours (the top's detailed route about two and a
+  half, the routed ECO's full route as long again, the top's sign-off run
+  three, of which its routing check is 2 h 53 min). Each stage and sign-off
+  run is stamped by the content that it reads, so a stopped run resumes
+  with `make signoff`.
 
 Weaknesses: the testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
@@ -151,7 +154,10 @@ the tree stage that the record names for the trials, and runs 047 and 048
 from the flow of the commits that add or last change their records
 (`runs/047-top-clock-plan-and-grid.rst`,
 `runs/048-slice-sign-extension-eco.rst`), with the changes that the record
-names for the trials 047a and 047b. Figures that rest on the
+names for the trials 047a and 047b, and runs 049 and 050 from the flow of
+the commits that last change their records
+(`runs/049-top-routed-eco.rst`, `runs/050-slice-eco-signoff.rst`). Figures
+that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
 
@@ -174,9 +180,9 @@ the top is timed through the slice's views.
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
 | Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044; run 047: 3 violations on one net over `u_slice_1` (open) |
-| Top setup WNS at SS | >= 0 ps | -197.1 ps in sign-off (179 endpoints, the stream outputs' ready input); output setup -97.4 ps | run 047p (open) |
-| Top hold | >= 0 ps | -18.3 ps at SS, -15.9 ps at FF in sign-off (38 endpoints at FF); 6,264 hold buffers from the tree stage | runs 047, 047p (open) |
-| Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps | run 047 (open) |
+| Top setup WNS at SS | >= 0 ps | -197.1 ps in sign-off (179 endpoints, the stream outputs' ready input); output setup -97.4 ps | run 047p (open); run 049 before its route: -14.3 ps (flow timing, scan ports' functional setup dropped) |
+| Top hold | >= 0 ps | -18.3 ps at SS, -15.9 ps at FF in sign-off (38 endpoints at FF); 6,264 hold buffers from the tree stage | runs 047, 047p (open); run 049 before its route: +5.0 ps with 1,144 ECO hold buffers |
+| Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps; on the extracted trees of run 047, every region's mean within 16 ps of the target after 232 ECO delay buffers | runs 047, 049 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |

@@ -208,9 +208,13 @@ against 53,932 in run 047's first pass.
 4. What failed or went unchecked
 ================================
 
-- The full route of the ECO's placement did not end within the session's
-  time, and it was stopped in its second pass, so run 049 has no routed
-  database, extraction, GDS, flat timing or sign-off run. The figures of
+- The full route of the ECO's placement ended in its second pass, 2 h 22
+  min after its start, when the kernel stopped it for want of memory
+  (30 GB resident, 1.7 GB of the machine left) as two flat-timing sessions
+  and a sign-off check started beside it. It could not have ended within
+  the session's time in any case, so run 049 has no routed database,
+  extraction, GDS, flat timing or sign-off run. The next route of it must
+  run alone. The figures of
   section 2 are the stage's own, on run 047's extracted parasitics for
   the kept nets and with the new and split nets timed without wires.
 - The top now routes twice, once in the route stage and once in the ECO

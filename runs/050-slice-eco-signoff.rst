@@ -301,7 +301,56 @@ listed in section 5. The sign-off runs compare as follows:
      - 24
      - 0
 
-8. What failed or went unchecked
+8. The ECO slice in the routed top (050t)
+=========================================
+
+The top is not signed off, so the ECO slice was put into the best routed
+top, run 047's, for flat timing: the top's final netlist and SPEF, with
+the eight slice copies on the ECO slice's final netlist and SPEF
+(``make flat-timing FLAT_SLICE_NETLIST=build/eco/slice/final.v`` and the
+ECO views' SPEF), beside the frozen slice on the same top and SDC (050f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, frozen (ps)
+     - Setup, ECO (ps)
+     - Hold, frozen (ps)
+     - Hold, ECO (ps)
+     - Top minus slice clk, ECO (ps)
+   * - func, SS
+     - -295.6
+     - -297.2
+     - -27.1
+     - -26.6
+     - -124.0
+   * - func, FF
+     - +38.9
+     - +38.7
+     - -35.2
+     - -35.4
+     - -68.9
+   * - shift, SS
+     - +368.7
+     - +368.7
+     - -3.0
+     - -3.0
+     - -173.9
+   * - shift, FF
+     - +494.9
+     - +494.9
+     - -25.2
+     - -25.4
+     - -100.9
+
+The misses are the top's own, the same in both: ``col1_ready`` to the
+column data registers for setup, the build port's data registers to the
+slices' write data for hold, and the top's clocks early against the
+slices' (run 047). The ECO moves no figure by more than 1.6 ps. The top's
+ECO of run 049, which addresses those misses, is not routed yet.
+
+9. What failed or went unchecked
 ================================
 
 - The routing check fails on 24 spacing lines between wires of the ECO's
@@ -312,12 +361,13 @@ listed in section 5. The sign-off runs compare as follows:
   stands, and the miss is listed as pending.
 - The record check needs a row of ``runs/signoff.csv`` for
   ``tmu_slice_eco``, which only a run with ``--record`` writes, and the
-  ECO's sign-off runs are made without it. It is listed as pending with
-  ``tool:``.
+  ECO's sign-off runs are working runs made without it. It is listed as
+  pending until the release run records it.
 - The drc check ran its deck on 36 of the die's 180 windows.
 - Hold at FF is 0.7 ps in the slice alone. Flat timing at the top has read
-  hold inside a slice 4 to 6 ps worse than the slice alone, and the top was
-  not timed flat with the ECO slice.
+  hold inside a slice 4 to 6 ps worse than the slice alone. In run 050t
+  the worst hold paths are the top's own, and the slices' internal hold
+  paths were not listed apart.
 - The first two rounds were kept from run 050b, the third and fourth ran
   with the final scripts. A run of all four rounds from run 048's route was
   not made.

@@ -888,6 +888,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 0
      - 490 cells added, 315 removed
      - 050
+   * - 050t
+     - top and slice
+     - flat timing of run 047's routed top with the ECO slice
+       (func, SS setup; FF hold)
+     - -297.2
+     - -57,152.3
+     - -35.4 (FF)
+     - \-
+     - \-
+     - \-
+     - 050
 
 2. Figures
 ==========

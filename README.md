@@ -70,7 +70,9 @@ misses. In functional mode the scan ports carry no data, so the top's
 functional mode now drops their setup checks (Preshow-TMU Specification,
 section 8.3). Routing only the changed nets in windows beside the kept
 wiring met 21,491 violations in one window's first pass in the south strip,
-so the ECO's placement is routed again whole (run 049r).
+so the ECO's placement is routed again whole. That route did not end in
+this session (stopped in its second pass), so the ECO's top has no routed
+database or sign-off figure yet.
 
 Open, each in `signoff/pending` with its figure from the last sign-off run
 of the top (run 045, on the layout of run 044), which run 047 replaces:

@@ -344,7 +344,19 @@ ECO views' SPEF), beside the frozen slice on the same top and SDC (050f):
      - -25.4
      - -100.9
 
-The misses are the top's own, the same in both: ``col1_ready`` to the
+Sign-off's slack check of the same top with the ECO slice's Liberty views
+(050v, ``signoff run signoff/tmu.toml --only slack -D
+slice_views=build/eco/slice/views``, 29 min, with the scan ports' setup
+checks dropped in functional mode) reads::
+
+    fail setup/func/SS: -0.19711 ns (at least 0), col1_ready to col1_data_reg[5]/D;
+      177 of 38163 endpoints miss
+    fail hold/func/FF: -0.015898 ns (at least 0), u_reset.slice_stage[2]/QN to u_slice_2/rst_n;
+      38 of 38451 endpoints miss
+
+with output setup at SS now +145.9 ps (run 047p: -97.4 ps at
+``scan_out[111]``) and 22 of 30 items passed. The misses are the top's own,
+the same in both: ``col1_ready`` to the
 column data registers for setup, the build port's data registers to the
 slices' write data for hold, and the top's clocks early against the
 slices' (run 047). The ECO moves no figure by more than 1.6 ps. The top's

@@ -899,6 +899,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 050
+   * - 050v
+     - top
+     - sign-off slack check of run 047's routed top on the ECO slice's
+       views, scan ports' functional setup dropped
+     - -197.1
+     - \-
+     - -15.9 (FF)
+     - \-
+     - \-
+     - \-
+     - 050
 
 2. Figures
 ==========

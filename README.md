@@ -182,7 +182,7 @@ the top is timed through the slice's views.
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
 | Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044; run 047: 3 violations on one net over `u_slice_1` (open) |
-| Top setup WNS at SS | >= 0 ps | -197.1 ps in sign-off (179 endpoints, the stream outputs' ready input); output setup -97.4 ps ; output setup +145.9 ps once the scan ports' functional setup checks are dropped (run 050v, on the ECO slice's views) | runs 047p, 050v (open); run 049 before its route: -14.3 ps (flow timing, scan ports' functional setup dropped) |
+| Top setup WNS at SS | >= 0 ps | -197.1 ps in sign-off (179 endpoints, the stream outputs' ready input); output setup -97.4 ps, and +145.9 ps once the scan ports' functional setup checks are dropped (run 050v, on the ECO slice's views) | runs 047p, 050v (open); run 049 before its route: -14.3 ps (flow timing, scan ports' functional setup dropped) |
 | Top hold | >= 0 ps | -18.3 ps at SS, -15.9 ps at FF in sign-off (38 endpoints at FF); 6,264 hold buffers from the tree stage | runs 047, 047p (open); run 049 before its route: +5.0 ps with 1,144 ECO hold buffers |
 | Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps; on the extracted trees of run 047, every region's mean within 16 ps of the target after 232 ECO delay buffers | runs 047, 049 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |

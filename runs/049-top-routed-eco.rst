@@ -155,7 +155,16 @@ functional mode now drops their setup checks
 (``constraints/tmu_func_scan_ports.sdc``, setup false paths from
 ``scan_in`` and to ``scan_out``, with the reason in the Preshow-TMU
 Specification, section 8.3). Their hold checks stay, and shift mode
-times their setup.
+times their setup. Sign-off's constraint checks accept the exception on
+run 047's routed top (``--only sdc,exceptions,constrained``, 53 min)::
+
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: timed_endpoints=78088 exceptions=10 excepted_endpoints=1512 max_delays_ns=3.5
+
+and its slack check on the same top (run 050v) reads output setup at SS
+of +145.9 ps, against -97.4 ps at ``scan_out[111]`` without it.
 
 3. Windowed route
 =================

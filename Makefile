@@ -20,7 +20,7 @@ include flow/eco.mk
 
 .PHONY: all model bench mutants ci signoff signoff-function reset-xcheck slice-scan-shift \
         top-scan-shift flat-timing flat-planted slvt-share level-budgets top-picture top-routed-picture \
-        handoff top-signoff
+        handoff handoff-eco top-signoff eco-checks
 
 all: handoff
 
@@ -30,20 +30,44 @@ all: handoff
 
 HANDOFF := build/handoff
 
-handoff: slice-gds slice-views top-gds top-views
-	mkdir -p $(HANDOFF)/tmu_slice $(HANDOFF)/tmu
-	cp $(SLICE_FINAL_GDS) $(HANDOFF)/tmu_slice/tmu_slice.gds
-	cp $(SLICE_FINAL_NETLIST) $(HANDOFF)/tmu_slice/tmu_slice.v
-	cp $(SLICE_VIEWS)/tmu_slice.lef $(SLICE_VIEWS)/tmu_slice_*.lib $(SLICE_VIEWS)/tmu_slice_*.spef \
-	  $(HANDOFF)/tmu_slice/
-	cat $(SLICE_SDC_FUNC) constraints/func_scan_off.sdc > $(HANDOFF)/tmu_slice/tmu_slice_func.sdc
-	cp $(SLICE_SDC_SHIFT) $(HANDOFF)/tmu_slice/
-	cp $(TOP_FINAL_GDS) $(HANDOFF)/tmu/tmu.gds
-	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/tmu/tmu.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF)/tmu/tmu.spef
-	cp $(TOP_VIEWS)/tmu.lef $(TOP_VIEWS)/tmu_*.lib $(HANDOFF)/tmu/
+# $(call handoff_slice,FOLDER,GDS,NETLIST,VIEWS): the slice's GDS, netlist,
+# abstract, Liberty and SPEF at SS, TT and FF, and its SDC by mode. The
+# port budgets are tmu_slice_ports.sdc, which the functional SDC sources
+# from its own folder.
+define handoff_slice
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2) $(1)/tmu_slice.gds
+	cp $(3) $(1)/tmu_slice.v
+	cp $(4)/tmu_slice.lef $(foreach corner,ss tt ff,$(4)/tmu_slice_$(corner).lib $(4)/tmu_slice_$(corner).spef) $(1)/
+	cat $(SLICE_SDC_FUNC) constraints/func_scan_off.sdc > $(1)/tmu_slice_func.sdc
+	cp $(SLICE_SDC_SHIFT) constraints/tmu_slice_ports.sdc $(1)/
+endef
+
+# $(call handoff_top,FOLDER,GDS,VIEWS): the top's GDS, netlist, abstract,
+# Liberty at SS, TT and FF, SDC by mode, and its SPEF. The kit has one set
+# of extraction rules, so the three corners' SPEF files are one extraction.
+define handoff_top
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2) $(1)/tmu.gds
+	cp $(TOP_FINAL_NETLIST) $(1)/tmu.v
+	for corner in ss tt ff; do cp $(TOP_BUILD)/final.spef $(1)/tmu_$$corner.spef; done
+	cp $(TOP_VIEWS)/tmu.lef $(foreach corner,ss tt ff,$(3)/tmu_$(corner).lib) $(1)/
 	cp constraints/tmu_func.sdc constraints/tmu_top_*.sdc constraints/tmu_shift.sdc \
-	  constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc $(HANDOFF)/tmu/
+	  constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc $(1)/
+endef
+
+# The frozen design under build/handoff, the sign-extension ECO under
+# build/handoff/eco with the slice's list of changed instances and nets
+handoff: slice-gds slice-views top-gds top-views handoff-eco
+	$(call handoff_slice,$(HANDOFF)/tmu_slice,$(SLICE_FINAL_GDS),$(SLICE_FINAL_NETLIST),$(SLICE_VIEWS))
+	$(call handoff_top,$(HANDOFF)/tmu,$(TOP_FINAL_GDS),$(TOP_VIEWS))
+
+handoff-eco: eco-slice eco-slice-gds eco-slice-views top-gds top-views eco-top-gds eco-top-views
+	$(call handoff_slice,$(HANDOFF)/eco/tmu_slice,$(ECO_SLICE_FINAL_GDS),$(ECO_SLICE_FINAL_NETLIST),$(ECO_SLICE_VIEWS))
+	cp $(ECO_SLICE_BUILD)/changes.txt $(HANDOFF)/eco/tmu_slice/
+	$(call handoff_top,$(HANDOFF)/eco/tmu,$(ECO_TOP_GDS),$(ECO_TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Reference and performance model
@@ -192,7 +216,7 @@ TOP_SIGNOFF_READS     = $(TOP_DESIGN) $(TOP_RTL) $(wildcard tb/*.sv tb/models/*.
                         $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/tmu_slice_$(corner).lib) \
                         $(SLICE_SIGNOFF_REPORT) $(TOP_SDC_PIECES) constraints/tmu_shift.sdc \
                         constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc \
-                        $(wildcard signoff/tmu.toml signoff/tmu.limits.toml signoff/pending)
+                        $(wildcard signoff/tmu.toml signoff/tmu_common.toml signoff/tmu.limits.toml signoff/pending)
 
 $(TOP_BUILD)/signoff-inputs.sha: $(TOP_FINAL_GDS) $(SLICE_BUILD)/signoff.done top-force
 	@$(STAMP) $@ $(TOP_SIGNOFF_READS)
@@ -204,11 +228,23 @@ $(TOP_BUILD)/signoff.done: $(TOP_BUILD)/signoff-inputs.sha
 
 top-signoff: top-gds slice-views $(TOP_BUILD)/signoff.done
 
+# The project's checks on the ECO's netlists: flat timing, both scan
+# shifts and the level budgets, with the ECO slice in place of the frozen
+# one and the top's own layout unchanged
+ECO_CHECKS = FLAT_OUT=build/eco/flat FLAT_SLICE_NETLIST=$(ECO_SLICE_FINAL_NETLIST) \
+  FLAT_SLICE_SPEF_ss=$(ECO_SLICE_VIEWS)/tmu_slice_ss.spef FLAT_SLICE_SPEF_ff=$(ECO_SLICE_VIEWS)/tmu_slice_ff.spef \
+  SLICE_SCAN_NETLIST=$(ECO_SLICE_FINAL_NETLIST) SLICE_SCAN_CHAINS=$(ECO_SLICE_BUILD)/plan/chains.txt \
+  TOP_SCAN_OUT=build/eco/scan/top SLICE_SIGNOFF_REPORT=$(ECO_SLICE_BUILD)/signoff/report.json \
+  TOP_SIGNOFF_REPORT=$(ECO_TOP_BUILD)/signoff/report.json LEVELS_OUT=build/eco/levels
+
+eco-checks:
+	$(MAKE) -k $(ECO_CHECKS) flat-timing top-scan-shift level-budgets eco-slice-scan-shift
+
 # The levels' flows run side by side under make -j; the project's checks
-# follow both sign-off runs.
-signoff: slice-signoff top-signoff
+# follow the sign-off runs of the frozen design and of the ECO.
+signoff: slice-signoff top-signoff eco-slice-signoff eco-top-signoff
 	$(MAKE) -k reset-xcheck slice-check top-check slice-scan-shift top-scan-shift \
-	  flat-timing slvt-share level-budgets
+	  flat-timing slvt-share level-budgets eco-checks
 
 # ----------------------------------------------------------------------------
 # Layout picture of the placed top for the README

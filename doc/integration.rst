@@ -190,10 +190,11 @@ each chain's polarity from its chain list.
 7. Power
 ========
 
-The block draws an estimated 182 mW, of which about 22 mW is in each slice
-(12 mW of it in the SRAMs). This is the estimate of Preshow-TMU
-Specification, section 7.3, until the sign-off power analysis of the
-workload gives a figure.
+Sign-off's power analysis at TT gives each slice 37.7 mW with its eight
+SRAMs (run 043), and the whole block 333.0 mW, of which 31.4 mW is in the
+top's own cells (run 045). The SRAMs' share rests on their typical-only
+model, and the top's figure on the slices' abstracts, so both are
+estimates. The specification's early estimate (section 7.3) was 182 mW.
 
 The block is fed from bump pads of 16 um on a 50 um pitch for each rail over
 the whole L, on M9, about 86 bumps a rail. Its static IR-drop budget is 2.5%
@@ -231,8 +232,12 @@ inner corner to keep within the 400 ps budget.
 =================
 
 ``make`` writes the hand-off views of both levels under
-``build/handoff/``, those of the slice in ``tmu_slice/`` and those of the
-block in ``tmu/``. They are listed in the following table.
+``build/handoff/``: those of the frozen design in ``tmu_slice/`` and
+``tmu/``, and those of the sign-extension ECO in ``eco/tmu_slice/`` and
+``eco/tmu/``. The ECO's top folder holds the same netlist, abstract and
+SPEF as the frozen one, since the top's own layout does not change; its
+GDS carries the ECO slice's layout, and its Liberty views are written over
+the ECO slice's views. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +260,44 @@ block in ``tmu/``. They are listed in the following table.
    * - Netlist
      - Final Verilog netlist of each level
    * - SPEF
-     - Extracted parasitics of each level
+     - Extracted parasitics of each level, one file for each of SS, TT and
+       FF. The kit has one set of extraction rules, so the three files of
+       a level hold the same extraction
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes, kept in the
-       repository under ``constraints/``
+       repository under ``constraints/``. The slice's functional SDC
+       sources ``tmu_slice_ports.sdc`` from its own folder
+   * - Port budgets
+     - ``tmu_slice_ports.sdc``: the slice's input and output delays, its
+       drivers and loads, counted from the mean clock arrival of its
+       registers (section 3)
    * - ECO change list
-     - The instances that the sign-extension ECO added or changed in the
+     - ``eco/tmu_slice/changes.txt``: the instances and nets that the
+       sign-extension ECO added, removed, reconnected or routed again in
+       the slice, written by the ECO stage's check against the frozen
        slice
+
+10. Sign-Extension ECO
+======================
+
+The ECO adds sign extension of 1-, 2- and 4-byte fields, selected by the
+descriptor bit that each extractor carries to its output register
+(``field_sign_out``); Preshow-TMU Interface gives the rule. It is taken on
+the signed-off slice's routed layout and keeps its outline, pins and macro
+placement, so the slice's abstract and the top's layout, netlist, pins and
+bumps do not change. The integrator swaps the eight slices' GDS and timing
+views for those under ``build/handoff/eco/tmu_slice/`` and takes the top's
+GDS and Liberty views from ``build/handoff/eco/tmu/``.
+
+``changes.txt`` lists, against the frozen slice, the instances added and
+removed, the nets added, removed and reconnected, the nets routed again,
+and the fill cells changed. The slice's port budgets and clock latency
+target are those of the frozen slice; its Liberty views give the ECO
+slice's own arcs and latency.
+
+Figures of both designs that rest on the SRAMs' typical-only model (power
+in the SRAMs, and their timing at SS and FF, which takes the typical
+view with a 10% derate), and the top's figures that rest
+on the slices' abstracts and views rather than on their layout, are
+estimates. Flat timing of both levels (``make flat-timing``) times the
+slices' netlists and SPEF in place of their views.

@@ -6,7 +6,7 @@
 include flow/settings.mk
 
 .PHONY: eco-slice-synth eco-slice eco-slice-gds eco-slice-views eco-slice-signoff \
-        eco-slice-scan-shift eco-slice-check-planted
+        eco-slice-scan-shift eco-slice-check-planted eco-top-gds eco-top-views eco-top-signoff
 
 ECO_SLICE_BUILD      := build/eco/slice
 ECO_SLICE_DESIGN     := designs/tmu_slice_eco.json
@@ -250,8 +250,22 @@ eco-slice-gds: $(ECO_SLICE_FINAL_GDS)
 eco-slice-views: $(ECO_SLICE_VIEWS)/tmu_slice.lef \
   $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib)
 
-eco-slice-signoff: eco-slice eco-slice-gds eco-slice-views
+# A sign-off run is redone only when what it reads has changed, and only a
+# run that ends PASS or OPEN (exit status 0) leaves its stamp.
+ECO_SLICE_SIGNOFF_READS = $(ECO_SLICE_DESIGN) $(ECO_SLICE_NETLIST) $(ECO_SLICE_FINAL_DB) $(ECO_SLICE_FINAL_GDS) \
+                        $(SLICE_SDC_PIECES) constraints/func_scan_off.sdc $(SLICE_FINAL_DB) \
+                        $(shell find $(ECO_SRC) -type f 2> /dev/null | sort) \
+                        $(wildcard signoff/tmu_slice_eco.toml signoff/tmu_slice.limits.toml signoff/pending)
+
+$(ECO_SLICE_BUILD)/signoff-inputs.sha: $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_FINAL_DB) eco-force
+	@$(STAMP) $@ $(ECO_SLICE_SIGNOFF_READS)
+
+$(ECO_SLICE_BUILD)/signoff.done: $(ECO_SLICE_BUILD)/signoff-inputs.sha
+	rm -f $@
 	$(SIGNOFF) run signoff/tmu_slice_eco.toml -j $(ECO_SLICE_THREADS) --out $(ECO_SLICE_BUILD)/signoff
+	touch $@
+
+eco-slice-signoff: eco-slice eco-slice-gds eco-slice-views $(ECO_SLICE_BUILD)/signoff.done
 
 # Each planted database must fail the check against the frozen slice.
 eco-slice-check-planted: $(ECO_SLICE_FINAL_DB)
@@ -269,3 +283,48 @@ ECO_SLICE_SCAN = $(PYTHON) scripts/scan_shift.py --netlist $(ECO_SLICE_FINAL_NET
 eco-slice-scan-shift: $(ECO_SLICE_FINAL_DB)
 	$(ECO_SLICE_SCAN) --out build/eco/scan/slice
 	! $(ECO_SLICE_SCAN) --out build/eco/scan/slice-planted --break-chain 0
+
+# ----------------------------------------------------------------------------
+# The top with the ECO slice
+# ----------------------------------------------------------------------------
+
+# The top's own layout stays as signed: its database, netlist and SPEF are
+# read as they are. Its GDS takes the ECO slice's, and its timing views the
+# ECO slice's, each corner in a session of its own.
+ECO_TOP_BUILD        := build/eco/top
+ECO_TOP_GDS          := $(ECO_TOP_BUILD)/tmu.gds
+ECO_TOP_VIEWS        := $(ECO_TOP_BUILD)/views
+
+$(ECO_TOP_GDS): $(TOP_FINAL_DB) $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_slice.lef flow/common/stream_gds.py
+	mkdir -p $(@D)
+	$(KLAYOUT) -zz -rd design=tmu -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(ECO_SLICE_VIEWS)/tmu_slice.lef' \
+	  -rd def_file=$(TOP_BUILD)/finish/tmu.def -rd gds_files='$(SLICE_GDS_FILES) $(ECO_SLICE_FINAL_GDS)' \
+	  -rd black_boxes='$(SRAM_MASTER)' -rd out_file=$@ \
+	  -r flow/common/stream_gds.py > $(@D)/stream.log 2>&1 || \
+	  { tail -20 $(@D)/stream.log; exit 1; }
+
+$(ECO_TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(ECO_SLICE_VIEWS)/tmu_slice_%.lib $(TOP_SDC_PIECES) flow/top/views.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_LIBS='$(TOP_LIBS_$*)' VIEW_SLICE_LIB=$(ECO_SLICE_VIEWS)/tmu_slice_$*.lib \
+	  VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log flow/top/views.tcl
+
+ECO_TOP_SIGNOFF_READS = designs/tmu_eco.json $(TOP_NETLIST) $(TOP_FINAL_DB) $(ECO_TOP_GDS) \
+                        $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_slice.lef \
+                        $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib) \
+                        $(ECO_SLICE_BUILD)/signoff/report.json $(TOP_SDC_PIECES) constraints/tmu_shift.sdc \
+                        constraints/func_scan_off.sdc constraints/tmu_func_scan_ports.sdc \
+                        $(shell find $(ECO_SRC) -type f 2> /dev/null | sort) \
+                        $(wildcard signoff/tmu_eco.toml signoff/tmu_common.toml signoff/tmu.limits.toml signoff/pending)
+
+$(ECO_TOP_BUILD)/signoff-inputs.sha: $(ECO_TOP_GDS) $(ECO_SLICE_BUILD)/signoff.done eco-force
+	@$(STAMP) $@ $(ECO_TOP_SIGNOFF_READS)
+
+$(ECO_TOP_BUILD)/signoff.done: $(ECO_TOP_BUILD)/signoff-inputs.sha
+	rm -f $@
+	$(SIGNOFF) run signoff/tmu_eco.toml -j $(TOP_SIGNOFF_JOBS) --out $(ECO_TOP_BUILD)/signoff
+	touch $@
+
+eco-top-gds: $(ECO_TOP_GDS)
+eco-top-views: $(foreach corner,ss tt ff,$(ECO_TOP_VIEWS)/tmu_$(corner).lib)
+eco-top-signoff: eco-slice-signoff eco-top-gds $(ECO_TOP_BUILD)/signoff.done

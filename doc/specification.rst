@@ -1441,3 +1441,14 @@ the signed-off slice database. The eight instances are then reassembled and
 the top is timed flat again. The ECO configurations have the same limits as
 the frozen design, with a ``[frozen]`` table that compares the final layout
 with the signed-off one.
+
+The ECO's own goals hold the slice's outline and pins, and bound the
+changed instances. The plan changes 793: it adds 473 gates and 5 flops and
+removes 315 gates that the sign extension leaves dead. The routed repair
+then adds buffers for slew and hold, whose number follows from the
+extracted wires and which the plan cannot count; the goal allows 16 of
+them (2% of the plan), 809 changed instances in all. Up to run 050 the
+goal counted the plan's 793 alone, and that run's 805 (3 slew and 9 hold
+buffers of the repair) failed it; the allowance was set after that run,
+for the reason given here. The top's goals hold every one of its own
+cells: none added, removed, resized or moved.

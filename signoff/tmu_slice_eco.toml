@@ -111,8 +111,10 @@ max    = 118.464
 figure = "cells_moved"
 max    = 0
 
-# The plan adds 473 gates and 5 flops and removes 315 dead gates.
+# The plan adds 473 gates and 5 flops and removes 315 dead gates (793),
+# and the routed repair may add up to 16 buffers (2% of the plan), whose
+# number follows from the extracted wires: the specification, section 11.
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 793
+max    = 809

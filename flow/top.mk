@@ -387,7 +387,7 @@ $(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/mend/spliced.odb flow/top/eco_fill.tc
 	cat $(TOP_BUILD)/eco/mend/route_drc.rpt > $(@D)/route_drc.rpt
 else
 $(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/patched.odb flow/top/eco_route.tcl
-	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) \
+	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) \
 	  $(OPENROAD) -log $(@D)/eco_route.log flow/top/eco_route.tcl
 endif
 

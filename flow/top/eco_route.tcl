@@ -36,6 +36,41 @@ if {$overflow > $::env(ROUTE_OVERFLOW_MAX)} {
   error "global route overflows by $overflow, over the limit of $::env(ROUTE_OVERFLOW_MAX)"
 }
 
+# Slew on the new global route. The ECO stage's repair on extracted
+# parasitics left 25 pins over the limit (up to 49 ps, at repeaters on long
+# wires from the column merge registers), since the resizer has no wire
+# model for the nets that it splits there. With every net routed again,
+# the global route's parasitics cover each net, and the repair's buffers
+# get guides before the detailed route.
+source flow/common/corners.tcl
+read_liberty -corner ss $::env(SLICE_LIB)
+read_liberty -corner ff $::env(SLICE_LIB_FF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FUNC_SCAN)
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+estimate_parasitics -global_routing
+
+proc electrical_violators {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set channel [open $file]
+  set count [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+set before [electrical_violators $::env(STAGE_DIR)/electrical_groute.rpt]
+puts "eco_route: $before electrical violators on the global route ([clock format [clock seconds] -format %T])"
+if {$before > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  detailed_placement -max_displacement {40 40}
+  global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set after [electrical_violators $::env(STAGE_DIR)/electrical_repaired.rpt]
+  puts "eco_route: $after electrical violators after repair ([clock format [clock seconds] -format %T])"
+}
+check_placement -verbose
+
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

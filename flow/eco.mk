@@ -53,6 +53,9 @@ ECO_SLICE_SETUP_MARGIN := 0
 ECO_SLICE_HOLD_MARGIN := 1
 # Buffer beside a frozen driver whose net gained the patch's loads
 ECO_SLICE_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+
+# Threads of the whole route that ends the ECO
+ECO_SLICE_REROUTE_THREADS := 4
 # Held nets with shapes this close to a violation of the last route are
 # routed again with the nets in violation
 ECO_SLICE_RELEASE_HALO_UM := 0.2
@@ -198,9 +201,20 @@ $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb: $(ECO_SLICE_BUILD)/mend3/inputs.sha
 $(foreach round,repair mend mend2 mend3,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.odb): \
   ECO_ROUND_PASSES := $(ECO_SLICE_REPAIR_ROUTE_PASSES)
 
+# The rounds' repaired placement is routed again whole, so that every wire
+# is judged against every other (slice_reroute.tcl gives the reason).
+$(ECO_SLICE_BUILD)/reroute/inputs.sha: $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb eco-force
+	@$(STAMP) $@ $< flow/eco/slice_reroute.tcl \
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_REROUTE_THREADS)'
+
+$(ECO_SLICE_BUILD)/reroute/tmu_slice.odb: $(ECO_SLICE_BUILD)/reroute/inputs.sha
+	$(ECO_SLICE_ENV) THREADS=$(ECO_SLICE_REROUTE_THREADS) INPUT_DB=$(ECO_SLICE_BUILD)/mend3/tmu_slice.odb \
+	  $(OPENROAD) -log $(@D)/reroute.log flow/eco/slice_reroute.tcl
+	grep -c "^violation type" $(@D)/route_drc.rpt | sed 's|^|$(@D): router violations left |' || true
+
 # The check against the frozen slice runs before the final database stands,
 # so a changed outline, pin or macro leaves no final database behind.
-$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
+$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
 	mkdir -p $(ECO_SLICE_BUILD)/finish
 	$(ECO_SLICE_ENV) STAGE_DIR=$(ECO_SLICE_BUILD)/finish FINAL_DB=$(ECO_SLICE_BUILD)/finish/tmu_slice.odb \
 	  INPUT_DB=$< $(OPENROAD) -log $(ECO_SLICE_BUILD)/finish/finish.log flow/eco/slice_finish.tcl
@@ -294,6 +308,16 @@ eco-slice-scan-shift: $(ECO_SLICE_FINAL_DB)
 ECO_TOP_BUILD        := build/eco/top
 ECO_TOP_GDS          := $(ECO_TOP_BUILD)/tmu.gds
 ECO_TOP_VIEWS        := $(ECO_TOP_BUILD)/views
+ECO_TOP_DB           := $(ECO_TOP_BUILD)/tmu.odb
+
+# The ECO slice's abstract is the frozen slice's byte for byte (outline,
+# pins and obstructions), which cmp checks, so the top's database takes the
+# ECO slice as it stands: the ECO top's database is a copy of the frozen
+# top's, which sign-off's [frozen] table compares with its start.
+$(ECO_TOP_DB): $(TOP_FINAL_DB) $(ECO_SLICE_VIEWS)/tmu_slice.lef $(TOP_SLICE_LEF)
+	mkdir -p $(@D)
+	cmp $(TOP_SLICE_LEF) $(ECO_SLICE_VIEWS)/tmu_slice.lef
+	cp $(TOP_FINAL_DB) $@
 
 $(ECO_TOP_GDS): $(TOP_FINAL_DB) $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_slice.lef flow/common/stream_gds.py
 	mkdir -p $(@D)
@@ -309,7 +333,7 @@ $(ECO_TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(ECO_SLICE_VIEWS)/tmu_slice_%.lib $
 	$(TOP_ENV) VIEW_CORNER=$* VIEW_LIBS='$(TOP_LIBS_$*)' VIEW_SLICE_LIB=$(ECO_SLICE_VIEWS)/tmu_slice_$*.lib \
 	  VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log flow/top/views.tcl
 
-ECO_TOP_SIGNOFF_READS = designs/tmu_eco.json $(TOP_NETLIST) $(TOP_FINAL_DB) $(ECO_TOP_GDS) \
+ECO_TOP_SIGNOFF_READS = designs/tmu_eco.json $(TOP_NETLIST) $(TOP_FINAL_DB) $(ECO_TOP_DB) $(ECO_TOP_GDS) \
                         $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_slice.lef \
                         $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib) \
                         $(ECO_SLICE_BUILD)/signoff/report.json $(TOP_SDC_PIECES) constraints/tmu_shift.sdc \
@@ -325,6 +349,6 @@ $(ECO_TOP_BUILD)/signoff.done: $(ECO_TOP_BUILD)/signoff-inputs.sha
 	$(SIGNOFF) run signoff/tmu_eco.toml -j $(TOP_SIGNOFF_JOBS) --out $(ECO_TOP_BUILD)/signoff
 	touch $@
 
-eco-top-gds: $(ECO_TOP_GDS)
+eco-top-gds: $(ECO_TOP_DB) $(ECO_TOP_GDS)
 eco-top-views: $(foreach corner,ss tt ff,$(ECO_TOP_VIEWS)/tmu_$(corner).lib)
 eco-top-signoff: eco-slice-signoff eco-top-gds $(ECO_TOP_BUILD)/signoff.done

@@ -214,6 +214,61 @@ first pass took 1 h 40 min (46 min in run 047) and ended with::
 
 against 53,932 in run 047's first pass.
 
+5. Full route, run 049r
+=======================
+
+Run 049r repeats the ECO stage (the same figures as above: the stage is
+repeatable at four threads) and routes its placement whole, alone on the
+machine apart from the slice's whole route of run 051 beside it at four
+threads. Before the detailed route, the route stage now repairs slew and
+capacitance on the new global route's parasitics. The global route has
+no overflow; on its parasitics 966 pins were over the slew or capacitance
+limit, the worst at the response registers' D pins behind the ECO's hold
+cells (``g_response[7].u_response.response_data[212]/D`` at 694 ps)::
+
+    eco_route: 966 electrical violators on the global route (14:02:25)
+    [INFO RSZ-0034] Found 534 slew violations.
+    [INFO RSZ-0039] Resized 423 instances.
+    [INFO RSZ-0038] Inserted 484 buffers in 497 nets.
+    eco_route: 1 electrical violators after repair (14:12:19)
+
+The detailed route took 2 h 40 min on eight threads (the router's own
+peak 45.8 GB, against 43.9 GB in run 047) and converged to one
+violation::
+
+    Number of violations per pass: 68281 23009 19109 3101 1163 594 298 217
+      101 75 33 32 31 31 5 5 1 ... 1
+    violation type: Metal Spacing
+        srcs: net:_16441_ net:VDD
+        bbox = (227.3580, 76.3930) - (227.3670, 76.4270) on Layer M3
+
+Finish and GDS took 5 minutes. Flat timing of the routed ECO top with the
+frozen slice (``make flat-timing FLAT_OUT=build/flat-049r``)::
+
+    flat timing, mode func, corner ss
+    setup_wns                      -275.2 ps
+    setup_tns                    -13528.2 ps
+    hold_wns                        -26.4 ps
+    clk latency top           16661 registers, mean   592.5 ps, min   551.5, max   663.4, skew  111.9
+    clk latency slice         49392 registers, mean   636.5 ps, min   556.6, max   702.3, skew  145.7
+    clk top minus slice             -44.0 ps
+    flat timing, mode func, corner ff
+    setup_wns                       148.4 ps
+    hold_wns                        -23.6 ps
+    hold_tns                       -289.9 ps
+    clk top minus slice             -23.3 ps
+
+Against run 047's routed top, setup at SS goes from -295.6 to -275.2 ps,
+hold at FF from -35.2 to -23.6 ps, and the top's registers from 123.4 to
+44.0 ps before the slices' at SS. The worst setup paths are the
+descriptor broadcast to the far slices: ``desc_fields_bc[23]`` in the hub
+to ``u_slice_7/u_header.desc[23]`` takes 780 ps from the register's clock
+pin to the slice's pin, through eleven buffers on the wire, and then 220
+ps of the slice's own hold buffers at its ``desc`` input, whose budget is
+300 ps. The ten worst paths all end at ``u_header.desc`` of slices 6 and
+7. That class is the floorplan's (one hub register drives the far
+columns), not the clock's.
+
 4. What failed or went unchecked
 ================================
 

@@ -70,25 +70,34 @@ misses. In functional mode the scan ports carry no data, so the top's
 functional mode now drops their setup checks (Preshow-TMU Specification,
 section 8.3). Routing only the changed nets in windows beside the kept
 wiring met 21,491 violations in one window's first pass in the south strip,
-so the ECO's placement is routed again whole. That route did not end in
-this session (stopped in its second pass), so the ECO's top has no routed
-database or sign-off figure yet.
+so the ECO's placement is routed again whole, after a slew repair on the
+new global route (966 misses there, 1 left). Run 049r routed it in 2 h 40
+min on eight threads to one violation (M3 spacing to VDD). Its sign-off
+checks of slack, clocks and electrical (`--only`, on the frozen slice's
+views): setup -145.6 ps at SS (151 endpoints, the descriptor broadcast
+from the hub to the far slices), hold -26.4 ps at SS and -41.4 ps at FF
+(the slices' beat outputs into the response registers, whose ECO hold cells
+the slew repair resized), 41 slew pins at SS. Flat timing of run 049r:
+setup -275.2 ps at SS, hold -23.6 ps at FF, the top's registers 44.0 ps
+before the slices' at SS (run 047: 123.4 ps).
 
-Open, each in `signoff/pending` with its figure from the last sign-off run
-of the top (run 045, on the layout of run 044), which run 047 replaces:
+Open, each in `signoff/pending` with its figure from the latest run:
 
-- slack (setup -270.9 ps at SS, output setup -309.3 ps at `scan_out[93]`,
-  hold -47.9 ps at SS and -43.1 ps at FF), electrical (4,129 slew misses),
-  clocks (port skew 175.1 ps, clock slew 187.6 ps at TT), ir (4.74% on VDD,
-  5.99% on VSS), lvs and routing (one M6 short at u_slice_3's east edge,
-  whose cause the full-outline abstract removes).
-- Flat timing of the routed top of run 047: setup -295.6 ps at SS (run
-  044: -481.6 ps), hold -35.2 ps at FF, and the top's registers 123.4 ps
-  before the slices' at SS (run 044: 46.0 ps), since the routed trees came
-  out 50 to 75 ps early and the slices' registers arrive 36 ps later in
-  flat timing than the slice's own view says. The level budgets (runs
-  045s and 045): the IR split fails on the top's drop; the power across
-  levels passes.
+- slack (run 049r: setup -145.6 ps at SS, hold -26.4 ps at SS and -41.4
+  ps at FF), electrical (run 049r: 41 slew pins at SS, worst 412.5 ps; 224
+  ports with no buffer before their logic), clocks (run 045: port skew
+  175.1 ps, clock slew 187.6 ps at TT; run 049r's clocks check is in the
+  record), ir (4.74% on VDD, 5.99% on VSS signed off on the old grid; the
+  new grid only estimated), lvs and routing (run 049r's router leaves one
+  M3 spacing violation; neither check has run on it).
+- Flat timing of the routed ECO top of run 049r: setup -275.2 ps at SS
+  (run 047: -295.6 ps), the descriptor broadcast from the hub register
+  `desc_fields_bc` to slices 6 and 7 (780 ps of buffered wire to the
+  slice's pin, then 220 ps of the slice's own hold buffers at its `desc`
+  input); hold -26.4 ps at SS and -23.6 ps at FF; the top's registers 44.0
+  ps before the slices' at SS (run 047: 123.4 ps), 72.9 ps in shift mode.
+  The level budgets (runs 045s and 045): the IR split fails on the top's
+  drop; the power across levels passes.
 - The clock plan at global route (run 047): the south strip and the stream
   band read 47 to 58 ps before the target, the hub's lanes 20 ps, and the
   build port's registers spread over 200 ps, so port skew is expected to

@@ -1,0 +1,62 @@
+..
+   ============================================================================
+   051-slice-eco-reroute.rst
+   Whole route of the slice's ECO after its repair rounds
+   ============================================================================
+
+=================================================
+Run 051: Whole Route of the Slice's ECO
+=================================================
+
+Run 050 left 24 lines in sign-off's routing check of the ECO slice:
+end-of-line keep-out, end-of-line spacing and corner spacing from M2 to M5,
+each between a net that the ECO's windows routed and a held wire. The
+windows take held wiring as obstructions, and the router judges those
+rules against a net's wires but not against an obstruction. Run 051 tries
+two remedies.
+
+1. Trial 051a: held wiring as special nets
+===========================================
+
+In a trial round on run 050's ``mend3`` database, each held net's wiring
+near a window's guides was given to the window as the fixed special wiring
+of a net of its own (``dbSWire``), in place of obstructions, so that the
+router would judge its spacing rules against it as against the supply
+grid. The round released the 17 nets of run 050's 24 lines and 28 held
+nets beside them (45 touched nets, 4 windows)::
+
+    window_route.py: window 0: 17 nets in 58.1 x 118.6 um, 34091 nets left out, 184522 held shapes
+    [INFO DRT-0199]   Number of violations = 149.
+    ...
+    [INFO DRT-0199]   Number of violations = 3.
+    build/eco/slice/trial051: router violations left 4
+
+The router now saw the held wires' rules (149 violations in window 0's
+first pass), but sign-off's routing
+check on the trial's database (4 minutes, ``--only routing``) found more
+lines than before, not fewer::
+
+    fail rules/Corner_Spacing/M2: 8 ...
+    fail rules/Corner_Spacing/M3: 7 ...
+    fail rules/Metal_Spacing/M3: 3 ... VDD and scan_en_tree_2_0 at 47.519 21.330 um, ...
+    fail rules/Short/M4: 5 ... _05520_ and net7886 at 50.049 113.484 um, ...
+    fail shorts: 6 shorts: scan_en_tree_0_27 to scan_en_tree_2_0 on M2 at 14.769 18.945 um, ...
+
+The M4 shorts along ``net7886`` at y 113.484 um are those of run 050c:
+held wires that lie outside every window's guides plus margin are not in
+the window at all, and the router, which may leave a guide, crosses them.
+The trial was not taken into the flow.
+
+2. Whole route (051)
+====================
+
+The ECO's rounds keep their role, the repair of slew, setup and hold on
+each round's extracted parasitics, and ``flow/eco/slice_reroute.tcl`` then
+routes the repaired placement again whole: every signal wire is taken off,
+and the global and detailed routers run with the frozen slice's route
+settings (M2 to M6, clocks from M4, adjustment 0.25, up to 64 passes), so
+that every wire is judged against every other. Placement, cells, pins,
+supplies and the clock nets' rules stay. This gives up the plan's aim that
+only the touched nets are routed again: every net of the slice is routed
+again, which the ``[frozen]`` table of ``tmu_slice_eco`` (ports, pins, pin
+order, outline) allows, and which the figure ``nets_rerouted`` shows.

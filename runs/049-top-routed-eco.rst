@@ -269,6 +269,35 @@ ps of the slice's own hold buffers at its ``desc`` input, whose budget is
 7. That class is the floorplan's (one hub register drives the far
 columns), not the clock's.
 
+6. Sign-off checks of run 049r
+==============================
+
+``signoff run signoff/tmu.toml --only slack,clocks,electrical -j 6``
+(50 minutes, on the frozen slice's views)::
+
+    OPEN  electrical   6 of 13 items passed, 1704 s
+        fail slew/func/SS: 41 pins over; worst wire37628/A 0.4125 ns (at most 0.32), u_build_port.g_slice[6].data[1]/D 0.3791 ns
+        fail port_buffers: 224 ports meet logic with no buffer or pad between: ahb_haddr[0], ...
+    OPEN  slack        23 of 30 items passed, 1705 s
+        fail setup/func/SS: -0.14559 ns (at least 0), desc_fields_bc[23]/QN to u_slice_6/desc_fields[23]; 151 of 38163 endpoints miss, by 5.012 ns in all
+        fail hold/func/SS: -0.026416 ns (at least 0), u_stream_0.entry[37]/QN to u_stream_0.read_index[1]/SI; 23 of 38451 endpoints miss
+        fail hold/func/FF: -0.041388 ns (at least 0), u_slice_1/beat_data[0] to g_response[1].u_response.response_data[0]/D; 167 of 38451 endpoints miss
+    OPEN  clocks       14 of 16 items passed, 3026 s
+        pass port_skew/func/SS/clk: 0.044645 ns (at most 0.05), u_stream_1.stall/CLK at 0.6371, mean 0.5925; 0 of 1013 port registers over
+        fail slew/func/TT: 89.603 ps (at most 60), col1_data_reg[48]/CLK; 189 of 16927 pins over
+
+Port skew (class 3) passes at every corner for the first time. Setup
+improves from -197.1 to -145.6 ps; its worst paths moved from the stream
+outputs' ready input to the descriptor broadcast, which flat timing shows
+as well. Hold at FF is worse than run 047p's -15.9 ps, at the response
+registers behind the slices' beat outputs. The global route's parasitics
+showed the ECO's hold cells there (``hold533xx``) driving long wires at up
+to 667 ps of slew, which the route stage's repair mended (423 resized
+cells, 484 buffers); whether those changes took the hold margin was not
+traced. The 224 unbuffered ports were not reported by
+run 047p, which ran the slack check only; whether run 047's layout had
+them was not checked.
+
 4. What failed or went unchecked
 ================================
 

@@ -910,6 +910,48 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 050
+   * - 049r
+     - top
+     - 049's ECO placement routed whole after a slew repair on the new
+       global route; sign-off slack, clocks and electrical (``--only``)
+     - -145.6
+     - -5,012
+     - -41.4 (FF)
+     - 0
+     - 1
+     - \-
+     - 049
+   * - 049rf
+     - top and slice
+     - flat timing of 049r with the frozen slice (func, SS setup; FF hold)
+     - -275.2
+     - -13,528.2
+     - -23.6 (FF)
+     - \-
+     - \-
+     - \-
+     - 049
+   * - 051a
+     - slice
+     - trial round on 050 with held wiring given to the windows as special
+       nets; sign-off routing check only
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4 (router); 25 lines in sign-off (16 corner spacing, 3 metal spacing, 6 shorts)
+     - \-
+     - 051
+   * - 051
+     - slice
+     - 050's repaired placement routed again whole, clock nets included
+     - -6.5
+     - -6.5
+     - -16.2 (FF)
+     - 0
+     - 1
+     - 490 cells added, 315 removed
+     - 051
 
 2. Figures
 ==========

@@ -74,10 +74,9 @@ so the ECO's placement is routed again whole, after a slew repair on the
 new global route (966 misses there, 1 left). Run 049r routed it in 2 h 40
 min on eight threads to one violation (M3 spacing to VDD). Its sign-off
 checks of slack, clocks and electrical (`--only`, on the frozen slice's
-views): setup -145.6 ps at SS (151 endpoints, the descriptor broadcast
+views): port skew passes (44.6 ps at SS), setup -145.6 ps at SS (151 endpoints, the descriptor broadcast
 from the hub to the far slices), hold -26.4 ps at SS and -41.4 ps at FF
-(the slices' beat outputs into the response registers, whose ECO hold cells
-the slew repair resized), 41 slew pins at SS. Flat timing of run 049r:
+(the slices' beat outputs into the response registers), 41 slew pins at SS. Flat timing of run 049r:
 setup -275.2 ps at SS, hold -23.6 ps at FF, the top's registers 44.0 ps
 before the slices' at SS (run 047: 123.4 ps).
 
@@ -85,9 +84,9 @@ Open, each in `signoff/pending` with its figure from the latest run:
 
 - slack (run 049r: setup -145.6 ps at SS, hold -26.4 ps at SS and -41.4
   ps at FF), electrical (run 049r: 41 slew pins at SS, worst 412.5 ps; 224
-  ports with no buffer before their logic), clocks (run 045: port skew
-  175.1 ps, clock slew 187.6 ps at TT; run 049r's clocks check is in the
-  record), ir (4.74% on VDD, 5.99% on VSS signed off on the old grid; the
+  ports with no buffer before their logic), clocks (run 049r: clock slew
+  89.6 ps at TT at 189 pins; port skew now passes at 44.6 ps at SS against
+  50 ps, from 175.1 ps in run 045), ir (4.74% on VDD, 5.99% on VSS signed off on the old grid; the
   new grid only estimated), lvs and routing (run 049r's router leaves one
   M3 spacing violation; neither check has run on it).
 - Flat timing of the routed ECO top of run 049r: setup -275.2 ps at SS
@@ -100,8 +99,8 @@ Open, each in `signoff/pending` with its figure from the latest run:
   drop; the power across levels passes.
 - The clock plan at global route (run 047): the south strip and the stream
   band read 47 to 58 ps before the target, the hub's lanes 20 ps, and the
-  build port's registers spread over 200 ps, so port skew is expected to
-  stay open. The tree stage still adds 6,264 hold buffers. A trial with the
+  build port's registers spread over 200 ps. The routed ECO's latencies
+  on the extracted trees (run 049r) bring port skew within its limit. The tree stage still adds 6,264 hold buffers. A trial with the
   port registers on trees of their own (run 047b) left the lanes 55 ps
   early and made hold and slew worse.
 - The ECO (sign extension): its function is closed on patched copies of
@@ -117,11 +116,14 @@ Open, each in `signoff/pending` with its figure from the latest run:
   wires, and the goal of at most 793 changed instances, which the repair's
   12 buffers exceed. `tmu_eco` (the top on the ECO slice) is not started.
 - `make signoff` from a clean checkout has not run whole: its stages take
-  about twelve and a half hours (the top's detailed route about two and a
-  half, the routed ECO's full route as long again, the top's sign-off run
-  three, of which its routing check is 2 h 53 min). Each stage and sign-off
-  run is stamped by the content that it reads, so a stopped run resumes
-  with `make signoff`.
+  about sixteen hours one after another (the top's detailed route about
+  two and a half, the routed ECO's full route 2 h 40 min, the top's
+  sign-off run three, of which its routing check is 2 h 53 min, the ECO
+  slice's whole route about an hour, and the ECO top's sign-off run, whose
+  routing check reads the same top, about three more). Each stage and
+  sign-off run is stamped by the content that it reads, so a stopped run
+  resumes with `make signoff`, and the sign-off runs of the frozen design
+  and of the ECO can run side by side under `make -j`.
 
 Weaknesses: the testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
@@ -165,9 +167,11 @@ the tree stage that the record names for the trials, and runs 047 and 048
 from the flow of the commits that add or last change their records
 (`runs/047-top-clock-plan-and-grid.rst`,
 `runs/048-slice-sign-extension-eco.rst`), with the changes that the record
-names for the trials 047a and 047b, and runs 049 and 050 from the flow of
-the commits that last change their records
-(`runs/049-top-routed-eco.rst`, `runs/050-slice-eco-signoff.rst`). Figures
+names for the trials 047a and 047b, and runs 049, 049r, 050 and 051 from
+the flow of the commits that last change their records
+(`runs/049-top-routed-eco.rst`, `runs/050-slice-eco-signoff.rst`,
+`runs/051-slice-eco-reroute.rst`), trial 051a from the change that its
+record names. Figures
 that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
@@ -190,15 +194,17 @@ the top is timed through the slice's views.
 | SLVT share | <= 28% of cells | slice 0.4% (130 of 32,995 final cells); top 3.2% (1,936 of 60,516) | run 044, `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
-| Top detailed route | no violation | 2 violations (one M6 short at a slice edge, VDD to net39774 in sign-off's lvs), 0 antenna | runs 041, 044; run 047: 3 violations on one net over `u_slice_1` (open) |
-| Top setup WNS at SS | >= 0 ps | -197.1 ps in sign-off (179 endpoints, the stream outputs' ready input); output setup -97.4 ps, and +145.9 ps once the scan ports' functional setup checks are dropped (run 050v, on the ECO slice's views) | runs 047p, 050v (open); run 049 before its route: -14.3 ps (flow timing, scan ports' functional setup dropped) |
-| Top hold | >= 0 ps | -18.3 ps at SS, -15.9 ps at FF in sign-off (38 endpoints at FF); 6,264 hold buffers from the tree stage | runs 047, 047p (open); run 049 before its route: +5.0 ps with 1,144 ECO hold buffers |
+| Top detailed route | no violation | 1 violation (M3 spacing to VDD at 227.4, 76.4 um), 0 antenna | run 049r (open); runs 041, 044: one M6 short at a slice edge |
+| Top setup WNS at SS | >= 0 ps | -145.6 ps in sign-off (151 endpoints, the descriptor broadcast from the hub to slices 6 and 7); the scan ports' functional setup checks dropped (output setup +145.9 ps in run 050v) | run 049r (open); run 047p: -197.1 ps |
+| Top hold | >= 0 ps | -26.4 ps at SS, -41.4 ps at FF in sign-off (167 endpoints at FF, the slices' beat outputs into the response registers) | run 049r (open); run 047p: -18.3 ps at SS, -15.9 ps at FF |
+| Top port skew | <= 50 ps | 44.6 ps at SS, 37.5 ps at TT, 38.2 ps at FF (1,013 port registers) | run 049r; run 045: 175.1 ps |
+| Top clock slew at TT | <= 60 ps | 89.6 ps at `col1_data_reg[48]/CLK`, 189 of 16,927 clock pins over | run 049r (open) |
 | Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps; on the extracted trees of run 047, every region's mean within 16 ps of the target after 232 ECO delay buffers | runs 047, 049 (open) |
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
-| Flat timing | >= 0 ps at SS and FF, both modes | setup -295.6 ps (func, SS), hold -35.2 ps (func, FF), -25.2 ps (shift, FF); every loaded driver annotated (56 without a load, listed) | run 047, `make flat-timing` (open) |
-| Skew across levels | top and slice registers' mean within 30 ps | 123.4 ps at SS, 68.6 ps at FF (func); 173.0 ps at SS (shift), the top early | run 047, `make flat-timing` (open) |
+| Flat timing | >= 0 ps at SS and FF, both modes | setup -275.2 ps (func, SS), hold -23.6 ps (func and shift, FF); every loaded driver annotated (56 without a load, listed) | run 049r, `make flat-timing` (open) |
+| Skew across levels | top and slice registers' mean within 30 ps | 44.0 ps at SS, 23.3 ps at FF (func); 72.9 ps at SS (shift), the top early | run 049r, `make flat-timing` (open) |
 | Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) signed off on the old grid; estimate on the new grid before routing 2.00% (VDD), 2.13% (VSS) | runs 045, 047 (open) |
 | IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
 | Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |

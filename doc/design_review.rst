@@ -158,7 +158,12 @@ run.
        ECO (run 049) measures the trees on the extracted layout and sets
        the latencies there: every region's mean within 16 ps of a target
        18 ps after the view's, with 232 delay buffers, before the ECO's
-       route. Open until the ECO's routed top is timed flat
+       route. Routed whole (run 049r) and timed flat, the top's registers
+       arrive 44.0 ps before the slices' at SS (23.3 ps at FF, 72.9 ps at
+       SS in shift mode), against at most 30 ps, and sign-off's port skew
+       passes at every corner (44.6 ps at SS against 50 ps). Open: the
+       slices' registers arrive later in flat timing than the slice's view
+       says, so a target set from the view stays early
    * - R9
      - With request pins on the slices' east edges, about 520 nets entered
        the 10 um channel between columns B and C (108% of its 481 tracks)

@@ -298,6 +298,11 @@ traced. The 224 unbuffered ports were not reported by
 run 047p, which ran the slack check only; whether run 047's layout had
 them was not checked.
 
+``signoff run signoff/tmu.toml --only ir,lvs,antenna -j 4`` on the same
+layout: lvs passes all 8 items (917 s; the kit has no LVS deck, so the
+GDS's metal and vias are traced to the cells' pins, and the slices are
+traced to their pins only), and its pending row goes.
+
 4. What failed or went unchecked
 ================================
 

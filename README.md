@@ -87,8 +87,9 @@ Open, each in `signoff/pending` with its figure from the latest run:
   ports with no buffer before their logic), clocks (run 049r: clock slew
   89.6 ps at TT at 189 pins; port skew now passes at 44.6 ps at SS against
   50 ps, from 175.1 ps in run 045), ir (4.74% on VDD, 5.99% on VSS signed off on the old grid; the
-  new grid only estimated), lvs and routing (run 049r's router leaves one
-  M3 spacing violation; neither check has run on it).
+  new grid only estimated), and routing (run 049r's router leaves one M3
+  spacing violation; sign-off's routing check has not run on it). Sign-off's
+  lvs check passes on run 049r (all 8 items, the pending row removed).
 - Flat timing of the routed ECO top of run 049r: setup -275.2 ps at SS
   (run 047: -295.6 ps), the descriptor broadcast from the hub register
   `desc_fields_bc` to slices 6 and 7 (780 ps of buffered wire to the

@@ -60,3 +60,48 @@ supplies and the clock nets' rules stay. This gives up the plan's aim that
 only the touched nets are routed again: every net of the slice is routed
 again, which the ``[frozen]`` table of ``tmu_slice_eco`` (ports, pins, pin
 order, outline) allows, and which the figure ``nets_rerouted`` shows.
+
+Run 051 routed every net again, clock nets included, on four threads beside
+the top's route of run 049r (2 h 2 min, the router's peak 13.0 GB)::
+
+    slice_reroute: wires taken off 34103 nets
+    slice_reroute: overflow 0
+    Number of violations per pass: 13171 2679 2496 228 61 32 29 29 1 ... 1
+    violation type: Metal Spacing
+        srcs: inst:u_store.u_odd_1.u_macro net:u_store.u_odd_1.read_data\[34\]
+        bbox = (57.0110, 12.3300) - (57.0240, 12.3480) on Layer M2
+    slice_check.py: ... 490 instances added, 315 instances removed, ...
+      24230 nets rerouted
+    slice_check.py: outline, pins, macros and kept frozen cells unchanged
+
+The stage's timing on the extracted result (``timing/summary.txt``)::
+
+    setup    ss   -6.5
+    hold     ff   -16.2
+    hold     ss   2.8
+    electrical all  5
+
+against +42.9 ps of setup, +0.7 ps of hold at FF and no slew miss after the
+rounds. The worst hold path, ``stored_value[190]`` to
+``stored_value[2073]/SI``, has its launch clock at 161.2 ps and its capture
+clock at 211.4 ps: the clock tree's nets were routed again with the rest,
+and their new wiring moved the registers' arrivals. The clock nets'
+wires therefore stay in ``slice_reroute.tcl`` (run 051b), which takes the
+wires off 33,276 nets and keeps those of 827 clock nets.
+
+3. What failed or went unchecked
+================================
+
+- Run 051b (clock nets kept) reached its seventh pass at 62 violations
+  (16379 1855 1252 155 64 62 62) after 1 h 45 min, when the kernel stopped
+  it for want of memory: the router held 21 GB in its stubborn-tiles pass
+  while sign-off's IR check of the top (16 GB) ran beside it. So neither
+  remedy has a routed database with its timing, and the ECO slice's build
+  folder holds run 051's final database (clock nets routed again, timing
+  above) beside run 050's GDS and views. The next run of
+  ``make eco-slice`` routes it again from the rounds' database (pass ``-o``
+  for the route and repair rounds, whose inputs have not changed).
+- Routing every net again gives up the plan's aim that only the touched
+  nets are routed again; run 051 rerouted 24,230 nets.
+- Trial 051a's change to ``flow/common/window_route.py`` was not kept.
+- No sign-off run of any run 051 database was made.

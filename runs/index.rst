@@ -952,6 +952,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 1
      - 490 cells added, 315 removed
      - 051
+   * - 051b
+     - slice
+     - as 051 with the clock nets' wires kept; stopped by the out-of-memory
+       killer in its seventh pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 62 (seventh pass)
+     - \-
+     - 051
 
 2. Figures
 ==========

@@ -220,7 +220,7 @@ the top is timed through the slice's views.
 | Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) signed off on the old grid; estimate on the new grid before routing 2.00% (VDD), 2.13% (VSS) | runs 045, 047 (open) |
 | IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
 | Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |
-| Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing | run 045 (open) |
+| Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing (run 045). Run 049r, `--only`: lvs and port skew pass; slack, electrical and clock slew open; ir, routing and the rest not run on it | runs 045, 049r (open) |
 
 ## Tools
 

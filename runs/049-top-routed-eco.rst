@@ -301,7 +301,16 @@ them was not checked.
 ``signoff run signoff/tmu.toml --only ir,lvs,antenna -j 4`` on the same
 layout: lvs passes all 8 items (917 s; the kit has no LVS deck, so the
 GDS's metal and vias are traced to the cells' pins, and the slices are
-traced to their pins only), and its pending row goes.
+traced to their pins only), and its pending row goes. The IR check
+(41 minutes) reads the grid of run 047 for the first time in sign-off::
+
+    OPEN  ir           0 of 2 items passed, 2471 s
+        fail drop/VDD: 2.0914 % (at most 2), 14.6 mV at u_slice_4 (271.575, 143.541)
+        fail drop/VSS: 2.2364 % (at most 2), 15.7 mV at u_slice_1 (113.751, 271.605)
+
+against 4.74% and 5.99% on the old grid (run 045), and close to the
+estimate before routing (2.00% and 2.13%). The worst nodes are at the
+slices. Antenna is not applicable (the kit has no antenna rules).
 
 4. What failed or went unchecked
 ================================

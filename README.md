@@ -86,8 +86,8 @@ Open, each in `signoff/pending` with its figure from the latest run:
   ps at FF), electrical (run 049r: 41 slew pins at SS, worst 412.5 ps; 224
   ports with no buffer before their logic), clocks (run 049r: clock slew
   89.6 ps at TT at 189 pins; port skew now passes at 44.6 ps at SS against
-  50 ps, from 175.1 ps in run 045), ir (4.74% on VDD, 5.99% on VSS signed off on the old grid; the
-  new grid only estimated), and routing (run 049r's router leaves one M3
+  50 ps, from 175.1 ps in run 045), ir (run 049r: 2.09% on VDD and 2.24% on VSS against 2.0%, at
+  the slices; 4.74% and 5.99% on the old grid), and routing (run 049r's router leaves one M3
   spacing violation; sign-off's routing check has not run on it). Sign-off's
   lvs check passes on run 049r (all 8 items, the pending row removed).
 - Flat timing of the routed ECO top of run 049r: setup -275.2 ps at SS
@@ -217,10 +217,10 @@ the top is timed through the slice's views.
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
 | Flat timing | >= 0 ps at SS and FF, both modes | setup -275.2 ps (func, SS), hold -23.6 ps (func and shift, FF); every loaded driver annotated (56 without a load, listed) | run 049r, `make flat-timing` (open) |
 | Skew across levels | top and slice registers' mean within 30 ps | 44.0 ps at SS, 23.3 ps at FF (func); 72.9 ps at SS (shift), the top early | run 049r, `make flat-timing` (open) |
-| Top IR drop | <= 2.0% | 4.74% (VDD), 5.99% (VSS) signed off on the old grid; estimate on the new grid before routing 2.00% (VDD), 2.13% (VSS) | runs 045, 047 (open) |
+| Top IR drop | <= 2.0% | 2.09% (VDD, at `u_slice_4`), 2.24% (VSS, at `u_slice_1`) in sign-off on the new grid; 4.74% and 5.99% on the old grid | run 049r (open); run 045 |
 | IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
 | Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |
-| Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing (run 045). Run 049r, `--only`: lvs and port skew pass; slack, electrical and clock slew open; ir, routing and the rest not run on it | runs 045, 049r (open) |
+| Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing (run 045). Run 049r, `--only`: lvs and port skew pass; slack, electrical, clock slew and ir (2.24%) open; routing and the rest not run on it | runs 045, 049r (open) |
 
 ## Tools
 

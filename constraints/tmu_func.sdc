@@ -35,6 +35,27 @@ source [file join [file dirname [info script]] tmu_top_ports.sdc]
 source [file join [file dirname [info script]] tmu_top_crossings.sdc]
 
 # ----------------------------------------------------------------------------
+# Descriptor broadcast
+# ----------------------------------------------------------------------------
+
+# The shadow registers' two copies of the descriptor fields change only at
+# the copy step of a commit, when every slice is idle and the core accepts
+# no match (specification, section 3.4), and at the hub's reset, which
+# resets the slices in the same cycle. A slice reads its descriptor
+# register only through its field pipeline, whose stages are clocked only
+# for a row, and no row reaches that pipeline within two cycles of a copy.
+# The value that the register takes at the first edge after a change is
+# therefore never used, and the paths from the copies to each slice's
+# descriptor register have two cycles. The testbench checks in every test
+# that each slice is in reset or has an empty field pipeline from the cycle
+# of each change to two cycles after it. The hold check stays at the
+# launching edge.
+set_multicycle_path -setup 2 -from [get_cells {desc_fields_a* desc_fields_bc*}] \
+  -through [get_pins u_slice_*/desc_fields*]
+set_multicycle_path -hold 1 -from [get_cells {desc_fields_a* desc_fields_bc*}] \
+  -through [get_pins u_slice_*/desc_fields*]
+
+# ----------------------------------------------------------------------------
 # Scan interface
 # ----------------------------------------------------------------------------
 

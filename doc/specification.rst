@@ -373,10 +373,20 @@ sees the core in reset while the core can still copy.
 The shadow registers feed ``desc_fields`` of every slice, from one copy for
 column A and one for columns B and C (section 6.7), and the engine ID of
 the response registers. Out of reset they change only at the copy step,
-when no row is in flight, so their paths into the slices are ordinary
-single-cycle paths without a timing exception. An assertion in the RTL,
-checked in every testbench run, fails if a shadow register changes out of
-reset while a row is in flight.
+when no row is in flight. An assertion in the RTL, checked in every
+testbench run, fails if a shadow register changes out of reset while a row
+is in flight.
+
+A slice reads its descriptor register only through its field pipeline,
+whose stages are clocked only for a row. The functional constraints
+therefore give the paths from the two copies to each slice's descriptor
+register two cycles for setup, with hold at the launching edge. The
+testbench checks the exception in every test: from the cycle in which a
+copy changes to two cycles after it, every slice must be in reset or have
+an empty field pipeline, so the value that the descriptor register takes at
+the first edge after a change is never used. The hub's reset resets the
+slices in the same cycle. The other shadow registers keep single-cycle
+paths.
 
 3.4 Commit handshake
 --------------------

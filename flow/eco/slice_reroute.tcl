@@ -49,8 +49,10 @@ if {$overflow > 0} {
   error "slice_reroute: global route overflows by $overflow"
 }
 
+# Each pass writes its own report (route_drc.rpt-<pass>), so that a run
+# stopped part way still shows which nets its last violations were on.
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  -drc_report_iter_step 1 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 filler_placement $::env(FILL_CELLS)

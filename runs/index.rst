@@ -963,6 +963,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 62 (seventh pass)
      - \-
      - 051
+   * - 052
+     - top
+     - 049r's layout timed again with the descriptor broadcast's two-cycle
+       paths; sign-off slack (``--only``) and flat timing
+     - -110.0
+     - -3,845
+     - -41.4 (FF)
+     - 0
+     - 1
+     - \-
+     - 052
 
 2. Figures
 ==========

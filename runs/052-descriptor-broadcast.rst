@@ -1,0 +1,130 @@
+..
+   ============================================================================
+   052-descriptor-broadcast.rst
+   The descriptor broadcast: a two-cycle path and the copy's placement
+   ============================================================================
+
+=====================================================
+Run 052: The Descriptor Broadcast
+=====================================================
+
+Run 049r's worst setup class at the top was the descriptor broadcast: the
+hub's copy of the descriptor fields for columns B and C reached
+``u_slice_6`` and ``u_slice_7`` 145.6 ps late in the sign-off view and
+275.2 ps late in flat timing. Run 052 reads where the time goes, gives the
+path the two cycles that the commit protocol allows, and times run 049r's
+routed top again with that constraint. No layout changed.
+
+1. The path
+===========
+
+Flat timing of run 049r at SS (``build/flat-049r/func_ss.setup.rpt``)::
+
+    695.4  ^ desc_fields_bc[23]/CLK (SDFHx1_ASAP7_75t_L)
+    773.9  ^ desc_fields_bc[23]/QN
+    ...      eleven buffers on the way (wire36733 to wire37362)
+   1635.5  v u_slice_7/hold11348/Y (BUFx2_ASAP7_75t_R)
+    ...      six more hold buffers inside the slice
+   1857.2  v u_slice_7/u_header.desc[23]/D
+           -275.2   slack (VIOLATED)
+
+Of the 1,162 ps from the clock pin, 780 ps is buffered wire from the hub
+register to the slice's pin and 221 ps the slice's own hold buffers, which
+the signed-off slice keeps. The register stands far from its slices. On
+the routed top::
+
+    desc_fields_a[23]    130.4, 590.8 um
+    desc_fields_bc[23]   136.8, 591.0 um
+    u_slice_6 pin        388.5, 203.2 um     (640 um Manhattan)
+    u_slice_7 pin        388.5, 331.7 um
+
+and all 85 bits of the copy for columns B and C stand at x 135 to 250 um
+and y 502 to 592 um in the placed top of run 047 (median 193, 554), at the
+north end of the hub beside column A's copy, which is fenced in the north
+strip. The floorplan meant the copy to stay near columns B and C. Its
+inputs come from the committed set in the south strip (y 74 to 78 um) and
+its loads are the north edges of slices 4 to 7 (y 203 and 332 um), so
+neither pulls it north. Both copies share the shadow registers' one gated
+clock net, and global placement counts that net's wirelength too, which
+would draw the copy towards the fenced copy; that is the likely cause, not
+yet shown by a trial.
+
+2. The exception
+================
+
+The copies change only at the copy step of a commit, when every slice is
+idle and the core accepts no match (specification, section 3.4), and at
+the hub's reset, which resets the slices in the same cycle. A slice reads
+its descriptor register only through its field pipeline (start and end
+registers, width mask, sign), whose stages are clocked only for a row. The
+functional constraints now give the paths from both copies through the
+slices' ``desc_fields`` pins two cycles for setup, with hold at the
+launching edge (``constraints/tmu_func.sdc``, section Descriptor
+broadcast). The exception names only those paths: the copies' scan paths
+keep one cycle.
+
+The testbench checks the condition in every test: from the cycle in which
+a copy changes to two cycles after it, each slice out of reset must have an
+empty field pipeline. The 12 sign-off tests pass with it, each judging its
+own changes::
+
+    run workload: 1 descriptor changes checked        BENCH PASS
+    run core_reset: 18 descriptor changes checked     BENCH PASS
+    run fabric_reset: 9 descriptor changes checked    BENCH PASS
+    run slice: 9 descriptor changes checked           BENCH PASS
+    (and 8 more tests, 1 to 9 changes each, all BENCH PASS)
+
+With ``+plant_desc`` the bench changes column A's copy once while slice 0
+holds a row, and the check fails at once::
+
+    BENCH FAIL cycle 4286 time 4287000: slice 0 holds a row 0 cycles after a descriptor change
+
+A first form of the check, which asked for ``stat_idle`` and no request for
+three cycles after each change, failed in the ``core_reset`` and
+``random`` tests: after a reload the first request reached a slice three
+cycles after the copy. That form asked more than the exception needs, since
+a request takes several cycles more to reach the field pipeline, and the
+check was narrowed to the pipeline itself.
+
+3. Timing of run 049r with the exception
+========================================
+
+Sign-off ``--only slack,sdc,constrained,exceptions`` on run 049r's layout
+(``build/top/signoff-052``, frozen slice views)::
+
+    OPEN  slack        23 of 30 items passed, 1561 s
+        fail setup/func/SS: -0.11004 ns (at least 0), dispatch_valid[1]/QN to req_line[8]/D;
+             133 of 38163 endpoints miss, by 3.845 ns in all
+        fail hold/func/FF: -0.041388 ns (at least 0), u_slice_1/beat_data[0] to
+             g_response[1].u_response.response_data[0]/D; 167 of 38451 endpoints miss
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+
+Flat timing (``make flat-func-ss flat-func-ff FLAT_OUT=build/flat-052``)::
+
+    flat timing, mode func, corner ss
+    setup_wns                      -110.0 ps       (run 049r: -275.2)
+    setup_tns                     -6521.4 ps       (run 049r: -13,528.2)
+    hold_wns                        -26.4 ps
+    flat timing, mode func, corner ff
+    hold_wns                        -23.6 ps
+
+Setup at SS goes from -145.6 to -110.0 ps in sign-off and from -275.2 to
+-110.0 ps in flat timing; the two now agree on the worst path. The
+remaining setup misses are the request banks' lane select
+(``dispatch_valid[1]`` to ``req_line`` and ``req_probe``, to -110.0 ps),
+the stream stage's read index into the column registers (``read_index[0]``
+to ``col0_data_reg``, to -78.6 ps) and the column ready input
+(``col1_ready`` to ``col1_data_reg``, to -52.4 ps). Run 049's ECO stage had
+the first at -14.3 ps before its full route; the route stage's slew repair
+and the routed wiring cost the rest. Hold is as in run 049r.
+
+4. Next
+=======
+
+The next placement of the top fences the copy for columns B and C in the
+hub's strip under the notch, over the north edges of slices 5 and 7, or
+gives it a clock gate of its own, and shows at placement whether the copy
+then stands there. The exception stays, since the protocol gives the two
+cycles either way.

@@ -57,6 +57,10 @@ TOP_HUB_CELLS        := u_lane_* u_dispatch.* u_request_repeater.* u_flush_timer
 # Column A's copy of the registers that all slices share
 TOP_FEED_A_CELLS     := u_build_port.decode_line_a* u_build_port.decode_data_a* \
                         dispatch_line_a* dispatch_probe_a* desc_fields_a*
+# The copy for columns B and C, fenced under the notch (width, height in um)
+TOP_FEED_BC_CELLS    := desc_fields_bc*
+TOP_FEED_BC_PIN      := desc_fields[0]
+TOP_FEED_BC_SIZE     := 40 14
 TOP_SOUTH_CELLS      := u_scheduler.* g_response* u_column_merge.* u_stream_* \
                         u_commit.* u_counters.* u_ahb.* merge_* col0_* col1_* \
                         snapshot* committed_* commit_* reload_* ahb_*
@@ -193,6 +197,7 @@ TOP_ENV = DESIGN_NAME=tmu THREADS=$(TOP_THREADS) \
   NOTCH_WIDTH=$(TOP_NOTCH_WIDTH) NOTCH_HEIGHT=$(TOP_NOTCH_HEIGHT) \
   SOUTH_STRIP=$(TOP_SOUTH_STRIP) WEST_STRIP=$(TOP_WEST_STRIP) CHANNEL_MAX=$(TOP_CHANNEL_MAX) STREAM_PORT_TRACKS=$(TOP_STREAM_PORT_TRACKS) STREAM_BAND=$(TOP_STREAM_BAND) CORE_MARGIN=$(TOP_CORE_MARGIN) \
   HUB_CELLS='$(TOP_HUB_CELLS)' SOUTH_CELLS='$(TOP_SOUTH_CELLS)' FEED_A_CELLS='$(TOP_FEED_A_CELLS)' \
+  FEED_BC_CELLS='$(TOP_FEED_BC_CELLS)' FEED_BC_PIN='$(TOP_FEED_BC_PIN)' FEED_BC_SIZE='$(TOP_FEED_BC_SIZE)' \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) M7_TRACK_PITCH=$(TOP_M7_TRACK_PITCH) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
   STRAP_PITCH_HIGH=$(TOP_STRAP_PITCH_HIGH) STRAP_WIDTH_HIGH=$(TOP_STRAP_WIDTH_HIGH) \
@@ -238,7 +243,7 @@ $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) top-force
 	  --value 'die=$(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT) $(TOP_NOTCH_WIDTH) $(TOP_NOTCH_HEIGHT)' \
 	  --value 'strips=$(TOP_SOUTH_STRIP) $(TOP_WEST_STRIP) $(TOP_CHANNEL_MAX) $(TOP_STREAM_PORT_TRACKS) $(TOP_STREAM_BAND) $(TOP_CORE_MARGIN) $(GRID_X) $(GRID_Y) $(SITE)' \
 	  --value 'tracks=$(TOP_M7_TRACK_PITCH)' \
-	  --value 'regions=$(TOP_HUB_CELLS) / $(TOP_SOUTH_CELLS) / $(TOP_FEED_A_CELLS)'
+	  --value 'regions=$(TOP_HUB_CELLS) / $(TOP_SOUTH_CELLS) / $(TOP_FEED_A_CELLS) / $(TOP_FEED_BC_CELLS) $(TOP_FEED_BC_PIN) $(TOP_FEED_BC_SIZE)'
 
 $(TOP_BUILD)/floorplan/tmu.odb: $(TOP_BUILD)/floorplan/inputs.sha
 	$(TOP_ENV) $(OPENROAD) -log $(@D)/floorplan.log flow/top/floorplan.tcl

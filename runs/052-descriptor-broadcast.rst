@@ -120,11 +120,28 @@ to ``col0_data_reg``, to -78.6 ps) and the column ready input
 the first at -14.3 ps before its full route; the route stage's slew repair
 and the routed wiring cost the rest. Hold is as in run 049r.
 
-4. Next
-=======
+4. Trial 052t: the copy fenced under the notch
+==============================================
 
-The next placement of the top fences the copy for columns B and C in the
-hub's strip under the notch, over the north edges of slices 5 and 7, or
-gives it a clock gate of its own, and shows at placement whether the copy
-then stands there. The exception stays, since the protocol gives the two
-cycles either way.
+The floorplan now fences the copy for columns B and C in a box of 40 x 14
+um in the hub's strip under the notch, centred between the descriptor pins
+of ``u_slice_5`` and ``u_slice_7`` (``flow/top/floorplan.py``,
+``TOP_FEED_BC_*`` in ``flow/top.mk``). Trial 052t ran the floorplan and
+global placement of the top with it into a folder of its own
+(``make TOP_BUILD=build/top-052t build/top-052t/place/global.odb``, the
+synthesized netlist copied from ``build/top``)::
+
+    region feed_a   1855 cells
+    region feed_bc    170 cells
+    region hub      4356 cells
+
+    feed_bc [(281.212, 331.776, 321.212, 345.776)]
+    desc_fields_a   85  x 144 158 170  y 589 590 591  {'feed_a': 85}
+    desc_fields_bc  85  x 282 283 290  y 338 343 345  {'feed_bc': 85}
+
+(minimum, median and maximum in um.) The copy now stands 240 um Manhattan
+from ``u_slice_6``'s pin instead of 640 um; the fence holds the 85
+registers and 85 further cells that the neighbours' vote gave it. The trial stopped at global
+placement, so no timing of the broadcast on a built tree stands yet; the
+next whole run of the top takes the fence. The exception stays, since the
+protocol gives the two cycles either way.

@@ -974,6 +974,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 1
      - \-
      - 052
+   * - 052t
+     - top
+     - floorplan and global placement with the descriptor copy for columns
+       B and C fenced under the notch
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 052
 
 2. Figures
 ==========

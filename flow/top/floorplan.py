@@ -140,12 +140,24 @@ stream_band = float(os.environ["STREAM_BAND"])
 # A, from where it reaches the row channels of u_slice_2, u_slice_1 and
 # u_slice_0 on M7 over the slices above them. With one copy in the hub, those
 # buses crossed into column A's row channel at y 331.8 and overflowed it on
-# M6 (run 029). The copy for columns B and C stays in the hub.
+# M6 (run 029). The copy for columns B and C stands in the strip under the
+# notch, midway between the pins of the slices that face the strip. Left
+# anywhere in the hub, its descriptor registers followed the shadow
+# registers' shared gated clock to column A's copy at the hub's north end,
+# 640 um from u_slice_6's pin (run 052).
 column_a_end = column_x[0] + slice_width
+feed_bc_pin = master.findMTerm(os.environ["FEED_BC_PIN"]).getBBox().xCenter() / block.getDbUnitsPerMicron()
+feed_bc_x = (column_x[1] + column_x[2]) / 2 + feed_bc_pin
+feed_bc_width, feed_bc_height = (float(size) for size in os.environ["FEED_BC_SIZE"].split())
 regions = {
     "feed_a": {
         "boxes": [(column_x[0], column_top, column_a_end, die_height)],
         "cells": os.environ["FEED_A_CELLS"].split(),
+    },
+    "feed_bc": {
+        "boxes": [(feed_bc_x - feed_bc_width / 2, slice_top,
+                   feed_bc_x + feed_bc_width / 2, slice_top + feed_bc_height)],
+        "cells": os.environ["FEED_BC_CELLS"].split(),
     },
     "hub": {
         "boxes": [(column_x[1], slice_top, notch_x, die_height),

@@ -43,13 +43,13 @@ source [file join [file dirname [info script]] tmu_top_crossings.sdc]
 # no match (specification, section 3.4), and at the hub's reset, which
 # resets the slices in the same cycle. A slice reads its descriptor
 # register only through its field pipeline, whose stages are clocked only
-# for a row, and no row reaches that pipeline within two cycles of a copy.
-# The value that the register takes at the first edge after a change is
-# therefore never used, and the paths from the copies to each slice's
-# descriptor register have two cycles. The testbench checks in every test
-# that each slice is in reset or has an empty field pipeline from the cycle
-# of each change to two cycles after it. The hold check stays at the
-# launching edge.
+# for a row, and a request reaches that pipeline two cycles after it
+# arrives. If every slice out of reset is idle and gets no request in the
+# cycle after a copy changes, the value that the register takes at the
+# first edge after the change is never used, and the paths from the copies
+# to each slice's descriptor register have two cycles. An assertion in the
+# top's RTL checks that in every testbench run. The hold check stays at
+# the launching edge.
 set_multicycle_path -setup 2 -from [get_cells {desc_fields_a* desc_fields_bc*}] \
   -through [get_pins u_slice_*/desc_fields*]
 set_multicycle_path -hold 1 -from [get_cells {desc_fields_a* desc_fields_bc*}] \

@@ -378,15 +378,16 @@ testbench run, fails if a shadow register changes out of reset while a row
 is in flight.
 
 A slice reads its descriptor register only through its field pipeline,
-whose stages are clocked only for a row. The functional constraints
-therefore give the paths from the two copies to each slice's descriptor
-register two cycles for setup, with hold at the launching edge. The
-testbench checks the exception in every test: from the cycle in which a
-copy changes to two cycles after it, every slice must be in reset or have
-an empty field pipeline, so the value that the descriptor register takes at
-the first edge after a change is never used. The hub's reset resets the
-slices in the same cycle. The other shadow registers keep single-cycle
-paths.
+whose stages are clocked only for a row, and a request reaches that
+pipeline two cycles after it arrives at the slice. The functional
+constraints therefore give the paths from the two copies to each slice's
+descriptor register two cycles for setup, with hold at the launching edge:
+if every slice out of reset is idle and gets no request in the cycle after
+a copy changes, its pipeline stays empty until the register holds the new
+value, and the value that the register takes at the first edge after the
+change is never used. An assertion in the top's RTL, checked in every
+testbench run, fails otherwise. The hub's reset resets the slices in the
+same cycle. The other shadow registers keep single-cycle paths.
 
 3.4 Commit handshake
 --------------------
@@ -1240,6 +1241,11 @@ each set into one register, so one hub register drove every slice's
 own, with keep. Neither change alters a cycle at the ports, and the
 testbench, the four-state reset simulation and the mutants were run on the
 changed RTL. The slice's RTL was not changed.
+
+The top's RTL has since gained one assertion and no logic: the two-cycle
+paths of the descriptor broadcast (section 3.3), taken for the setup miss
+of run 049r at the far slices, are checked in the top, since the sign-off
+command keeps the testbench from reaching inside the design.
 
 The slice's outline is fixed from its area at freeze, measured on the
 synthesized netlist of that commit as the floorplan stage reads it. The

@@ -63,28 +63,27 @@ launching edge (``constraints/tmu_func.sdc``, section Descriptor
 broadcast). The exception names only those paths: the copies' scan paths
 keep one cycle.
 
-The testbench checks the condition in every test: from the cycle in which
-a copy changes to two cycles after it, each slice out of reset must have an
-empty field pipeline. The 12 sign-off tests pass with it, each judging its
-own changes::
+A request reaches a slice's field pipeline two cycles after it arrives
+(its input register, then the read token), so the pipeline stays empty
+until the descriptor register holds the new value if every slice out of
+reset is idle and gets no request in the cycle after a copy changes. An
+assertion in the top's RTL checks exactly that in every testbench run
+(``rtl/top/tmu.sv``, after the slices). Sign-off's bench passes with it
+(``--only design,bench``, 16 of 16 items). On a copy of the sources whose
+column A copy is loaded every cycle with the rows in flight folded in, the
+workload stops at the assertion::
 
-    run workload: 1 descriptor changes checked        BENCH PASS
-    run core_reset: 18 descriptor changes checked     BENCH PASS
-    run fabric_reset: 9 descriptor changes checked    BENCH PASS
-    run slice: 9 descriptor changes checked           BENCH PASS
-    (and 8 more tests, 1 to 9 changes each, all BENCH PASS)
+    [4282000] %Error: tmu.sv:495: Assertion failed in tmu_tb.dut.unnamedblk1:
+      slice 4 busy in the cycle after a descriptor change
 
-With ``+plant_desc`` the bench changes column A's copy once while slice 0
-holds a row, and the check fails at once::
-
-    BENCH FAIL cycle 4286 time 4287000: slice 0 holds a row 0 cycles after a descriptor change
-
-A first form of the check, which asked for ``stat_idle`` and no request for
-three cycles after each change, failed in the ``core_reset`` and
-``random`` tests: after a reload the first request reached a slice three
-cycles after the copy. That form asked more than the exception needs, since
-a request takes several cycles more to reach the field pipeline, and the
-check was narrowed to the pipeline itself.
+The first form of the check sat in the testbench and read each slice's
+pipeline through the hierarchy. Sign-off's design check refuses a bench
+that reaches inside the design (``bench/inside``: 16 places), and that
+form was dropped for the assertion in the RTL. A second early form, which
+asked for idle slices and no request for three cycles after each change,
+failed in the ``core_reset`` and ``random`` tests: after a reload the
+first request reached a slice three cycles after the copy, later than the
+exception needs.
 
 3. Timing of run 049r with the exception
 ========================================

@@ -3156,63 +3156,6 @@ module tmu_tb;
     finish_run();
   end
 
-  // ==========================================================================
-  // Descriptor broadcast
-  // ==========================================================================
-
-  // The functional constraints give the paths from the hub's two copies of
-  // the descriptor fields to each slice's descriptor register two cycles.
-  // A slice reads that register only through its field pipeline (the start
-  // and end registers, the width mask and the sign), whose stages are
-  // clocked only for a row. The register may take a wrong value at the
-  // first edge after a change and holds the new one from the second, so
-  // the paths have two cycles if, from the cycle in which a copy changes to
-  // two cycles after it, every slice is in reset or has an empty field
-  // pipeline. The check runs in every test; +plant_desc changes column A's
-  // copy once while slice 0 holds a row, to show that it catches that.
-  logic [DESC_ALL_BITS-1:0] desc_last_a;
-  logic [DESC_ALL_BITS-1:0] desc_last_bc;
-  logic [SLICES-1:0]        slice_rows_empty;
-  int                       desc_window;
-  int                       desc_changes;
-  bit                       desc_plant;
-  bit                       desc_planted;
-
-  assign slice_rows_empty = {dut.u_slice_7.pipeline_empty, dut.u_slice_6.pipeline_empty,
-                             dut.u_slice_5.pipeline_empty, dut.u_slice_4.pipeline_empty,
-                             dut.u_slice_3.pipeline_empty, dut.u_slice_2.pipeline_empty,
-                             dut.u_slice_1.pipeline_empty, dut.u_slice_0.pipeline_empty};
-
-  initial begin
-    desc_window  = 0;
-    desc_changes = 0;
-    desc_planted = 0;
-    desc_plant   = $test$plusargs("plant_desc");
-  end
-
-  always @(posedge clk) begin
-    if (dut.desc_fields_a !== desc_last_a || dut.desc_fields_bc !== desc_last_bc) begin
-      desc_changes++;
-      desc_window = 3;
-    end
-    desc_last_a  = dut.desc_fields_a;
-    desc_last_bc = dut.desc_fields_bc;
-    if (desc_window > 0) begin
-      for (int k = 0; k < SLICES; k++)
-        if (dut.slice_rst_n[k] === 1'b1 && slice_rows_empty[k] !== 1'b1)
-          fail($sformatf("slice %0d holds a row %0d cycles after a descriptor change", k, 3 - desc_window));
-      desc_window--;
-    end
-    if (desc_plant && !desc_planted && cycle > 1000 && dut.slice_rst_n[0] === 1'b1
-        && slice_rows_empty[0] === 1'b0) begin
-      desc_planted = 1;
-      force dut.desc_fields_a = ~dut.desc_fields_a;
-    end
-  end
-
-  final
-    $display("run %s: %0d descriptor changes checked", test_name, desc_changes);
-
   // Watchdog
   initial begin
     int limit_us;

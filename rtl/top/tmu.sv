@@ -477,6 +477,27 @@ module tmu
   // Top chains are stitched at scan insertion
   assign scan_out[SCAN_PORTS-1:SLICES*SLICE_CHAINS] = '0;
 
+  // The functional constraints give the paths from the descriptor copies to
+  // the slices' descriptor registers two cycles (specification, section
+  // 3.3). A request reaches a slice's field pipeline two cycles after it
+  // arrives, so the paths have two cycles if every slice out of reset is
+  // idle and gets no request in the cycle after a copy changes.
+  logic [DESC_ALL_BITS-1:0] desc_seen_a;
+  logic [DESC_ALL_BITS-1:0] desc_seen_bc;
+
+  always @(posedge clk) begin
+    desc_seen_a  <= desc_fields_a;
+    desc_seen_bc <= desc_fields_bc;
+    if (desc_fields_a !== desc_seen_a || desc_fields_bc !== desc_seen_bc) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (slice_rst_n[k] === 1'b1) begin
+          assert (stat_idle[k] && !req_valid[k])
+            else $error("slice %0d busy in the cycle after a descriptor change", k);
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // South strip: scheduler, responses, merge and stream outputs
   // ==========================================================================

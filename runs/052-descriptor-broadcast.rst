@@ -144,3 +144,27 @@ registers and 85 further cells that the neighbours' vote gave it. The trial stop
 placement, so no timing of the broadcast on a built tree stands yet; the
 next whole run of the top takes the fence. The exception stays, since the
 protocol gives the two cycles either way.
+
+5. Clock slew of run 049r, read by driver
+==========================================
+
+Sign-off's clock slew item at TT (89.6 ps at ``col1_data_reg[48]/CLK``,
+189 of 16,927 clock pins over 60 ps) was read again by driver: OpenSTA on
+sign-off's TT inputs of run 049r (libraries, layout, parasitics, the three
+functional SDC files), ``slew_max`` at every ``CLK`` pin, grouped by the
+pin's driver. That count includes the clock gates' own ``CLK`` pins, so it
+finds 195 pins::
+
+    driver                                         pins over  worst    sinks
+    u_build_port clock-gate copies (ICGx2), 7          112    70.1 ps    16
+    u_stream_0/1 clock-gate copies (ICGx2), 8           63    62.3 ps    8 or 9
+    south-strip leaf buffers (BUFx8), 4                 12    89.6 ps    16
+    hub leaves (BUFx8) to u_shadow's gate copies         6   129.6 ps     4
+    hclk leaf (BUFx8)                                    2    86.5 ps     6
+
+Nine in ten pins over the limit hang on a clock-gate copy with 8 to 16
+registers, set by ``TOP_CLOCK_GATE_SINKS`` (16), and the south tree's
+leaves take 16 sinks (``-sink_clustering_size 16``). The shadow
+registers' gate copies stand with their registers, at both ends of the
+hub, under one leaf. The next whole run of the top needs smaller gate
+copies and leaf clusters; no trial of them has run yet.

@@ -100,8 +100,11 @@ TOP_CLOCK_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CLOCK_RC_LAYER   := M5
 TOP_CLOCK_OPTIONS    := -sink_clustering_size 16 -sink_clustering_max_diameter 40
 TOP_CLOCK_WIRE_MAX   := 150
-TOP_CLOCK_GATE_CELL  := ICGx2_ASAP7_75t_R
-TOP_CLOCK_GATE_SINKS := 16
+# Clock-gate copies of up to 16 registers on ICGx2 held nine in ten of run
+# 049r's clock pins over 60 ps at TT (run 052); the copies now take at most
+# 8 registers on the next drive.
+TOP_CLOCK_GATE_CELL  := ICGx3_ASAP7_75t_R
+TOP_CLOCK_GATE_SINKS := 8
 TOP_CLOCK_GATE_SPAN  := 30
 TOP_CLOCK_GATE_ENABLE_BUFFER := BUFx4_ASAP7_75t_L
 TOP_CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L

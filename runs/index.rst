@@ -985,6 +985,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - \-
      - 052
+   * - 053
+     - top
+     - synthesis to global route with the fence, clock-gate copies of 8
+       registers on ICGx3 and the descriptor broadcast's two-cycle paths
+     - -201.4 (scan outputs; -135.1 without)
+     - -14,369
+     - \-
+     - 0
+     - \-
+     - 5,981 hold buffers
+     - 053
 
 2. Figures
 ==========

@@ -118,6 +118,10 @@ clock_group_report $::env(STAGE_DIR)/clock_groups.rpt $late $early clk
 set_case_analysis 0 [get_ports scan_en]
 puts [format "functional setup at ss, scan_en low: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $::env(STAGE_DIR)/func_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(STAGE_DIR)/func_setup_paths.rpt
 unset_case_analysis [get_ports scan_en]
 
 write_guides $::env(STAGE_DIR)/route.guide

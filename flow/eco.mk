@@ -56,6 +56,13 @@ ECO_SLICE_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 
 # Threads of the whole route that ends the ECO
 ECO_SLICE_REROUTE_THREADS := 4
+# Last pass of that route (passes 0 to 7, the last the first on stubborn
+# tiles). The router keeps the clock nets' wires as fixed, since they have
+# no guides, and reads about 60 spacing violations on them that it cannot
+# mend: run 051c held 62 from its fifth pass into its seventh, and run
+# 051d ended at 59 (peak 35 GB in the seventh). Sign-off's routing check
+# judges the layout.
+ECO_SLICE_REROUTE_ITERATIONS := 7
 # Held nets with shapes this close to a violation of the last route are
 # routed again with the nets in violation
 ECO_SLICE_RELEASE_HALO_UM := 0.2
@@ -205,10 +212,11 @@ $(foreach round,repair mend mend2 mend3,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.od
 # is judged against every other (slice_reroute.tcl gives the reason).
 $(ECO_SLICE_BUILD)/reroute/inputs.sha: $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb eco-force
 	@$(STAMP) $@ $< flow/eco/slice_reroute.tcl \
-	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT) $(SLICE_ROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_REROUTE_THREADS)'
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT) $(ECO_SLICE_REROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_REROUTE_THREADS)'
 
 $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb: $(ECO_SLICE_BUILD)/reroute/inputs.sha
-	$(ECO_SLICE_ENV) THREADS=$(ECO_SLICE_REROUTE_THREADS) INPUT_DB=$(ECO_SLICE_BUILD)/mend3/tmu_slice.odb \
+	$(ECO_SLICE_ENV) THREADS=$(ECO_SLICE_REROUTE_THREADS) ROUTE_ITERATIONS=$(ECO_SLICE_REROUTE_ITERATIONS) \
+	  INPUT_DB=$(ECO_SLICE_BUILD)/mend3/tmu_slice.odb \
 	  $(OPENROAD) -log $(@D)/reroute.log flow/eco/slice_reroute.tcl
 	grep -c "^violation type" $(@D)/route_drc.rpt | sed 's|^|$(@D): router violations left |' || true
 

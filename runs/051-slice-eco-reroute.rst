@@ -105,3 +105,89 @@ wires off 33,276 nets and keeps those of 827 clock nets.
   nets are routed again; run 051 rerouted 24,230 nets.
 - Trial 051a's change to ``flow/common/window_route.py`` was not kept.
 - No sign-off run of any run 051 database was made.
+
+4. Runs 051c and 051d: the clock nets' wires kept
+=================================================
+
+Run 051c repeated run 051b alone on the machine and wrote the router's
+report after every pass (``-drc_report_iter_step 1``). It followed run
+051b's counts exactly (16379 1855 1252 155 64 62 62), and the report of
+the sixth pass names what is left::
+
+    61 violation type: Metal Spacing
+     1 violation type: Short
+    layers: M1 6, M2 50, M3 5, M4 1
+    srcs: net:clknet_0_clk net:VDD
+    srcs: net:VSS net:delaynet_35_clk
+    srcs: net:clknet_0_u_swap.row_clk net:VSS
+    srcs: net:clknet_0_u_queue.g_entry\[4\].entry_clk net:net7732   (M3, x 47.6 um)
+    srcs: net:u_store.odd_address\[1\] net:VSS                       (M3, x 47.3 um)
+
+Each of the 62 has a kept clock net or a supply on one side, except four
+signal nets beside a supply strap at x 47.3 um, where kept clock wires
+crowd the same tracks. A comparison of each clock net's wire encoding
+with the frozen slice's (a script run once, not kept in the flow) found
+822 of the 827 clock nets unchanged by the ECO's rounds, among them most
+of those named above, which passed sign-off's routing check in the frozen
+slice. The router keeps a net that has wires and no guides as fixed, and
+reads spacing violations on such wires that it cannot mend. A trial on
+run 051's routed database shows the same: with the wires of four nets
+taken off and every other net kept, the global router routed only those
+four (``Routed nets: 4``), and the detailed router's first pass over the
+whole slice counted 64 violations on wires that the same router had left
+with one. Run 051c's seventh pass (stubborn tiles) held 62 at 30% after
+about a quarter of an hour at 29 GB and was stopped.
+
+Run 051d ends the route after that first stubborn pass
+(``ECO_SLICE_REROUTE_ITERATIONS``, 7): 2 h 14 min on four threads, peak
+35 GB::
+
+    Number of violations per pass: 16379 1855 1252 155 64 62 62 59
+    59 violation type: Metal Spacing       (every one on a clock net or a supply)
+    slice_check.py: 490 instances added, 315 instances removed, ..., 26430 nets rerouted
+    slice_check.py: outline, pins, macros and kept frozen cells unchanged
+
+The stage's timing on the extracted result (``timing/summary.txt``)::
+
+    setup    ss   46.8
+    hold     ff   -0.9
+    hold     ss   9.0
+    electrical all  0
+
+The hold miss at FF is one scan link between two extractors,
+``g_extractor[0].u_extractor.row[33]/QN`` straight to
+``g_extractor[1].u_extractor.window[56]/SI`` (0.3 ps of wire, capture
+clock 41.2 ps after launch): the new route shortened the link, and no
+hold repair runs after the route. The fix, a delay buffer at that pin
+before the route as run 032e's ``ECO_FINAL_HOLD_PINS`` gave the frozen
+slice, would bring the changed instances to 806 against the goal of 809;
+it has not run.
+
+5. Sign-off of run 051d
+=======================
+
+The whole sign-off run of ``tmu_slice_eco`` on run 051d's final database,
+GDS and views (``-j 4``, 14 minutes, ``build/eco/slice/signoff``)::
+
+    FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.000874 ns (at least 0), g_extractor[0].u_extractor.row[33]/QN to
+             g_extractor[1].u_extractor.window[56]/SI; 1 of 12999 endpoints miss
+        fail hold/shift/FF: -0.000874 ns (the same link)
+    OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M3: 1 ...: VSS and net8328 at 47.333 111.240 um
+    PASS  frozen, goals (7 of 7: outline, pins, 805 changed instances against 809, ...),
+          lvs, drc, ir, power, electrical, clocks, equiv, gatesim, bench, coverage, mutants
+          and 14 more
+    figures: ... setup_slack_ns=0.046793 hold_slack_ns=-0.000874 power_mw=37.682 ...
+    SIGNOFF FAIL tmu_slice_eco (not signed off): 27 passed; failed: slack; open: routing
+
+Of run 050's 24 routing lines none is left, and none of the router's 59
+flags on kept clock wires appears: sign-off reads the same wires clean, as
+it did in the frozen slice. The one line left is a signal wire beside the
+supply strap at x 47.3 um, where run 051c's report had four. The run was
+made with ``--record``; its figures were not committed to
+``runs/signoff.csv``, since the run failed.
+
+Both misses need a change before the route and a route of the slice again
+(about 2 h 15 min on four threads, 35 GB): a delay buffer at
+``window[56]/SI``, and a fix for the wire at x 47.3 um, not yet found.

@@ -88,3 +88,9 @@ ps late at SS.
 No detailed route, ECO or sign-off of run 053 has run. The copy's input
 paths, the stream stage's control and the shadow registers' late clocks
 are read here first and have no fix yet.
+
+Run 053's placement stage wrote its own chain list over run 049r's
+(``build/top/place/chains.txt``), so the top's scan shift cannot run on
+run 049r's final netlist (nor on the ECO top's, which shares it) until
+run 053 reaches its own final netlist; the shift of run 045 stands as the
+last one of the top.

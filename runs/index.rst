@@ -963,6 +963,28 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 62 (seventh pass)
      - \-
      - 051
+   * - 051c
+     - slice
+     - as 051b alone, a report after every pass; stopped in its seventh
+       pass (stubborn tiles, 29 GB)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 62 (seventh pass)
+     - \-
+     - 051
+   * - 051d
+     - slice
+     - as 051c, ending after the first stubborn pass; whole sign-off run:
+       FAIL, 27 passed, slack (hold) and routing (1 line) left
+     - +46.8
+     - 0
+     - -0.9 (FF)
+     - 0
+     - 59 (router, all on kept clock wires); 1 in sign-off
+     - 805 changed instances
+     - 051
    * - 052
      - top
      - 049r's layout timed again with the descriptor broadcast's two-cycle

@@ -191,3 +191,40 @@ made with ``--record``; its figures were not committed to
 Both misses need a change before the route and a route of the slice again
 (about 2 h 15 min on four threads, 35 GB): a delay buffer at
 ``window[56]/SI``, and a fix for the wire at x 47.3 um, not yet found.
+
+6. The top with the ECO slice of run 051d
+=========================================
+
+Run 052e times the top's routed database of run 049r with all eight
+slices on run 051d's views (``make eco-top-gds eco-top-views``, then
+``signoff run signoff/tmu_eco.toml --only
+slack,clocks,electrical,frozen,goals,sdc,constrained,exceptions``, ``-j
+4``, 49 minutes, ``build/eco/top/signoff-052e``)::
+
+    PASS  frozen       2 of 2 items passed
+    FAIL  slack        setup -0.11004 ns at SS, dispatch_valid[1]/QN to req_line[8]/D;
+                       hold -0.041388 ns at FF, u_slice_1/beat_data[0] to ...response_data[0]/D
+    FAIL  clocks       slew/func/TT: 89.603 ps, col1_data_reg[48]/CLK; 189 of 16927 pins over
+    FAIL  electrical   41 slew pins at SS; port_buffers: 224 ports
+    PASS  exceptions, constrained, sdc
+    ERROR goals        sustained_rate_ratio: the bench did not run with --only
+
+Every figure equals the frozen top's (run 052 and run 049r): the misses
+are the top's own. The project's checks on the ECO netlists (flat timing
+with ``FLAT_SLICE_NETLIST`` and the SPEF of the ECO slice, ``FLAT_OUT=
+build/eco/flat``; the ECO slice's scan shift)::
+
+    flat timing, mode func, corner ss    setup_wns -110.0 ps  hold_wns -26.4 ps  top minus slice -45.3 ps
+    flat timing, mode func, corner ff    setup_wns  147.4 ps  hold_wns -23.6 ps  top minus slice -24.2 ps
+    flat timing, mode shift, corner ss   setup_wns  348.9 ps  hold_wns -10.8 ps  top minus slice -73.0 ps
+    flat timing, mode shift, corner ff   setup_wns  494.9 ps  hold_wns -23.6 ps  top minus slice -43.7 ps
+    SCAN chains 28, longest 222, limit 250
+    SCAN PASS 28 chains, 318 shift cycles
+    (the planted break of chain 0: SCAN FAIL 45 mismatches, as it must)
+
+The top's scan shift on the ECO netlists did not run: run 053's placement
+has replaced the chain list of run 049r's netlist (record 053). The level
+budgets on the ECO did not run, since the ECO top's IR check has not run.
+The hand-off (``make handoff``) was not run: with the top's and the ECO's
+upstream stages changed since their databases were built, it needs a long
+list of ``-o`` options or the rebuilt top.

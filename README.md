@@ -80,21 +80,40 @@ from the hub to the far slices), hold -26.4 ps at SS and -41.4 ps at FF
 setup -275.2 ps at SS, hold -23.6 ps at FF, the top's registers 44.0 ps
 before the slices' at SS (run 047: 123.4 ps).
 
+The descriptor broadcast (run 052, record 052): the copy for columns B and
+C stood at the hub's north end, 640 um from `u_slice_6`'s pin. The copies
+change only at a commit's copy step, when every slice is idle, and a
+request reaches a slice's field pipeline two cycles after it arrives, so
+the functional constraints give those paths two cycles; an assertion in
+the top's RTL checks the condition in every testbench run (Preshow-TMU
+Specification, section 3.3). Timed again with it, run 049r's layout reads
+setup -110.0 ps at SS in sign-off and in flat timing (from -145.6 and
+-275.2 ps), now the request banks' lane select. The floorplan now fences
+that copy under the notch (trial 052t: 240 um from the pin), and the
+top's clock-gate copies take at most 8 registers on ICGx3, since copies of
+8 to 16 registers held nine in ten of run 049r's clock pins over 60 ps at
+TT. Run 053 rebuilt the top with both to global route (21 minutes): no
+overflow, functional setup -201.4 ps at SS at the scan outputs, which
+sign-off's functional mode does not time, and -135.1 ps beyond them (the
+stream stage's control, the build port's write valids, the fenced copy's
+own inputs), 5,981 hold buffers. Its route, ECO and sign-off have not
+run; `build/top` holds run 053 up to its global route beside run 049r's
+routed databases.
+
 Open, each in `signoff/pending` with its figure from the latest run:
 
-- slack (run 049r: setup -145.6 ps at SS, hold -26.4 ps at SS and -41.4
-  ps at FF), electrical (run 049r: 41 slew pins at SS, worst 412.5 ps; 224
+- slack (run 052 on run 049r's layout: setup -110.0 ps at SS, hold -26.4
+  ps at SS and -41.4 ps at FF), electrical (run 049r: 41 slew pins at SS, worst 412.5 ps; 224
   ports with no buffer before their logic), clocks (run 049r: clock slew
   89.6 ps at TT at 189 pins; port skew now passes at 44.6 ps at SS against
   50 ps, from 175.1 ps in run 045), ir (run 049r: 2.09% on VDD and 2.24% on VSS against 2.0%, at
   the slices; 4.74% and 5.99% on the old grid), and routing (run 049r's router leaves one M3
   spacing violation; sign-off's routing check has not run on it). Sign-off's
   lvs check passes on run 049r (all 8 items, the pending row removed).
-- Flat timing of the routed ECO top of run 049r: setup -275.2 ps at SS
-  (run 047: -295.6 ps), the descriptor broadcast from the hub register
-  `desc_fields_bc` to slices 6 and 7 (780 ps of buffered wire to the
-  slice's pin, then 220 ps of the slice's own hold buffers at its `desc`
-  input); hold -26.4 ps at SS and -23.6 ps at FF; the top's registers 44.0
+- Flat timing of the routed ECO top of run 049r with the descriptor
+  broadcast's two-cycle paths (run 052): setup -110.0 ps at SS (TNS
+  -6,521.4 ps; run 049r without them: -275.2 ps at the broadcast); hold
+  -26.4 ps at SS and -23.6 ps at FF; the top's registers 44.0
   ps before the slices' at SS (run 047: 123.4 ps), 72.9 ps in shift mode.
   The level budgets (runs 045s and 045): the IR split fails on the top's
   drop; the power across levels passes.
@@ -118,15 +137,25 @@ Open, each in `signoff/pending` with its figure from the latest run:
   instances now allows 16 repair buffers beside the plan's 793 (809), with
   its reason in the specification. Giving the windows the held wiring as
   special nets (trial 051a) did not help, so the repaired placement is now
-  routed again whole; with the clock nets rerouted too (run 051) the tree
-  moved and hold fell to -16.2 ps at FF, and the route with the clock
-  nets' wires kept (run 051b) was stopped by the out-of-memory killer in
-  its seventh pass, so the ECO slice has no routed database that passes
-  yet. `tmu_eco` (the top with the ECO slice, `signoff/tmu_eco.toml`)
+  routed again whole, with the clock nets' wires kept as signed off (with
+  them rerouted, run 051, the tree moved and hold fell to -16.2 ps at FF).
+  The router keeps such wires fixed and counts about 60 spacing flags on
+  them that it cannot mend, so the route ends after its first
+  stubborn-tiles pass (run 051d, 2 h 14 min, 35 GB, 59 flags). The whole
+  sign-off run of `tmu_slice_eco` on run 051d fails with 27 checks
+  passed: none of the flags shows in its routing check, which leaves one
+  line (M3 spacing between VSS and a signal at 47.3, 111.2 um), and hold
+  misses by 0.9 ps at FF on one scan link that the new route shortened.
+  Both need a change before the route and a route of 2 h 15 min, not yet
+  made. `tmu_eco` (the top with the ECO slice, `signoff/tmu_eco.toml`)
   shares the top's settings; its frozen check against the frozen top's
-  netlist passes, with no cell of the top added, removed or resized; its
-  other checks have not run. The hand-off of both designs is built by
-  `make handoff` (not yet run).
+  netlist passes, with no cell of the top added, removed or resized.
+  Its timing on run 049r's routed top with the views of run 051d (run
+  052e, `--only`) equals the frozen top's: setup -110.0 ps at SS, hold
+  -41.4 ps at FF, clock slew 89.6 ps at TT, 41 slew pins; flat timing on
+  the ECO netlists reads the same, and the ECO slice's scan shift passes
+  (28 chains).
+  The hand-off of both designs is built by `make handoff` (not yet run).
 - `make signoff` from a clean checkout has not run whole: its stages take
   about sixteen hours one after another (the top's detailed route about
   two and a half, the routed ECO's full route 2 h 40 min, the top's
@@ -137,7 +166,7 @@ Open, each in `signoff/pending` with its figure from the latest run:
   resumes with `make signoff`, and the sign-off runs of the frozen design
   and of the ECO can run side by side under `make -j`.
 
-Weaknesses: the testbench turns the design's assertions off until the
+Weaknesses: `build/top` now holds run 053 up to its global route beside run 049r's routed databases, so `make` routes the top again before any target that reads the top's final files, and run 049r's chain list is gone, so the top's scan shift waits for run 053's final netlist. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
 first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
 reset) survives, since a core reset of the allowed length cannot show it
@@ -183,7 +212,9 @@ names for the trials 047a and 047b, and runs 049, 049r, 050 and 051 from
 the flow of the commits that last change their records
 (`runs/049-top-routed-eco.rst`, `runs/050-slice-eco-signoff.rst`,
 `runs/051-slice-eco-reroute.rst`), trial 051a from the change that its
-record names. Figures
+record names, and runs 052, 052t and 053 from the flow of the commits that
+last change their records (`runs/052-descriptor-broadcast.rst`,
+`runs/053-top-fence-and-gate-copies.rst`). Figures
 that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.
@@ -207,7 +238,7 @@ the top is timed through the slice's views.
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
 | Top detailed route | no violation | 1 violation (M3 spacing to VDD at 227.4, 76.4 um), 0 antenna | run 049r (open); runs 041, 044: one M6 short at a slice edge |
-| Top setup WNS at SS | >= 0 ps | -145.6 ps in sign-off (151 endpoints, the descriptor broadcast from the hub to slices 6 and 7); the scan ports' functional setup checks dropped (output setup +145.9 ps in run 050v) | run 049r (open); run 047p: -197.1 ps |
+| Top setup WNS at SS | >= 0 ps | -110.0 ps in sign-off (133 endpoints, the request banks' lane select), with the descriptor broadcast's two-cycle paths; the scan ports' functional setup checks dropped (output setup +145.9 ps in run 050v) | run 052 on run 049r's layout (open); run 049r: -145.6 ps; run 047p: -197.1 ps |
 | Top hold | >= 0 ps | -26.4 ps at SS, -41.4 ps at FF in sign-off (167 endpoints at FF, the slices' beat outputs into the response registers) | run 049r (open); run 047p: -18.3 ps at SS, -15.9 ps at FF |
 | Top port skew | <= 50 ps | 44.6 ps at SS, 37.5 ps at TT, 38.2 ps at FF (1,013 port registers) | run 049r; run 045: 175.1 ps |
 | Top clock slew at TT | <= 60 ps | 89.6 ps at `col1_data_reg[48]/CLK`, 189 of 16,927 clock pins over | run 049r (open) |
@@ -215,12 +246,14 @@ the top is timed through the slice's views.
 | Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
 | Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
-| Flat timing | >= 0 ps at SS and FF, both modes | setup -275.2 ps (func, SS), hold -23.6 ps (func and shift, FF); every loaded driver annotated (56 without a load, listed) | run 049r, `make flat-timing` (open) |
+| Flat timing | >= 0 ps at SS and FF, both modes | setup -110.0 ps (func, SS), hold -23.6 ps (func and shift, FF); every loaded driver annotated (56 without a load, listed) | run 052 (func) and run 049r (shift) on run 049r's layout, `make flat-timing` (open) |
 | Skew across levels | top and slice registers' mean within 30 ps | 44.0 ps at SS, 23.3 ps at FF (func); 72.9 ps at SS (shift), the top early | run 049r, `make flat-timing` (open) |
 | Top IR drop | <= 2.0% | 2.09% (VDD, at `u_slice_4`), 2.24% (VSS, at `u_slice_1`) in sign-off on the new grid; 4.74% and 5.99% on the old grid | run 049r (open); run 045 |
 | IR split | slice <= 0.5%, top <= 2.0%, sum <= 2.5% | 0.294%, 5.991%, 6.285% | runs 045s, 045, `make level-budgets` (open) |
 | Power across levels | top >= own cells + 8 slices | 333.0 mW >= 31.4 + 8 x 37.7 mW | runs 045s, 045, `make level-budgets` |
 | Top sign-off | SIGNOFF PASS | FAIL: 20 passed; open slack, electrical, clocks, ir, lvs, routing (run 045). Run 049r, `--only`: lvs and port skew pass; slack, electrical, clock slew and ir (2.24%) open; routing and the rest not run on it | runs 045, 049r (open) |
+| ECO slice sign-off | SIGNOFF PASS | FAIL: 27 passed; hold -0.9 ps at FF at one scan link, 1 routing line (M3 spacing to VSS); setup +46.8 ps at SS, 805 changed instances (goal 809), outline, pins and macros unchanged | run 051d (open) |
+| ECO top sign-off | SIGNOFF PASS | FAIL (`--only`): frozen passes (no cell of the top changed); slack, clocks and electrical as the frozen top's | run 052e (open) |
 
 ## Tools
 

@@ -21,12 +21,11 @@
       "+test=flush +seed=5",
       "+test=registers +seed=6",
       "+test=counters +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=fabric_reset +seed=9",
+      "+test=core_reset +seed=8 +then=reset_release",
+      "+test=fabric_reset +seed=9 +then=reset_cut",
       "+test=random +seed=10",
       "+test=random +seed=11 +ready=always",
-      "+test=slice +seed=12",
-      "+test=sign +seed=13"
+      "+test=slice +seed=12 +then=sign"
     ]
   },
   "spec": "doc/specification.rst",

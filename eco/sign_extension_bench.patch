@@ -14,7 +14,7 @@
  
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -2993,6 +2993,165 @@
+@@ -3220,6 +3220,165 @@
    endtask
  
    // ==========================================================================
@@ -180,11 +180,11 @@
    // Run
    // ==========================================================================
  
-@@ -3151,6 +3310,7 @@
-       "fabric_reset": test_fabric_reset();
-       "random":       test_random(ready != "always");
-       "slice":        test_slice();
-+      "sign":         test_sign();
-       default:        fail($sformatf("unknown test %s", test_name));
+@@ -3346,6 +3505,7 @@
+       "reset_cut":     test_reset_cut();
+       "random":        test_random(ready != "always");
+       "slice":         test_slice();
++      "sign":          test_sign();
+       default:         fail($sformatf("unknown test %s", name));
      endcase
-     finish_run();
+   endtask

@@ -19,6 +19,7 @@ module tmu_tb;
   localparam real HCLK_PHASE_NS     = 0.3;
   localparam int  POWER_UP_CYCLES   = 20;
   localparam int  RESET_ACTED       = 8;
+  localparam int  CORE_RUN_EDGE     = 13;  // clk edge after rst_n rises from which the core's logic runs
   localparam int  SETTLE_CYCLES     = 32;
   localparam int  LATENCY_ALLOWANCE = 24;  // read 5, extract and corner turn 5, flush and start 6, output 5, margin 3
   localparam int  START_TO_PORT     = 5;   // slice start to beat register 2, beat register to port 3
@@ -244,6 +245,8 @@ module tmu_tb;
   int                   visible_rows   [SLICES];
   int                   stream_switches;
   int                   pending_run;
+  int                   lane_held_cycle [LANES];
+  int                   stream_held_cycle;
   bit                   idle_check;
   batch_start_t         batch_starts [$];
   int                   first_beat_cycle;
@@ -284,6 +287,7 @@ module tmu_tb;
   bit            ahb_release;
   bit            fabric_assert;
   bit            fabric_release;
+  bit            data_phase_reset;
 
   // ==========================================================================
   // Clocks
@@ -1039,6 +1043,16 @@ module tmu_tb;
     settle_limit = 2 * START_TO_PORT + 2 * (extractors + 1);
     ready_slices = 0;
     waiting      = '0;
+
+    // While a stream is held, a held lane can keep its earlier matches at
+    // dispatch behind matches for slices that wait for that stream, so
+    // their age counts from the last cycle in which the lane was held.
+    if (col_valid[0] && !col_ready[0] || col_valid[1] && !col_ready[1])
+      stream_held_cycle = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_valid[lane] && !lane_ready[lane] && cycle - stream_held_cycle <= SETTLE_CYCLES)
+        lane_held_cycle[lane] = cycle;
+
     if (idle_check && core_low == 0 && extractors > 0) begin
       for (int s = 0; s < SLICES; s++) begin
         old_rows = 0;
@@ -1046,6 +1060,8 @@ module tmu_tb;
           queue_index = s * LANES + lane;
           for (int i = 0; i < order_accept[queue_index].size(); i++) begin
             if (order_accept[queue_index][i] > cycle - SETTLE_CYCLES)
+              break;
+            if (order_accept[queue_index][i] <= lane_held_cycle[lane] && lane_held_cycle[lane] > cycle - SETTLE_CYCLES)
               break;
             old_rows++;
           end
@@ -1082,9 +1098,12 @@ module tmu_tb;
                        n, horizon, other, settle_limit));
         continue;
       end
+      // A slice whose batch left this stream in the last cycle waits one
+      // cycle before its next batch on the same stream.
       free = '0;
       for (int s = 0; s < SLICES; s++)
         free[s] = waiting[s] && done_cycle[other][s] < cycle - settle_limit
+               && done_cycle[n][s] != cycle - 1
                && !(in_batch[other] && batch_slice[other] == s)
                && !(in_batch[n] && batch_slice[n] == s);
       if (free != '0 && (suspect_cycle[n].size() == 0 || suspect_slices[n][$] != free)) begin
@@ -1359,7 +1378,8 @@ module tmu_tb;
                      transfer.write ? "write" : "read", transfer.address, transfer.size));
     if (!error && !transfer.write && transfer.check_data && transfer.rdata !== transfer.expect_data)
       fail($sformatf("AHB read at %h returned %h, expected %h", transfer.address, transfer.rdata, transfer.expect_data));
-    if (!error && transfer.write)
+    // A write whose data phase ends with hresetn low has no effect.
+    if (!error && transfer.write && !data_phase_reset)
       ahb_write_effect(transfer);
     ahb_transfers[index] = transfer;
   endfunction
@@ -1407,7 +1427,8 @@ module tmu_tb;
         break;
 
       @(posedge hclk);
-      bus_ready = ahb_hreadyout && !hready_hold;
+      bus_ready        = ahb_hreadyout && !hready_hold;
+      data_phase_reset = !hresetn;
 
       // Data phase
       if (data_index >= 0) begin
@@ -1758,7 +1779,7 @@ module tmu_tb;
     wait_status_clear(32'h2, what);
     high  = stall_count;
     limit = slice_limit;
-    slack = (core_resets > 0) ? RESET_ACTED : 0;
+    slack = (core_resets > 0) ? CORE_RUN_EDGE : 0;
     for (int k = 0; k < PORT_STALLS; k++)
       low[k] = (low[k] > slack) ? low[k] - slack : 0;
     for (int k = 0; k < COUNTERS; k++) begin
@@ -2810,6 +2831,212 @@ module tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: resets of both domains close together
+  // ==========================================================================
+
+  // Sends two matches to every slice and lets every row out. The scoreboard
+  // judges each row's engine ID and fields against the committed set.
+  task automatic matches_to_every_slice(string what);
+    @(negedge clk);
+    for (int k = 0; k < 2 * SLICES; k++)
+      push_slice_match(k % LANES, k / LANES);
+    wait_quiet(DRAIN_LIMIT, what);
+  endtask
+
+  // Holds a build line offered through a core reset. Stall counter 2 counts
+  // it from the edge at which the core's logic runs again, and the bench
+  // from the first edge after rst_n rises, so the difference gives that edge.
+  task automatic measure_core_run(output int run_edge);
+    logic [31:0] value;
+    stop_traffic();
+    wait_quiet(DRAIN_LIMIT, "before the core-run measurement");
+    assert_core_reset();
+    wait_core(RESET_ACTED);
+    void'(push_build({SLICE_BITS'(0), region_line(0)}));
+    wait_core(6);
+    release_core_reset();
+    wait_core_ready(READY_LIMIT, "core-run measurement");
+    wait_status_clear(STATUS_ANY, "core-run measurement");
+    wait_accepted(READY_LIMIT, "core-run measurement");
+    ahb_write(ADDR_CONTROL, CONTROL_SNAPSHOT);
+    wait_status_clear(32'h2, "core-run measurement snapshot");
+    ahb_read(12'(count_address(2)), value);
+    run_edge = int'(stall_count[2]) - int'(value) + 1;
+    for (int k = 0; k < COUNTERS; k++) begin
+      ahb_read(12'(count_address(k)), value);
+      last_snapshot[k] = value;
+    end
+    counters_kept = 1;
+    $display("run %s: the core's logic runs from clk edge %0d after rst_n rises", test_name, run_edge);
+  endtask
+
+  // Preshow-TMU Interface, sections 6.2 and 7.3: the committed set and the
+  // snapshot registers survive a reset of either domain alone.
+  task automatic test_reset_release();
+    descriptor_set_t set;
+    int              run_edge;
+    realtime         release_time;
+    realtime         edge_time;
+    realtime         fall_time;
+    realtime         offset;
+    logic [31:0]     values [COUNTERS];
+
+    subset_region = 1;
+    fill_store();
+    set        = random_set(FLUSH_DEFAULT);
+    set.engine = ENGINE_BITS'(9);
+    program_and_commit(set, "engine 9 set");
+    matches_to_every_slice("engine 9 set");
+    measure_core_run(run_edge);
+
+    // A fabric reset that begins one to two and a half clk cycles after the
+    // core's logic runs again keeps the committed set.
+    for (int i = 0; i < 26; i++) begin
+      offset = 1.0 + 0.125 * (i % 13);
+      assert_core_reset();
+      wait_core(12 + i / 13);
+      release_core_reset();
+      release_time = $realtime;
+      edge_time    = release_time + (clk_half_ns - 0.3 * clk_half_ns) + 2.0 * clk_half_ns * (run_edge - 1);
+      fall_time    = edge_time + offset;
+      #(fall_time - $realtime);
+      hresetn = 1'b0;
+      staging = reset_set();
+      wait_fabric(8);
+      release_fabric_reset();
+      wait_core_ready(READY_LIMIT, "fabric reset after the core's release");
+      wait_status_clear(STATUS_ANY, "fabric reset after the core's release");
+      matches_to_every_slice($sformatf("fabric reset %.3f ns after the core runs", offset));
+      check_snapshot_held($sformatf("fabric reset %.3f ns after the core runs", offset));
+    end
+
+    // A core reset that takes effect just after the fabric leaves reset
+    // keeps the snapshot registers. rst_n takes effect at the fourth clk
+    // edge after it falls.
+    program_and_commit(random_set(FLUSH_DEFAULT), "set before the fabric releases");
+    traffic_for(200);
+    stop_traffic();
+    for (int k = 0; k < 2; k++) begin
+      set_ready(READY_LOW, READY_HIGH);
+      lane_rate = 60;
+      wait_core(80);
+      stop_traffic();
+      snapshot_check(0, "snapshot before the fabric releases", values);
+      set_ready(READY_HIGH, READY_HIGH);
+      wait_quiet(DRAIN_LIMIT, "snapshot before the fabric releases");
+      for (int i = 0; i < 12; i++) begin
+        offset = 0.25 * i + 1.0 * k;
+        // hresetn rises at the third hclk edge after this one; the core's
+        // reset takes effect at the fourth clk edge after rst_n falls.
+        assert_fabric_reset();
+        wait_fabric(8);
+        @(posedge hclk);
+        edge_time = $realtime + 3 * 2.0 * HCLK_HALF_NS;
+        fall_time = edge_time + offset - 3.0 * 2.0 * clk_half_ns - 0.1;
+        fork
+          begin
+            #(fall_time - $realtime);
+            rst_n = 1'b0;
+          end
+          begin
+            repeat (2) @(posedge hclk);
+            #(0.1);
+            release_fabric_reset();
+          end
+        join
+        wait_core(12);
+        release_core_reset();
+        wait_core_ready(READY_LIMIT, "core reset after the fabric's release");
+        wait_status_clear(STATUS_ANY, "core reset after the fabric's release");
+        check_snapshot_held($sformatf("core reset %.3f ns after the fabric's release", offset));
+      end
+    end
+
+    if (run_edge != CORE_RUN_EDGE)
+      fail($sformatf("the core's logic runs from clk edge %0d after rst_n rises, expected %0d", run_edge, CORE_RUN_EDGE));
+  endtask
+
+  // Preshow-TMU Interface, section 7.2: a COMMIT write whose data phase a
+  // fabric reset cuts has no effect, and a snapshot that the fabric has seen
+  // done is kept through a core reset.
+  task automatic test_reset_cut();
+    descriptor_set_t set_a;
+    descriptor_set_t set_b;
+    realtime         offset;
+    logic [31:0]     status;
+    logic [31:0]     value;
+    logic [31:0]     kept;
+
+    subset_region = 1;
+    fill_store();
+
+    for (int i = 0; i < 12; i++) begin
+      set_a        = random_set(FLUSH_DEFAULT);
+      set_a.engine = ENGINE_BITS'(3);
+      set_b        = random_set(FLUSH_DEFAULT);
+      set_b.engine = ENGINE_BITS'(1);
+      program_and_commit(set_a, "set A");
+      program_staging(set_b);
+      offset = 0.2 + 0.145 * i;
+      fork
+        ahb_write(ADDR_CONTROL, CONTROL_COMMIT);
+        begin
+          // The address phase of the CONTROL write ends at this edge.
+          do
+            @(posedge hclk);
+          while (!(ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == ADDR_CONTROL));
+          #(offset);
+          hresetn = 1'b0;
+          staging = reset_set();
+        end
+      join
+      wait_fabric(8);
+      release_fabric_reset();
+      wait_status_clear(STATUS_ANY, $sformatf("COMMIT cut %.3f ns into its data phase", offset));
+      matches_to_every_slice($sformatf("after a COMMIT cut %.3f ns into its data phase", offset));
+      core_reset_pulse(between(8, 20), $sformatf("core reset after a COMMIT cut %.3f ns into its data phase", offset));
+      matches_to_every_slice($sformatf("core reset after a COMMIT cut %.3f ns into its data phase", offset));
+    end
+
+    // A core reset that takes effect while the fabric closes a snapshot
+    // handshake. If the fabric shows the handshake closed during the
+    // reset, the snapshot taken before it is kept.
+    for (int i = 0; i < 28; i++) begin
+      offset = 0.5 * i;
+      set_ready(READY_LOW, READY_HIGH);
+      lane_rate = 60;
+      wait_core(120);
+      fork
+        ahb_write(ADDR_CONTROL, CONTROL_SNAPSHOT);
+        begin
+          do
+            @(posedge hclk);
+          while (!(ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite && ahb_haddr == ADDR_CONTROL));
+          #(offset);
+          rst_n = 1'b0;
+        end
+      join
+      wait_fabric(12);
+      read_status(status);
+      stop_traffic();
+      set_ready(READY_HIGH, READY_HIGH);
+      wait_core(12);
+      release_core_reset();
+      wait_core_ready(READY_LIMIT, "snapshot across a core reset");
+      wait_status_clear(STATUS_ANY, "snapshot across a core reset");
+      ahb_read(12'(count_address(3)), value);
+      if (!status[SNAPSHOT_BUSY] && value < 40)
+        fail($sformatf("core reset %.3f ns into a snapshot's data phase: COUNT3 reads %0d after the fabric closed the handshake",
+                       offset, value));
+      for (int k = 0; k < COUNTERS; k++) begin
+        ahb_read(12'(count_address(k)), kept);
+        last_snapshot[k] = kept;
+      end
+      wait_quiet(DRAIN_LIMIT, "snapshot across a core reset");
+    end
+  endtask
+
+  // ==========================================================================
   // Test: everything at random
   // ==========================================================================
 
@@ -3020,6 +3247,9 @@ module tmu_tb;
     pick_attempts     = 16;
     idle_check        = 1;
     pending_run       = 0;
+    stream_held_cycle = -1000;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_held_cycle[lane] = -1000;
     first_beat_cycle  = -1;
     measuring         = 0;
     measured_rows     = 0;
@@ -3047,6 +3277,7 @@ module tmu_tb;
     ahb_release       = 0;
     fabric_assert     = 0;
     fabric_release    = 0;
+    data_phase_reset  = 0;
     staging           = reset_set();
     sets.delete();
     epoch_first.delete();
@@ -3099,8 +3330,29 @@ module tmu_tb;
     clear_slice_limits();
   endfunction
 
+  // A run can chain a second test (+then=NAME) on the same design.
+  task automatic run_test(string name, string ready);
+    case (name)
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "burst":         test_burst();
+      "corners":       test_corners();
+      "flush":         test_flush();
+      "registers":     test_registers();
+      "counters":      test_counters();
+      "core_reset":    test_core_reset();
+      "fabric_reset":  test_fabric_reset();
+      "reset_release": test_reset_release();
+      "reset_cut":     test_reset_cut();
+      "random":        test_random(ready != "always");
+      "slice":         test_slice();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     string ready;
+    string then_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3139,20 +3391,11 @@ module tmu_tb;
 
     $display("run %s seed %0d", test_name, seed);
     power_up();
-    case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "burst":        test_burst();
-      "corners":      test_corners();
-      "flush":        test_flush();
-      "registers":    test_registers();
-      "counters":     test_counters();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "random":       test_random(ready != "always");
-      "slice":        test_slice();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name, ready);
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("run %s then %s", test_name, then_name);
+      run_test(then_name, ready);
+    end
     finish_run();
   end
 

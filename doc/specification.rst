@@ -323,8 +323,12 @@ registers are not. The synchronizer flops of the handshakes have no reset.
 reset synchronizer ``tmu_reset_sync`` passes both edges through two flops,
 and pipeline registers of equal depth then distribute the reset to the hub,
 the south strip and the ``rst_n`` port of every slice, with a last stage of
-its own for each of these destinations. ``clk`` must run
-while ``rst_n`` is low.
+its own for each of these destinations. A further last stage drives the
+core-reset indicator that the fabric reads (section 3.3). Every stage
+enters reset in the same cycle. The indicator leaves reset first, and the
+hub, the south strip and the slices follow together 8 cycles later, so the
+core's logic runs again from the 13th ``clk`` edge after ``rst_n`` rises.
+``clk`` must run while ``rst_n`` is low.
 
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires of
 the system. It is used directly, without a synchronizer, and is timed like
@@ -353,8 +357,8 @@ are held three times, as the following table shows.
      - By ``hresetn``
    * - Committed set
      - ``hclk``
-     - From the staging registers, on a COMMIT write while the commit
-       handshake is idle
+     - From the staging registers, on a COMMIT write whose data phase ends
+       with ``hresetn`` high while the commit handshake is idle
      - Only while ``hresetn`` is low and the synchronized core-reset
        indicator shows the core in reset
    * - Shadow registers
@@ -365,10 +369,18 @@ are held three times, as the following table shows.
 
 A COMMIT write while the handshake is busy gets an ERROR response and
 changes nothing, so the committed set never changes while the core may copy
-it. Because its reset needs both domains in reset, the committed set
-survives a reset of either domain alone. The core-reset indicator is driven
-by the reset that the core's control registers see, so the fabric never
-sees the core in reset while the core can still copy.
+it. The committed set keeps its value through a fabric reset, so its load
+is qualified by ``hresetn`` as well: a COMMIT write whose data phase ends
+with ``hresetn`` low loads nothing, just as the reset closes its handshake.
+
+Because its reset needs both domains in reset, the committed set survives
+a reset of either domain alone. The core-reset indicator enters reset in
+the same cycle as the core's control registers, so the fabric never sees
+the core in reset while the core can still copy. It leaves reset 8 ``clk``
+cycles (8 ns) before them, and the fabric's two-flop copy shows the release
+within three ``hclk`` cycles (6 ns), so the fabric never sees the core in
+reset once the core's logic runs again. A fabric reset that begins after
+the core's logic runs therefore keeps the committed set.
 
 The shadow registers feed ``desc_fields`` of every slice, from one copy for
 column A and one for columns B and C (section 6.7), and the engine ID of
@@ -418,9 +430,12 @@ reset can be taken for a new commit. A commit runs as follows.
 7. The handshake is idle once the fabric sees the acknowledge fall.
 
 A fabric reset during an open commit lowers ``commit_request``. A core that
-has seen the request completes the drain and the copy, and a core that has
-not seen it never starts. The committed set is kept through the fabric
-reset, so the commit is applied whole or not at all.
+has seen the request completes the drain and the copy. The request is high
+for at least one ``hclk`` cycle, which spans two ``clk`` edges, so the core
+sees every request that a completed COMMIT write raised. The committed set
+is kept through the fabric reset, so such a commit is applied whole. A
+COMMIT write whose data phase the reset cuts neither loads the committed
+set nor raises the request, and has no effect.
 
 3.5 Reload
 ----------
@@ -430,6 +445,9 @@ fabric through a synchronizer and shows as STATUS.RELOAD. The core keeps
 ``hash0_ready``, ``hash1_ready`` and ``build_ready`` low until the reload is
 done. Once it is out of reset and the handshake is idle, the fabric serves
 the reload as a commit that does not load the committed set from staging.
+The core acts on the request only once its logic runs, so a request that
+the fabric raises while the core-reset indicator leads the logic out of
+reset waits for it.
 ``reload_request`` falls at the copy step, and ready rises when the core's
 side of the handshake is idle again.
 
@@ -459,11 +477,16 @@ SNAPSHOT_BUSY or CORE_RESET is high gets an ERROR response.
 
 A core reset clears the stall counters and keeps the snapshot registers,
 which are cleared only while both domains are in reset together
-(Preshow-TMU Interface, section 6.2). The fabric sees CORE_RESET up to four
-``hclk`` cycles after the core enters reset, and a ``COUNTk`` read within
-that window returns the snapshot taken before the reset. The crossing check
-does not judge this case, and software reads the counters only while the
-core runs.
+(Preshow-TMU Interface, section 7.3). The snapshot registers keep their
+value through a core reset, so a copy is qualified by the core's reset and
+waits until the logic runs. They clear while the core-reset indicator is
+low and the core's synchronized copy of ``hresetn`` shows the fabric in
+reset. That copy shows ``hresetn`` as it was up to three ``clk`` edges
+earlier, so the clear also needs the indicator low for the last three
+edges: the fabric was then in reset while the core was. The fabric sees
+CORE_RESET up to four ``hclk`` cycles after the core enters reset, and a
+``COUNTk`` read within that window returns the snapshot taken before the
+reset. The crossing check does not judge this case.
 
 3.7 Crossing list
 -----------------
@@ -1246,6 +1269,15 @@ The top's RTL has since gained one assertion and no logic: the two-cycle
 paths of the descriptor broadcast (section 3.3), taken for the setup miss
 of run 049r at the far slices, are checked in the top, since the sign-off
 command keeps the testbench from reaching inside the design.
+
+The top's reset and crossing logic then changed for the failing testbench
+runs ``reset_release`` and ``reset_cut``: the core-reset indicator leaves
+reset 8 cycles before the core's logic (section 3.2), the committed set's
+load is qualified by ``hresetn`` (section 3.3), and the snapshot registers'
+copy by the core's reset and their clear by three edges of the indicator
+(section 3.6). The core's logic now runs again from the 13th ``clk`` edge
+after ``rst_n`` rises, eight edges later than before. The slice's RTL was
+not changed.
 
 The slice's outline is fixed from its area at freeze, measured on the
 synthesized netlist of that commit as the floorplan stage reads it. The

@@ -71,6 +71,7 @@ module tmu
   // ==========================================================================
 
   // Resets
+  logic                                   indicator_rst_n;
   logic                                   hub_rst_n;
   logic                                   south_rst_n;
   logic [SLICES-1:0]                      slice_rst_n;
@@ -152,10 +153,11 @@ module tmu
 
   tmu_reset_distribution u_reset (
     .clk         (clk),
-    .rst_n_async (rst_n),
-    .hub_rst_n   (hub_rst_n),
-    .south_rst_n (south_rst_n),
-    .slice_rst_n (slice_rst_n)
+    .rst_n_async     (rst_n),
+    .indicator_rst_n (indicator_rst_n),
+    .hub_rst_n       (hub_rst_n),
+    .south_rst_n     (south_rst_n),
+    .slice_rst_n     (slice_rst_n)
   );
 
   // ==========================================================================
@@ -605,6 +607,7 @@ module tmu
   tmu_stall_counters u_counters (
     .clk                  (clk),
     .rst_n                (south_rst_n),
+    .indicator_rst_n      (indicator_rst_n),
     .hresetn              (hresetn),
     .scan_en              (scan_en),
     .lane_stall           (lane_stall),
@@ -644,7 +647,7 @@ module tmu
     .snapshot_request     (snapshot_request),
     .snapshot_acknowledge (snapshot_acknowledge),
     .snapshot             (snapshot),
-    .core_rst_n           (south_rst_n)
+    .core_rst_n           (indicator_rst_n)
   );
 
 endmodule

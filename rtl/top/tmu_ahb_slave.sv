@@ -261,7 +261,10 @@ module tmu_ahb_slave
   // A reload is not served while a CONTROL write is in its address phase,
   // so that its data phase still finds the handshake idle.
   assign commit_idle     = !commit_request && !commit_acknowledge_seen;
-  assign commit_write    = pending_control && ahb_hwdata[CONTROL_COMMIT] && commit_idle;
+  // A COMMIT write whose data phase ends with hresetn low has no effect: the
+  // committed set keeps its value through a fabric reset, so its load is
+  // qualified by the reset that closes the handshake.
+  assign commit_write    = pending_control && ahb_hwdata[CONTROL_COMMIT] && commit_idle && hresetn;
   assign control_claim   = address_phase && ahb_hwrite && hit_control;
   assign commit_start    = commit_write || (commit_idle && reload_seen && !control_claim);
   assign committed_reset = !hresetn && core_in_reset;

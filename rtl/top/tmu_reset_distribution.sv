@@ -9,13 +9,23 @@ module tmu_reset_distribution
   input  logic              clk,
   input  logic              rst_n_async,
 
+  output logic              indicator_rst_n,
   output logic              hub_rst_n,
   output logic              south_rst_n,
   output logic [SLICES-1:0] slice_rst_n
 );
 
+  // The fabric's two-flop copy of the indicator shows a release within
+  // three hclk cycles (6 ns), so the logic leaves reset RELEASE_LEAD clk
+  // cycles (8 ns) after the indicator.
+  localparam int RELEASE_LEAD = 8;
+  localparam int LEAD_BITS    = $clog2(RELEASE_LEAD);
+
   logic                         synchronized;
   logic                         root;
+  logic [LEAD_BITS-1:0]         lead_count;
+  logic                         released;
+  (* keep *) logic              indicator_stage;
   (* keep *) logic              hub_stage;
   (* keep *) logic              south_stage;
   (* keep *) logic [SLICES-1:0] slice_stage;
@@ -26,31 +36,50 @@ module tmu_reset_distribution
     .rst_n       (synchronized)
   );
 
-  // Every destination sits two stages behind the synchronizer, so the hub,
-  // the south strip and all slices leave reset in the same cycle. The last
-  // stage is kept apart for each destination to be placed near it. Each
-  // stage has a process of its own with keep, since synthesis merges the
-  // bits of one register that share their input.
+  // Every destination sits two stages behind the synchronizer, so the
+  // indicator, the hub, the south strip and all slices enter reset in the
+  // same cycle. The hub, the south strip and the slices also leave reset
+  // together, RELEASE_LEAD cycles after the indicator that the fabric reads
+  // as the core's reset. The fabric therefore never sees the core in reset
+  // once the core's logic runs. The last stage is kept apart for each
+  // destination to be placed near it. Each stage has a process of its own
+  // with keep, since synthesis merges the bits of one register that share
+  // their input.
   always_ff @(posedge clk) begin
     root <= synchronized;
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    hub_stage <= root;
+  always_ff @(posedge clk) begin
+    if (!root) begin
+      lead_count <= '0;
+      released   <= 1'b0;
+    end else if (!released) begin
+      lead_count <= lead_count + 1'b1;
+      released   <= lead_count == LEAD_BITS'(RELEASE_LEAD - 1);
+    end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    south_stage <= root;
+    indicator_stage <= root;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    hub_stage <= root && released;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    south_stage <= root && released;
   end
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     (* keep *) always_ff @(posedge clk) begin
-      slice_stage[k] <= root;
+      slice_stage[k] <= root && released;
     end
   end
 
-  assign hub_rst_n   = hub_stage;
-  assign south_rst_n = south_stage;
-  assign slice_rst_n = slice_stage;
+  assign indicator_rst_n = indicator_stage;
+  assign hub_rst_n       = hub_stage;
+  assign south_rst_n     = south_stage;
+  assign slice_rst_n     = slice_stage;
 
 endmodule

@@ -8,6 +8,7 @@ module tmu_stall_counters
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      indicator_rst_n,
   input  logic                      hresetn,
   input  logic                      scan_en,
 
@@ -116,7 +117,9 @@ module tmu_stall_counters
     .q   (request_seen)
   );
 
-  assign capture = request_seen && !snapshot_acknowledge;
+  // The snapshot registers keep their value through a core reset, so a
+  // capture is qualified by the reset.
+  assign capture = request_seen && !snapshot_acknowledge && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,9 +134,15 @@ module tmu_stall_counters
   // Snapshot registers
   // The fabric may read the snapshot up to a few hclk cycles into a core
   // reset before it sees that reset, so a core reset alone keeps the
-  // snapshot. It is cleared only while both domains are in reset.
-  logic fabric_in_reset;
-  logic clear;
+  // snapshot. It is cleared only while both domains are in reset. The
+  // synchronized fabric reset shows hresetn as it was up to three clk edges
+  // earlier, so it clears only once the core-reset indicator has been low
+  // for three edges: the fabric was then in reset while the core was. The
+  // indicator leaves reset before the core's logic, so the clear ends before
+  // the fabric can see the core out of reset.
+  logic       fabric_in_reset;
+  logic [1:0] indicator_history;
+  logic       clear;
 
   tmu_sync u_fabric_reset_sync (
     .clk (clk),
@@ -141,7 +150,11 @@ module tmu_stall_counters
     .q   (fabric_in_reset)
   );
 
-  assign clear = !rst_n && fabric_in_reset;
+  always_ff @(posedge clk) begin
+    indicator_history <= {indicator_history[0], !indicator_rst_n};
+  end
+
+  assign clear = !indicator_rst_n && &indicator_history && fabric_in_reset;
 
   tmu_clock_gate u_snapshot_gate (
     .clk         (clk),

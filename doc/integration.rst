@@ -44,7 +44,8 @@ follows.
 - At power-up, ``rst_n`` and ``hresetn`` must be low together for at least
   8 cycles of the slower clock (16 ns of ``hclk``), with both clocks
   running. Only a reset of both domains together returns the committed
-  register set to its reset values.
+  register set and the snapshot registers to their reset values
+  (Preshow-TMU Interface, section 7.3).
 - ``rst_n`` may be asserted and released asynchronously. It must stay low
   for at least 8 ``clk`` cycles while ``clk`` runs.
 - ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
@@ -60,8 +61,8 @@ follows.
 
 The block is built against the port budgets given in the following table.
 Each delay is the time outside the block, counted from the mean clock
-arrival at the block's port registers, and the last column is what remains
-inside the block after the setup uncertainty.
+arrival at all of the block's registers (macros aside), and the last column
+is what remains inside the block after the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +90,7 @@ inside the block after the setup uncertainty.
 
 Every input is constrained as driven by a ``BUFx4_ASAP7_75t_R`` cell and
 every output as loaded with 4 fF. Every output is driven from a register.
-The block's clock latency to its port registers (its Liberty views give it)
+The block's clock latency to its registers (its Liberty views give it)
 must be balanced by the chip's clock tree, so that the neighbours' registers
 see the edge at the time the budgets assume. ``rst_n`` is asynchronous and
 has no budget. The scan ports are timed in shift mode only.
@@ -137,7 +138,7 @@ a commit, as follows.
    then in force.
 
 During a commit the lanes stall (``hash0_ready`` and ``hash1_ready`` low)
-while the core delivers every accepted row with the old set. The build port
+while the core extracts every accepted row with the old set. The build port
 keeps working. The staging registers may be written again as soon as the
 COMMIT write has completed, because the commit uses the set taken at that
 write.
@@ -153,9 +154,9 @@ The eight stall counters are read through a snapshot, as follows.
 
 A SNAPSHOT write or a counter read gets an ERROR response while
 SNAPSHOT_BUSY or CORE_RESET is high. The counters are 32 bits wide, wrap,
-and are cleared by a core reset. Counters are read only while the core
-runs, because a read in the first four ``hclk`` cycles of a core reset can
-return a mix of old and cleared bits.
+and are cleared by a core reset. A core reset alone keeps the snapshot
+registers, so a counter read made before CORE_RESET shows returns the
+snapshot taken before the reset.
 
 6. Scan
 =======
@@ -266,11 +267,16 @@ the ECO slice's views. The views are listed in the following table.
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes, kept in the
        repository under ``constraints/``. The slice's functional SDC
-       sources ``tmu_slice_ports.sdc`` from its own folder
+       sources ``tmu_slice_ports.sdc`` from its own folder. The port SDCs
+       of both levels source the sign-off command's installed helper
+       (``/opt/signoff/sdc.tcl``) for the mean clock arrival. A session
+       that times the routed block must set ``clock_tree_built`` to 1
+       before it reads the SDC, or the clocks stay ideal
    * - Port budgets
      - ``tmu_slice_ports.sdc``: the slice's input and output delays, its
-       drivers and loads, counted from the mean clock arrival of its
-       registers (section 3)
+       drivers and loads, counted from the mean clock arrival at all of its
+       registers (macros aside), which the helper ``sdc.tcl`` measures
+       (section 3)
    * - ECO change list
      - ``eco/tmu_slice/changes.txt``: the instances and nets that the
        sign-extension ECO added, removed, reconnected or routed again in

@@ -59,7 +59,7 @@ The block has two clocks and one reset for each. The table lists them.
 
 Both clocks must run while their reset is low. Each reset must be held low
 for at least 8 cycles of its own clock. At power-up both resets are low
-together for at least 8 cycles of the slower clock.
+together for at least 8 cycles of the slower clock (section 7.3).
 
 2.2 Hash unit lanes
 -------------------
@@ -145,6 +145,9 @@ The two streams are identical, with prefixes ``col0_`` and ``col1_``.
      - out
      - 273
      - Beat, in the format of section 4.
+
+While one stream is held, the other can stop too, once the lanes hold
+matches for slices whose batches wait for the held stream.
 
 2.5 AHB-Lite slave
 ------------------
@@ -338,7 +341,9 @@ row 0 being the first row read. A batch is sent whole on one stream as F
 column beats, for columns 0 to F-1 in order, followed by one row-ID beat.
 The F+1 beats of a batch are consecutive on the stream. While ``colN_ready``
 stays high, there is no idle cycle between the beats of a batch, nor between
-batches while any slice has a batch ready to send.
+batches while a slice other than the one that has just sent has a batch
+ready to send. Two batches of one slice in a row on one stream have one idle
+cycle between them when the second is already waiting.
 
 4.2 Beat format
 ---------------
@@ -382,9 +387,14 @@ registers when the beat passes the slice's response register.
 
 A slice sends a partial batch when nothing is queued or in flight for it and
 the flush condition holds. The flush condition is that neither lane has
-transferred a match for FLUSH cycles (register ``FLUSH``, 16 after reset),
-and it also holds throughout the drain of a commit. Every accepted match is
-therefore delivered without waiting for a later match or for software.
+transferred a match for FLUSH cycles (register ``FLUSH``, 16 after reset)
+and no accepted match is still on its way to its slice, and it also holds
+throughout the drain of a commit. Every accepted match is therefore
+delivered without waiting for a later match or for software.
+
+The slices act on the flush condition 3 cycles after it forms. A match
+accepted in those cycles is not added to the partial batch that its slice
+then closes, and it can leave in a partial batch of its own.
 
 4.4 Order
 ---------
@@ -488,16 +498,18 @@ The status bits are defined below.
        High during a core reset.
    * - 3
      - CORE_RESET
-     - The core is in reset.
+     - The core is in reset, as the fabric sees it (section 7.1).
 
 The fabric sees core state through synchronizers, so each bit may lag the
-core by up to four ``hclk`` cycles.
+core by up to four ``hclk`` cycles. The fall of CORE_RESET is the exception,
+because it comes before the core's logic runs again (section 7.1).
 
 5.4 Stall counters
 ------------------
 
 The core keeps eight 32-bit counters, which wrap and are cleared by a core
-reset. Each counts core cycles, or slice-cycles where the table says so.
+reset. Each counts core cycles, or slice-cycles or lane-cycles where the
+table says so.
 
 .. list-table::
    :header-rows: 1
@@ -515,8 +527,8 @@ reset. Each counts core cycles, or slice-cycles where the table says so.
    * - 4
      - ``col1_valid`` high and ``col1_ready`` low
    * - 5
-     - A lane's match held at dispatch for want of a slice credit or by the
-       other lane
+     - Lane-cycles in which a lane's match is held at dispatch for want of a
+       slice credit or by the other lane
    * - 6
      - Slice-cycles in which a slice holds a queued match for want of
        corner-turn space
@@ -562,10 +574,11 @@ Each ``DESCi`` register holds one descriptor, laid out as follows.
 Writing 1 to CONTROL.COMMIT copies the staging registers into the committed
 set, which the fabric holds, and opens the commit handshake. The core then
 stops accepting matches (``hash0_ready`` and ``hash1_ready`` low), lets every
-accepted row reach the stream outputs, flushes partial batches, copies the
+accepted row reach the output FIFOs, flushes partial batches, copies the
 committed set into its shadow registers, and resumes. COMMIT_BUSY is high
-from the write until the handshake has closed. The build port keeps working
-during a commit.
+from the write until the handshake has closed. Rows of the old set can
+still wait at a held stream when COMMIT_BUSY falls. The build port keeps
+working during a commit.
 
 A write to CONTROL while COMMIT_BUSY, SNAPSHOT_BUSY or CORE_RESET is high
 gets an ERROR response and has no effect, whatever its data. A CONTROL
@@ -583,9 +596,13 @@ each batch is extracted with one descriptor set.
 Writing 1 to CONTROL.SNAPSHOT copies all eight counters in one core cycle
 into the snapshot registers that ``COUNTk`` reads. SNAPSHOT_BUSY is high
 until the copy is done and the handshake has closed. A read of ``COUNTk``
-while SNAPSHOT_BUSY or CORE_RESET is high gets an ERROR response. The
-snapshot registers keep their contents through a reset of either domain
-alone and are cleared only while both domains are in reset together.
+while SNAPSHOT_BUSY or CORE_RESET is high gets an ERROR response.
+
+The snapshot registers are never loaded while the core's logic is in reset,
+because the copy waits for the logic to run. A core reset alone therefore
+keeps the last snapshot, even when it begins as the snapshot handshake
+closes. Only both resets together clear the snapshot registers (section
+7.3).
 
 6.3 Reload
 ----------
@@ -602,15 +619,34 @@ is in reset.
 7.1 Core reset
 --------------
 
-While the core is in reset, and until its reload is done,
-``hash0_ready``, ``hash1_ready`` and ``build_ready`` are low and
-``col0_valid`` and ``col1_valid`` are low. Every row in flight is lost.
-The stall counters are cleared, and the snapshot registers keep the last
-snapshot. The fabric keeps its registers and the committed set. Reads of
-``COUNTk`` and writes to CONTROL get an ERROR response while CORE_RESET is
-high. A commit whose handshake was open when the core reset began is served
-after it and also serves as the reload. Software waits for COMMIT_BUSY and
-RELOAD to fall after a core reset before it writes CONTROL.
+The timing of a core reset is counted in ``clk`` edges from the change of
+``rst_n``, the first edge after it being edge 1. When ``rst_n`` changes
+inside the setup window of its synchronizer, each count can be one edge
+later.
+
+- ``rst_n`` takes effect at edge 5 after it falls. From that edge
+  ``hash0_ready``, ``hash1_ready``, ``build_ready``, ``col0_valid`` and
+  ``col1_valid`` are low.
+- The core's logic runs again from edge 13 after ``rst_n`` rises. The ready
+  outputs stay low until the reload is done (section 6.3).
+
+The core is in reset from the edge at which ``rst_n`` takes effect to the
+edge from which its logic runs again. Every row in flight is lost. A build
+line accepted before the reset takes effect is written, and the row store
+keeps its contents through a core reset. The stall counters are cleared,
+and the snapshot registers keep the last snapshot (section 6.2). The fabric
+keeps its registers and the committed set.
+
+CORE_RESET rises at the fabric within three ``hclk`` cycles after ``rst_n``
+takes effect, and it falls at the fabric at least 2 ns before the core's
+logic runs again. A write to CONTROL or a read of ``COUNTk`` gets an ERROR
+response while CORE_RESET is high. A CONTROL write in the time between the
+fall of CORE_RESET and the core's logic running (under 8 ``clk`` cycles) is
+not refused for the reset, and the commit or snapshot that it starts is
+served once the core runs. A commit whose handshake was open when the core
+reset began is served after it and also serves as the reload. Software waits
+for COMMIT_BUSY and RELOAD to fall after a core reset before it writes
+CONTROL.
 
 7.2 Fabric reset
 ----------------
@@ -618,15 +654,20 @@ RELOAD to fall after a core reset before it writes CONTROL.
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
 A fabric reset clears the staging registers and closes any open handshake on
 the fabric side. The core keeps its shadow registers, its counters and its
-traffic. A commit whose handshake was open when the fabric reset began is
-either applied whole or not at all.
+traffic. A commit whose COMMIT write completed before ``hresetn`` fell, its
+data phase having ended with ``hresetn`` high, is applied whole. A COMMIT or
+SNAPSHOT write whose data phase the reset cuts (``hresetn`` low at the
+``hclk`` edge that ends the data phase) has no effect.
 
-7.3 Committed set
------------------
+7.3 Committed set and snapshot registers
+----------------------------------------
 
-The committed set survives a reset of either domain alone. It returns to the
-reset values (every field zero, FLUSH 16) only when both domains are in
-reset together, as at power-up.
+The committed set and the snapshot registers survive a reset of either
+domain alone. Both are kept unless ``hresetn`` is low at some time while the
+core is in reset (section 7.1). When ``rst_n`` and ``hresetn`` are low
+together for at least 8 ``hclk`` cycles, both return to their reset values
+(every field of the committed set zero, FLUSH 16, every snapshot register
+zero). With a shorter overlap either may be kept or cleared.
 
 8. Ordering Where Requests Meet
 ===============================
@@ -640,8 +681,9 @@ below.
    * - Case
      - Outcome
    * - Both lanes, same slice, same cycle
-     - Both accepted over two or more cycles; relative order free
-   * - Build write and match for the same slice in one cycle
+     - Both accepted; sent to the slice over two or more cycles; relative
+       order free
+   * - Build write and match reaching the same slice in one cycle
      - The write goes first; the match's read follows
    * - Build line accepted in cycle t, match accepted in cycle t+1 or later
      - The match reads the new line

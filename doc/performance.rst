@@ -124,9 +124,10 @@ At F = 3 the streams could carry 2.0 rows per cycle, but the lanes deliver
 at most 1.875 because one of every eight cycles has both matches for the
 same slice, so F = 3 keeps the smallest margin. At F = 4 and 5 the rate
 stays within 1.5% of the peak. At F = 5 the lanes are often stalled for
-longer than FLUSH cycles, which meets the flush condition of the Preshow-TMU
-Interface, section 4.3, so 1.3% of the batches leave partly filled. The
-figure above includes that loss.
+longer than FLUSH cycles. The model's flush condition counts only the
+cycles without a transfer, so 1.3% of its batches leave partly filled, and
+the figure above includes that loss. The flush condition of the Preshow-TMU
+Interface, section 4.3, does not hold while a match waits at dispatch.
 
 3. Request Queue Depth
 ======================

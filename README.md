@@ -18,10 +18,23 @@ The design is **not signed off**: the slice is (SIGNOFF PASS, runs 043,
 (Preshow-TMU Specification, section 10), and the slice's outline at freeze
 is 148.032 x 118.464 um (17,536.5 um2), a goal in the locked limits.
 
+The top's RTL changed at commit 0eb2d64, for the failing testbench checks
+`reset_release` and `reset_cut`: the core-reset indicator that the fabric
+reads now leaves reset 8 clk cycles before the core's logic, so a fabric
+reset that begins after the core runs keeps the committed set; a COMMIT
+write whose data phase a fabric reset cuts has no effect; and the snapshot
+registers follow the same rule (Preshow-TMU Interface, sections 7.1 to
+7.3). The core's logic now runs again from the 13th `clk` edge after
+`rst_n` rises, 8 edges later than before. The slice is unchanged. Every top
+layout figure of runs 044 to 053 below comes from the RTL before that
+commit; the top's next layout run starts from the new RTL.
+
 Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
-run, coverage and mutants (30 of 30 slice mutants caught, control mutant 94
-surviving), the four-state reset simulation, the constraints of both modes
+run and its twelve runs passing on the present RTL (commit 0eb2d64:
+coverage 100% of lines and 99.6% of branches, 30 of 30 mutants and 20 of
+20 control mutants caught in sign-off's draw; earlier, 30 of 30 slice
+mutants caught, control mutant 94 surviving), the four-state reset simulation, the constraints of both modes
 at both levels, and the slice's flow from synthesis through two routed ECO
 rounds to GDS and views, and the slice's whole sign-off run, SIGNOFF
 PASS, repeated on the present files as run 047s (29 passed, setup +42.8 ps
@@ -166,7 +179,7 @@ Open, each in `signoff/pending` with its figure from the latest run:
   resumes with `make signoff`, and the sign-off runs of the frozen design
   and of the ECO can run side by side under `make -j`.
 
-Weaknesses: `build/top` now holds run 053 up to its global route beside run 049r's routed databases, so `make` routes the top again before any target that reads the top's final files, and run 049r's chain list is gone, so the top's scan shift waits for run 053's final netlist. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
+Weaknesses: no top layout of the present RTL has been routed, so the top's route, ECO, sign-off, flat timing and scan shift figures below describe the RTL before commit 0eb2d64. The testbench's idle check, while a stream has been held within its settle time, ages a lane's earlier matches from the lane's last held cycle, as the stream rules of Preshow-TMU Interface, sections 2.4 and 4.1, allow; it is therefore armed far less in runs with held streams (backpressure 0 cycles from 247, core_reset 0 from 276), and the scheduler's own assertion is the main check of idle slots there. The reset checks `reset_release` and `reset_cut` run chained after `core_reset` and `fabric_reset` (`+then=`), since sign-off allows twelve bench runs. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
 first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
 reset) survives, since a core reset of the allowed length cannot show it
@@ -189,7 +202,7 @@ The stage stamps hash each input file's path with its content, so a build
 folder copied under another name starts again from its floorplan.
 
 The figures below name the run that produced each (records in `runs/`).
-The RTL and testbench figures come from commit a30ac15, the slice figures
+The RTL and testbench figures come from commit 0eb2d64, the slice figures
 from the flow of commit 040161b, the top figures of runs 017 to 022
 from the flow of commits c19cb49 to 3097183, those of runs 023 to 025 from
 the flow of commit e63ff70, those of runs 026 to 031 from the flow of
@@ -221,7 +234,7 @@ the top is timed through the slice's views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, uniform random pointers | >= 7/(F+1) = 1.167 rows/cycle at F = 5 | 1.323 rows/cycle | testbench workload run |
+| Sustained rate, uniform random pointers | >= 7/(F+1) = 1.167 rows/cycle at F = 5 | 1.326 rows/cycle | testbench workload run, commit 0eb2d64 |
 | Extractors F | 3 to 5, nearest 26,000 cells per slice | 5 (22,932 cells) | runs 001, 009 |
 | Match to read-data register | <= 7 cycles | 5 cycles | testbench, model |
 | Slice beat to output port | <= 5 cycles | 3 cycles | testbench, model |
@@ -243,8 +256,8 @@ the top is timed through the slice's views.
 | Top port skew | <= 50 ps | 44.6 ps at SS, 37.5 ps at TT, 38.2 ps at FF (1,013 port registers) | run 049r; run 045: 175.1 ps |
 | Top clock slew at TT | <= 60 ps | 89.6 ps at `col1_data_reg[48]/CLK`, 189 of 16,927 clock pins over | run 049r (open) |
 | Top clock latency target (R8) | one target for every top register | every region within 7.5 ps of its target after the tree (610.5 ps at SS); at global route the south strip 47 to 58 ps early, the build port spread over 200 ps; on the extracted trees of run 047, every region's mean within 16 ps of the target after 232 ECO delay buffers | runs 047, 049 (open) |
-| Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | `make mutants` |
-| Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `make mutants` |
+| Testbench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off's coverage check, commit 0eb2d64 |
+| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `make mutants`, commit 0eb2d64 |
 | Mutants, slice | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run 014 |
 | Flat timing | >= 0 ps at SS and FF, both modes | setup -110.0 ps (func, SS), hold -23.6 ps (func and shift, FF); every loaded driver annotated (56 without a load, listed) | run 052 (func) and run 049r (shift) on run 049r's layout, `make flat-timing` (open) |
 | Skew across levels | top and slice registers' mean within 30 ps | 44.0 ps at SS, 23.3 ps at FF (func); 72.9 ps at SS (shift), the top early | run 049r, `make flat-timing` (open) |

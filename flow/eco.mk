@@ -63,6 +63,11 @@ ECO_SLICE_REROUTE_THREADS := 4
 # 051d ended at 59 (peak 35 GB in the seventh). Sign-off's routing check
 # judges the layout.
 ECO_SLICE_REROUTE_ITERATIONS := 7
+# Scan link that the whole route shortened below hold (run 051d), buffered
+# before the route
+ECO_SLICE_REROUTE_HOLD_PINS := g_extractor[1].u_extractor.window[56]/SI
+ECO_SLICE_HOLD_BUFFER       := BUFx2_ASAP7_75t_L
+
 # Held nets with shapes this close to a violation of the last route are
 # routed again with the nets in violation
 ECO_SLICE_RELEASE_HALO_UM := 0.2
@@ -212,10 +217,12 @@ $(foreach round,repair mend mend2 mend3,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.od
 # is judged against every other (slice_reroute.tcl gives the reason).
 $(ECO_SLICE_BUILD)/reroute/inputs.sha: $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb eco-force
 	@$(STAMP) $@ $< flow/eco/slice_reroute.tcl \
-	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT) $(ECO_SLICE_REROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_REROUTE_THREADS)'
+	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT) $(ECO_SLICE_REROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_REROUTE_THREADS)' \
+	  --value 'hold=$(ECO_SLICE_REROUTE_HOLD_PINS) $(ECO_SLICE_HOLD_BUFFER)' flow/common/corners.tcl
 
 $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb: $(ECO_SLICE_BUILD)/reroute/inputs.sha
 	$(ECO_SLICE_ENV) THREADS=$(ECO_SLICE_REROUTE_THREADS) ROUTE_ITERATIONS=$(ECO_SLICE_REROUTE_ITERATIONS) \
+	  HOLD_PINS='$(ECO_SLICE_REROUTE_HOLD_PINS)' HOLD_BUFFER=$(ECO_SLICE_HOLD_BUFFER) \
 	  INPUT_DB=$(ECO_SLICE_BUILD)/mend3/tmu_slice.odb \
 	  $(OPENROAD) -log $(@D)/reroute.log flow/eco/slice_reroute.tcl
 	grep -c "^violation type" $(@D)/route_drc.rpt | sed 's|^|$(@D): router violations left |' || true

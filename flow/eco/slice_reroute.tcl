@@ -35,6 +35,39 @@ foreach net [$block getNets] {
 }
 puts "slice_reroute: wires taken off $removed nets, $kept clock nets keep theirs"
 
+# Named hold pins
+# A scan link that the whole route shortens can miss hold by a fraction of
+# a picosecond, since no hold repair runs after the route (run 051d: -0.9 ps
+# at FF at g_extractor[1].u_extractor.window[56]/SI). Each pin named in
+# HOLD_PINS gets a delay buffer here, and only that buffer moves.
+source flow/common/corners.tcl
+set index 0
+foreach pin $::env(HOLD_PINS) {
+  set load [get_pins -quiet $pin]
+  if {[llength $load] != 1} {
+    error "slice_reroute: hold pin $pin not found"
+  }
+  insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $load \
+    -buffer_name eco_reroute_hold_buffer_$index -net_name eco_reroute_hold_net_$index
+  incr index
+}
+if {$index > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_reroute_hold_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+puts "slice_reroute: $index named hold pins buffered"
+
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)

@@ -1018,6 +1018,18 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 5,981 hold buffers
      - 053
+   * - 054
+     - slice
+     - rebuild from an empty build folder, detailed route (0 violations) and
+       the first routed ECO round's repair; the top's synthesis of the
+       reset mend (commit 0eb2d64)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 294,666 um of wire; top 40,178 cells
+     - 054
 
 2. Figures
 ==========

@@ -78,7 +78,9 @@ run.
        check failed on the final netlist, where the core reset status
        leaves from the south strip's reset stage, not the hub's that the
        configuration named (run 044), and passed with the entry mended
-       (run 045)
+       (run 045). The core reset status now leaves from the reset
+       indicator's own stage (commit 0eb2d64), which the entry names; the
+       crossing check has not run on a layout of that RTL
    * - R4
      - Pointer 0x1FF (slice 0, line 511) with a 64-byte row read bytes 32
        to 63 from line 0, so a field at offset 40 left valid with another
@@ -255,8 +257,10 @@ run.
      - The fabric's committed set loads only while the handshake is idle,
        and an early second COMMIT gets ERROR.
      - Runs that write the staging registers during a drain and before a
-       core-only reset
-     - Passed: core_reset run (commit d54c27e)
+       core-only reset, and COMMIT writes whose data phase a fabric reset
+       cuts
+     - Passed: core_reset run (commit d54c27e); reset_cut, chained after
+       fabric_reset (commit 0eb2d64)
    * - S3
      - No rule said when a match is certain to see an accepted build line.
      - Medium

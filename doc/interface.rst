@@ -637,7 +637,7 @@ keeps its contents through a core reset. The stall counters are cleared,
 and the snapshot registers keep the last snapshot (section 6.2). The fabric
 keeps its registers and the committed set.
 
-CORE_RESET rises at the fabric within three ``hclk`` cycles after ``rst_n``
+CORE_RESET rises at the fabric within four ``hclk`` cycles after ``rst_n``
 takes effect, and it falls at the fabric at least 2 ns before the core's
 logic runs again. A write to CONTROL or a read of ``COUNTk`` gets an ERROR
 response while CORE_RESET is high. A CONTROL write in the time between the

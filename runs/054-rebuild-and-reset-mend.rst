@@ -94,11 +94,38 @@ The first routed ECO round (``build/slice/eco``) inserted 300 output
 buffers and 631 hold buffers, and its incremental route started from
 10,378 violations (pass 0) and 2,357 (pass 1).
 
-4. Open
+4. Top trial to global route
+============================
+
+Trial 054t takes the new RTL through the top's floorplan, placement, scan,
+tree and global route (``make top-groute TOP_BUILD=build/top-trial
+TOP_SLICE_VIEWS=...``, four threads, 50 minutes), on views written from
+the slice's routed database before its ECO rounds. Its figures are
+estimates and it is no layout run of the top. It checks that the flow
+takes the new RTL: the indicator stage, the release counter and the
+snapshot clear's history stand in the 72 chains, and the reset crossings
+meet their delays::
+
+    cts: target 648.5 ps (slice pins 456.1 ps), bank_0 +4.1, bank_1 +3.8, bank_2 -2.4,
+      bank_4 -6.1, bank_6 -8.2, feed_a +4.0, feed_bc -8.5, hub -6.9, south -3.0, stream -6.0
+    [INFO RSZ-0032] Inserted 6200 hold buffers.
+    groute: overflow 0
+    functional setup at ss, scan_en low: -222.4 ps
+    tns max -12723.9
+
+Beyond the scan outputs (-222.4 ps, not timed in sign-off's functional
+mode) the worst endpoints are a request repeater's flush stage
+(``u_request_repeater.flush_stage[6]/D``, -122.5 ps), the request banks'
+``req_line`` (-107.0 ps) and the column registers ``col0_data`` (-94.5
+ps): the classes of run 053 (-135.1 ps), with no path of the reset
+indicator among them.
+
+5. Open
 =======
 
-The session ended before the slice's ECO rounds, GDS and views were
-done, so no slice sign-off, top floorplan, route or sign-off of the new
-RTL has run. The stages that finished are stamped in ``build/`` and the
-next ``make`` resumes from the first that did not. The crossings check of
-the new RTL needs the top's final database and has not run.
+The slice's second routed ECO round (``eco_final``: 931 hold buffers, then
+an incremental route of about the first round's length) was stopped, so no
+slice GDS, views or sign-off, and no top floorplan, route or sign-off of
+the new RTL on them, has run. The stages that finished are stamped in
+``build/`` and the next ``make`` resumes at ``eco_final``. The crossings
+check of the new RTL needs the top's final database and has not run.

@@ -1030,6 +1030,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 0
      - 294,666 um of wire; top 40,178 cells
      - 054
+   * - 054t
+     - top, trial
+     - the reset mend's RTL to global route on the routed slice's views
+       before its ECO rounds (estimates)
+     - -222.4 (scan outputs; -122.5 without)
+     - -12,724
+     - \-
+     - 0
+     - \-
+     - 6,200 hold buffers
+     - 054
 
 2. Figures
 ==========

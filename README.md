@@ -27,7 +27,14 @@ registers follow the same rule (Preshow-TMU Interface, sections 7.1 to
 7.3). The core's logic now runs again from the 13th `clk` edge after
 `rst_n` rises, 8 edges later than before. The slice is unchanged. Every top
 layout figure of runs 044 to 053 below comes from the RTL before that
-commit; the top's next layout run starts from the new RTL.
+commit; the top's next layout run starts from the new RTL. Run 054 started
+from an empty build folder: the slice is rebuilt through its detailed route
+(0 violations) and its first routed ECO round, and its second round, GDS,
+views and sign-off have not run again yet. Trial 054t took the new RTL to
+the top's global route on the routed slice's views before its ECO rounds
+(estimates): no overflow, functional setup -122.5 ps at SS beyond the scan
+outputs, the classes of run 053, with no path of the reset indicator among
+them.
 
 Closed: the RTL of both levels at full size (F = 5), the reference and
 performance models, the self-checking testbench with its sustained-rate
@@ -227,7 +234,9 @@ the flow of the commits that last change their records
 `runs/051-slice-eco-reroute.rst`), trial 051a from the change that its
 record names, and runs 052, 052t and 053 from the flow of the commits that
 last change their records (`runs/052-descriptor-broadcast.rst`,
-`runs/053-top-fence-and-gate-copies.rst`). Figures
+`runs/053-top-fence-and-gate-copies.rst`), and run 054 and trial 054t
+from the flow of commit 0eb2d64 (`runs/054-rebuild-and-reset-mend.rst`).
+Figures
 that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
 the top is timed through the slice's views.

@@ -184,6 +184,10 @@ TOP_ECO_MEND_MARGIN_UM := 0.3
 # ----------------------------------------------------------------------------
 
 TOP_FINAL_DB         := $(TOP_BUILD)/final.odb
+# The routed database that the finish stage takes: the mended ECO route.
+# TOP_FINISH_SOURCE=$(TOP_BUILD)/route/tmu.odb finishes the route stage's
+# layout as it stands, without the ECO stage, to judge it at sign-off.
+TOP_FINISH_SOURCE    ?= $(TOP_BUILD)/mend/tmu.odb
 TOP_FINAL_GDS        := $(TOP_BUILD)/final.gds
 TOP_FINAL_NETLIST    := $(TOP_BUILD)/final.v
 TOP_SLICE_GDS        ?= build/slice/final.gds
@@ -413,9 +417,9 @@ $(TOP_BUILD)/mend/inputs.sha: $(TOP_BUILD)/eco/tmu.odb top-force
 $(TOP_BUILD)/mend/tmu.odb: $(TOP_BUILD)/mend/inputs.sha
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(@D)/mend.log flow/top/mend.tcl
 
-$(TOP_FINAL_DB): $(TOP_BUILD)/mend/tmu.odb flow/top/finish.tcl
+$(TOP_FINAL_DB): $(TOP_FINISH_SOURCE) flow/top/finish.tcl
 	mkdir -p $(TOP_BUILD)/finish
-	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish $(OPENROAD) \
+	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish FINISH_DB=$(TOP_FINISH_SOURCE) $(OPENROAD) \
 	  -log $(TOP_BUILD)/finish/finish.log flow/top/finish.tcl
 
 $(TOP_FINAL_GDS): $(TOP_FINAL_DB) $(TOP_SLICE_GDS) flow/common/stream_gds.py

@@ -3,7 +3,7 @@
 # Top final database, DEF and netlist
 # ============================================================================
 
-read_db $::env(TOP_BUILD)/mend/tmu.odb
+read_db $::env(FINISH_DB)
 
 # ----------------------------------------------------------------------------
 # Port-named registers

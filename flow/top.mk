@@ -7,7 +7,7 @@ include flow/settings.mk
 
 .DELETE_ON_ERROR:
 .PHONY: top-synth top-floorplan top-pdn top-place top-groute-floorplan \
-        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-mend top-gds top-views
+        top-bumps top-check top-early top-force top-cts top-groute top-route top-eco top-mend top-eco-final top-gds top-views
 
 TOP_BUILD            := build/top
 TOP_DESIGN           := design.json
@@ -330,7 +330,7 @@ $(TOP_BUILD)/route/tmu.odb: $(TOP_BUILD)/route/inputs.sha
 # windows beside the kept wiring.
 $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/tmu.odb top-force
 	@$(STAMP) $@ $< $(TOP_SDC_PIECES) $(TOP_SDC_FUNC_SCAN) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) \
-	  flow/common/corners.tcl flow/top/eco.tcl flow/common/route_mend.tcl flow/common/path_summary.tcl \
+	  flow/common/corners.tcl flow/top/eco.tcl flow/top/eco_procs.tcl flow/common/route_mend.tcl flow/common/path_summary.tcl \
 	  flow/common/eco_blockers.py \
 	  --value 'clock=$(TOP_CLOCK_DELAY_BUFFER) $(TOP_CLOCK_TOLERANCE) $(TOP_CLOCK_DELAY_STEPS) $(TOP_CLOCK_DELAY_STEP_PS) $(TOP_ECO_CLOCK_OFFSET_PS) $(TOP_ECO_LEAF_TOLERANCE_PS)' \
 	  --value 'repair=$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_CAP_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_BUFFER) $(TOP_ECO_PORT_HOLD_ROUNDS)' \
@@ -417,6 +417,18 @@ $(TOP_BUILD)/mend/inputs.sha: $(TOP_BUILD)/eco/tmu.odb top-force
 $(TOP_BUILD)/mend/tmu.odb: $(TOP_BUILD)/mend/inputs.sha
 	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) -log $(@D)/mend.log flow/top/mend.tcl
 
+# The last routed round: slew and hold on the final wiring's extracted
+# parasitics, with only the nets that it touches routed again.
+# TOP_ECO_FINAL_SOURCE names the routed database that it starts from.
+TOP_ECO_FINAL_SOURCE ?= $(TOP_BUILD)/mend/tmu.odb
+
+$(TOP_BUILD)/eco_final/tmu.odb: $(TOP_ECO_FINAL_SOURCE) $(TOP_SDC_PIECES) $(TOP_SDC_FUNC_SCAN) \
+  flow/common/corners.tcl flow/top/eco_final.tcl flow/top/eco_procs.tcl flow/common/route_mend.tcl \
+  flow/common/path_summary.tcl
+	mkdir -p $(@D)
+	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) ECO_FINAL_INPUT=$< \
+	  $(OPENROAD) -log $(@D)/eco_final.log flow/top/eco_final.tcl
+
 $(TOP_FINAL_DB): $(TOP_FINISH_SOURCE) flow/top/finish.tcl
 	mkdir -p $(TOP_BUILD)/finish
 	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish FINISH_DB=$(TOP_FINISH_SOURCE) $(OPENROAD) \
@@ -457,6 +469,7 @@ top-groute: $(TOP_BUILD)/groute/tmu.odb
 top-route: $(TOP_BUILD)/route/tmu.odb
 top-eco: $(TOP_BUILD)/eco/tmu.odb
 top-mend: $(TOP_BUILD)/mend/tmu.odb
+top-eco-final: $(TOP_BUILD)/eco_final/tmu.odb
 top-gds: $(TOP_FINAL_GDS)
 top-views: $(TOP_VIEWS)/tmu.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/tmu_$(corner).lib)
 

@@ -29,29 +29,8 @@ foreach corner {ss ff} {
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_FUNC_SCAN)
 
-proc electrical_violators {} {
-  set report $::env(STAGE_DIR)/electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set channel [open $report]
-  set count [regexp -all -line {VIOLATED} [read $channel]]
-  close $channel
-  return $count
-}
-
-# Setup is reported with scan_en held low, as the functional mode times it.
-source flow/common/path_summary.tcl
-
-proc eco_report {label} {
-  set_case_analysis 0 [get_ports scan_en]
-  set channel [open $::env(STAGE_DIR)/paths_[string map {" " _} $label].txt w]
-  path_summary setup [find_timing_paths -path_delay max -group_path_count 40 -unique_paths_to_endpoint] $channel
-  path_summary hold [find_timing_paths -path_delay min -group_path_count 40 -unique_paths_to_endpoint] $channel
-  close $channel
-  puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d electrical violators (%s)" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [electrical_violators] [clock format [clock seconds] -format %T]]
-  unset_case_analysis [get_ports scan_en]
-}
+set ::eco_name eco
+source flow/top/eco_procs.tcl
 eco_report "routed"
 
 # ----------------------------------------------------------------------------
@@ -69,39 +48,7 @@ set_global_routing_layer_adjustment $::env(GUARD_LAYER) 1.0
 global_route -start_incremental -allow_congestion \
   -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
 
-proc net_signature {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-  return [lsort $pins]
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
-
-# Only new and resized cells may move.
-proc place_new {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before $name]
-        && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {40 20}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
+eco_snapshot
 
 # ----------------------------------------------------------------------------
 # Clock latency
@@ -277,47 +224,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 eco_report "setup repaired"
-# Hold buffers on an input port's own net delay every path from the port.
-# On col1_ready they fixed one short path and took the 273 column data
-# registers' setup from -14 to -107 ps (run 049c), so the ports' nets are
-# left alone and the buffers go nearer the registers.
-unset_dont_use [get_lib_cells */HB*xp67*]
-
-# Port paths that miss hold get their delay cells at the register's own
-# pin, one a round, so that no path shared with other registers slows.
-set mended 0
-for {set round 0} {$round < $::env(ECO_PORT_HOLD_ROUNDS)} {incr round} {
-  set count 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -unique_paths_to_endpoint -slack_max 0] {
-    if {![get_property [get_property $path startpoint] is_port]} {
-      continue
-    }
-    if {[catch {insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_BUFFER) -load_pins [get_property $path endpoint] \
-                  -buffer_name eco_port_hold_$mended -net_name eco_port_hold_net_$mended} message]} {
-      error "eco: no delay cell at [get_full_name [get_property $path endpoint]]: $message"
-    }
-    incr mended
-    incr count
-  }
-  puts "eco: port hold round $round, $count delay cells"
-  if {!$count} {
-    break
-  }
-  place_new
-}
-
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
-    lappend port_nets [get_nets [[$bterm getNet] getName]]
-  }
-}
-set_dont_touch $port_nets
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-set_dont_use [get_lib_cells */HB*xp67*]
-unset_dont_touch $port_nets
+eco_hold_repair eco $::env(ECO_PORT_HOLD_ROUNDS) $::env(ECO_HOLD_MARGIN) 5
 eco_report "hold repaired"
 place_new
 check_placement -verbose
@@ -326,33 +233,8 @@ check_placement -verbose
 # Touched nets
 # ----------------------------------------------------------------------------
 
-# A net is routed again when its pins changed, or when one of its cells is
-# new, resized or moved. The nets that the detailed route left in violation
-# join them.
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-source flow/common/route_mend.tcl
+# The touched nets, and the nets that the detailed route left in violation
+set touched [touched_nets]
 foreach net [route_drc_nets $::env(TOP_BUILD)/route/route_drc.rpt] {
   dict set touched [$net getName] $net
 }
@@ -364,18 +246,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-set listing [open $::env(STAGE_DIR)/touched_nets.txt w]
-puts $listing [join [dict keys $touched] "\n"]
-close $listing
-set listing [open $::env(STAGE_DIR)/changed_instances.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    puts $listing $name
-  }
-}
-close $listing
+write_touched $touched
 puts "eco: [dict size $touched] touched nets lose their wires"
 
 # eco_blockers.py adds the kept wires that cross the changed cells and

@@ -229,7 +229,10 @@ $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb: $(ECO_SLICE_BUILD)/reroute/inputs.sha
 
 # The check against the frozen slice runs before the final database stands,
 # so a changed outline, pin or macro leaves no final database behind.
-$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb flow/eco/slice_finish.tcl flow/eco/slice_check.py
+$(ECO_SLICE_BUILD)/stamps/finish.sha: eco-force
+	@$(STAMP) $@ flow/eco/slice_finish.tcl flow/eco/slice_check.py
+
+$(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb $(ECO_SLICE_BUILD)/stamps/finish.sha
 	mkdir -p $(ECO_SLICE_BUILD)/finish
 	$(ECO_SLICE_ENV) STAGE_DIR=$(ECO_SLICE_BUILD)/finish FINAL_DB=$(ECO_SLICE_BUILD)/finish/tmu_slice.odb \
 	  INPUT_DB=$< $(OPENROAD) -log $(ECO_SLICE_BUILD)/finish/finish.log flow/eco/slice_finish.tcl
@@ -238,7 +241,10 @@ $(ECO_SLICE_FINAL_DB): $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb flow/eco/slice_f
 	cp $(ECO_SLICE_BUILD)/finish/tmu_slice.odb $@
 
 # Extracted timing at SS and FF, of the ECO slice and of the frozen one
-$(ECO_SLICE_BUILD)/timing/summary.txt: $(ECO_SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/eco/slice_timing.tcl
+$(ECO_SLICE_BUILD)/stamps/timing.sha: eco-force
+	@$(STAMP) $@ $(SLICE_SDC_PIECES) flow/eco/slice_timing.tcl
+
+$(ECO_SLICE_BUILD)/timing/summary.txt: $(ECO_SLICE_FINAL_DB) $(ECO_SLICE_BUILD)/stamps/timing.sha
 	mkdir -p $(@D)
 	$(ECO_SLICE_ENV) TIMING_DB=$< TIMING_DIR=$(@D) $(OPENROAD) -log $(@D)/timing.log flow/eco/slice_timing.tcl
 
@@ -249,7 +255,10 @@ $(ECO_SLICE_BUILD)/frozen_timing/summary.txt: $(ECO_SLICE_BUILD)/frozen_timing/i
 	$(ECO_SLICE_ENV) TIMING_DB=$(ECO_FROZEN_DB) TIMING_DIR=$(@D) $(OPENROAD) -log $(@D)/timing.log \
 	  flow/eco/slice_timing.tcl
 
-$(ECO_SLICE_FINAL_GDS): $(ECO_SLICE_FINAL_DB) flow/common/stream_gds.py
+$(ECO_SLICE_BUILD)/stamps/gds.sha: eco-force
+	@$(STAMP) $@ flow/common/stream_gds.py
+
+$(ECO_SLICE_FINAL_GDS): $(ECO_SLICE_FINAL_DB) $(ECO_SLICE_BUILD)/stamps/gds.sha
 	$(KLAYOUT) -zz -rd design=tmu_slice -rd tech_file=$(KLAYOUT_TECH) \
 	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
 	  -rd def_file=$(ECO_SLICE_BUILD)/finish/tmu_slice.def -rd gds_files='$(SLICE_GDS_FILES)' \
@@ -257,12 +266,18 @@ $(ECO_SLICE_FINAL_GDS): $(ECO_SLICE_FINAL_DB) flow/common/stream_gds.py
 	  -r flow/common/stream_gds.py > $(ECO_SLICE_BUILD)/finish/stream.log 2>&1 || \
 	  { tail -20 $(ECO_SLICE_BUILD)/finish/stream.log; exit 1; }
 
-$(ECO_SLICE_VIEWS)/tmu_slice_%.lib: $(ECO_SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/slice/views.tcl
+$(ECO_SLICE_BUILD)/stamps/views.sha: eco-force
+	@$(STAMP) $@ $(SLICE_SDC_PIECES) flow/slice/views.tcl
+
+$(ECO_SLICE_VIEWS)/tmu_slice_%.lib: $(ECO_SLICE_FINAL_DB) $(ECO_SLICE_BUILD)/stamps/views.sha
 	mkdir -p $(@D)
 	$(ECO_SLICE_ENV) VIEW_CORNER=$* VIEW_LIBS='$(SLICE_LIBS_$*)' $(OPENROAD) \
 	  -log $(@D)/views_$*.log flow/slice/views.tcl
 
-$(ECO_SLICE_VIEWS)/tmu_slice.lef: $(ECO_SLICE_FINAL_DB) flow/slice/abstract.tcl flow/slice/abstract_lef.py
+$(ECO_SLICE_BUILD)/stamps/abstract.sha: eco-force
+	@$(STAMP) $@ flow/slice/abstract.tcl flow/slice/abstract_lef.py
+
+$(ECO_SLICE_VIEWS)/tmu_slice.lef: $(ECO_SLICE_FINAL_DB) $(ECO_SLICE_BUILD)/stamps/abstract.sha
 	mkdir -p $(@D)
 	$(ECO_SLICE_ENV) $(OPENROAD) -log $(@D)/abstract.log flow/slice/abstract.tcl
 	$(PYTHON) flow/slice/abstract_lef.py $(@D)/tmu_slice_raw.lef $@
@@ -334,7 +349,10 @@ $(ECO_TOP_DB): $(TOP_FINAL_DB) $(ECO_SLICE_VIEWS)/tmu_slice.lef $(TOP_SLICE_LEF)
 	cmp $(TOP_SLICE_LEF) $(ECO_SLICE_VIEWS)/tmu_slice.lef
 	cp $(TOP_FINAL_DB) $@
 
-$(ECO_TOP_GDS): $(TOP_FINAL_DB) $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_slice.lef flow/common/stream_gds.py
+$(ECO_SLICE_BUILD)/stamps/top_gds.sha: eco-force
+	@$(STAMP) $@ flow/common/stream_gds.py
+
+$(ECO_TOP_GDS): $(TOP_FINAL_DB) $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_slice.lef $(ECO_SLICE_BUILD)/stamps/top_gds.sha
 	mkdir -p $(@D)
 	$(KLAYOUT) -zz -rd design=tmu -rd tech_file=$(KLAYOUT_TECH) \
 	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(ECO_SLICE_VIEWS)/tmu_slice.lef' \
@@ -343,7 +361,10 @@ $(ECO_TOP_GDS): $(TOP_FINAL_DB) $(ECO_SLICE_FINAL_GDS) $(ECO_SLICE_VIEWS)/tmu_sl
 	  -r flow/common/stream_gds.py > $(@D)/stream.log 2>&1 || \
 	  { tail -20 $(@D)/stream.log; exit 1; }
 
-$(ECO_TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(ECO_SLICE_VIEWS)/tmu_slice_%.lib $(TOP_SDC_PIECES) flow/top/views.tcl
+$(ECO_SLICE_BUILD)/stamps/top_views.sha: eco-force
+	@$(STAMP) $@ $(TOP_SDC_PIECES) flow/top/views.tcl
+
+$(ECO_TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(ECO_SLICE_VIEWS)/tmu_slice_%.lib $(ECO_SLICE_BUILD)/stamps/top_views.sha
 	mkdir -p $(@D)
 	$(TOP_ENV) VIEW_CORNER=$* VIEW_LIBS='$(TOP_LIBS_$*)' VIEW_SLICE_LIB=$(ECO_SLICE_VIEWS)/tmu_slice_$*.lib \
 	  VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log flow/top/views.tcl

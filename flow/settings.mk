@@ -14,6 +14,8 @@ YOSYS                        ?= yosys
 OPENROAD                     ?= openroad -no_init -no_splash -exit
 OPENROAD_PYTHON              ?= openroad -no_splash -python -exit
 PYTHON                       ?= python3
+# Every stage reads the project's own files through a content stamp, so a
+# fresh checkout, whose files all carry new dates, reruns no stage.
 STAMP                        := $(PYTHON) flow/common/stamp.py
 DESIGN_FILES                 := $(PYTHON) flow/common/design_files.py
 

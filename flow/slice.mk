@@ -256,12 +256,18 @@ $(SLICE_BUILD)/mend/inputs.sha: $(SLICE_BUILD)/eco_final/tmu_slice.odb slice-for
 $(SLICE_BUILD)/mend/tmu_slice.odb: $(SLICE_BUILD)/mend/inputs.sha
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/mend.log flow/slice/mend.tcl
 
-$(SLICE_FINAL_DB): $(SLICE_BUILD)/mend/tmu_slice.odb flow/slice/finish.tcl
+$(SLICE_BUILD)/stamps/finish.sha: slice-force
+	@$(STAMP) $@ flow/slice/finish.tcl
+
+$(SLICE_FINAL_DB): $(SLICE_BUILD)/mend/tmu_slice.odb $(SLICE_BUILD)/stamps/finish.sha
 	mkdir -p $(SLICE_BUILD)/finish
 	$(SLICE_ENV) STAGE_DIR=$(SLICE_BUILD)/finish $(OPENROAD) \
 	  -log $(SLICE_BUILD)/finish/finish.log flow/slice/finish.tcl
 
-$(SLICE_FINAL_GDS): $(SLICE_FINAL_DB) flow/common/stream_gds.py
+$(SLICE_BUILD)/stamps/gds.sha: slice-force
+	@$(STAMP) $@ flow/common/stream_gds.py
+
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DB) $(SLICE_BUILD)/stamps/gds.sha
 	$(KLAYOUT) -zz -rd design=tmu_slice -rd tech_file=$(KLAYOUT_TECH) \
 	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)' \
 	  -rd def_file=$(SLICE_BUILD)/finish/tmu_slice.def -rd gds_files='$(SLICE_GDS_FILES)' \
@@ -269,16 +275,25 @@ $(SLICE_FINAL_GDS): $(SLICE_FINAL_DB) flow/common/stream_gds.py
 	  -r flow/common/stream_gds.py > $(SLICE_BUILD)/finish/stream.log 2>&1 || \
 	  { tail -20 $(SLICE_BUILD)/finish/stream.log; exit 1; }
 
-$(SLICE_BUILD)/slice.png: $(SLICE_FINAL_GDS) flow/common/layout_image.py
+$(SLICE_BUILD)/stamps/picture.sha: slice-force
+	@$(STAMP) $@ flow/common/layout_image.py
+
+$(SLICE_BUILD)/slice.png: $(SLICE_FINAL_GDS) $(SLICE_BUILD)/stamps/picture.sha
 	$(KLAYOUT) -zz -rd gds_file=$< -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd width=600 -rd out_file=$@ -r flow/common/layout_image.py
 
-$(SLICE_VIEWS)/tmu_slice_%.lib: $(SLICE_FINAL_DB) $(SLICE_SDC_PIECES) flow/slice/views.tcl
+$(SLICE_BUILD)/stamps/views.sha: slice-force
+	@$(STAMP) $@ $(SLICE_SDC_PIECES) flow/slice/views.tcl
+
+$(SLICE_VIEWS)/tmu_slice_%.lib: $(SLICE_FINAL_DB) $(SLICE_BUILD)/stamps/views.sha
 	mkdir -p $(@D)
 	$(SLICE_ENV) VIEW_CORNER=$* VIEW_LIBS='$(SLICE_LIBS_$*)' $(OPENROAD) \
 	  -log $(@D)/views_$*.log flow/slice/views.tcl
 
-$(SLICE_VIEWS)/tmu_slice.lef: $(SLICE_FINAL_DB) flow/slice/abstract.tcl flow/slice/abstract_lef.py
+$(SLICE_BUILD)/stamps/abstract.sha: slice-force
+	@$(STAMP) $@ flow/slice/abstract.tcl flow/slice/abstract_lef.py
+
+$(SLICE_VIEWS)/tmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_BUILD)/stamps/abstract.sha
 	mkdir -p $(@D)
 	$(SLICE_ENV) $(OPENROAD) -log $(@D)/abstract.log flow/slice/abstract.tcl
 	$(PYTHON) flow/slice/abstract_lef.py $(@D)/tmu_slice_raw.lef $@

@@ -388,7 +388,10 @@ $(TOP_BUILD)/eco/spliced.odb: $(TOP_BUILD)/eco/route-inputs.sha
 
 # The nets at the windows' violations, kept wires included, are routed
 # again in a second round, on fresh guides.
-$(TOP_BUILD)/eco/mend/spliced.odb: $(TOP_BUILD)/eco/spliced.odb flow/common/window_mend.py flow/eco/slice_release.py
+$(TOP_BUILD)/stamps/eco_mend.sha: top-force
+	@$(STAMP) $@ flow/common/window_mend.py flow/eco/slice_release.py
+
+$(TOP_BUILD)/eco/mend/spliced.odb: $(TOP_BUILD)/eco/spliced.odb $(TOP_BUILD)/stamps/eco_mend.sha
 	mkdir -p $(@D)
 	$(OPENROAD_PYTHON) flow/eco/slice_release.py $< $(@D)/touched_nets.txt $(<D)/route_drc_*.rpt \
 	  --halo-um $(TOP_ECO_MEND_MARGIN_UM) > $(@D)/release.log 2>&1 || { tail -20 $(@D)/release.log; exit 1; }
@@ -399,11 +402,17 @@ $(TOP_BUILD)/eco/mend/spliced.odb: $(TOP_BUILD)/eco/spliced.odb flow/common/wind
 	$(call top_eco_windows,$(@D),)
 
 ifeq ($(TOP_ECO_ROUTE_MODE),windows)
-$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/mend/spliced.odb flow/top/eco_fill.tcl
+$(TOP_BUILD)/stamps/eco_windows.sha: top-force
+	@$(STAMP) $@ flow/top/eco_fill.tcl
+
+$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/mend/spliced.odb $(TOP_BUILD)/stamps/eco_windows.sha
 	$(TOP_ECO_ENV) STAGE_DIR=$(TOP_BUILD)/eco SPLICED_DB=$< $(OPENROAD) -log $(@D)/fill.log flow/top/eco_fill.tcl
 	cat $(TOP_BUILD)/eco/mend/route_drc.rpt > $(@D)/route_drc.rpt
 else
-$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/patched.odb flow/top/eco_route.tcl
+$(TOP_BUILD)/stamps/eco_route.sha: top-force
+	@$(STAMP) $@ flow/top/eco_route.tcl
+
+$(TOP_BUILD)/eco/tmu.odb: $(TOP_BUILD)/eco/patched.odb $(TOP_BUILD)/stamps/eco_route.sha
 	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_OVERFLOW_MAX=$(TOP_ROUTE_OVERFLOW_MAX) \
 	  $(OPENROAD) -log $(@D)/eco_route.log flow/top/eco_route.tcl
 endif
@@ -422,19 +431,27 @@ $(TOP_BUILD)/mend/tmu.odb: $(TOP_BUILD)/mend/inputs.sha
 # TOP_ECO_FINAL_SOURCE names the routed database that it starts from.
 TOP_ECO_FINAL_SOURCE ?= $(TOP_BUILD)/mend/tmu.odb
 
-$(TOP_BUILD)/eco_final/tmu.odb: $(TOP_ECO_FINAL_SOURCE) $(TOP_SDC_PIECES) $(TOP_SDC_FUNC_SCAN) \
-  flow/common/corners.tcl flow/top/eco_final.tcl flow/top/eco_procs.tcl flow/common/route_mend.tcl \
-  flow/common/path_summary.tcl
+$(TOP_BUILD)/stamps/eco_final.sha: top-force
+	@$(STAMP) $@ $(TOP_SDC_PIECES) $(TOP_SDC_FUNC_SCAN) flow/common/corners.tcl flow/top/eco_final.tcl \
+	  flow/top/eco_procs.tcl flow/common/route_mend.tcl flow/common/path_summary.tcl
+
+$(TOP_BUILD)/eco_final/tmu.odb: $(TOP_ECO_FINAL_SOURCE) $(TOP_BUILD)/stamps/eco_final.sha
 	mkdir -p $(@D)
 	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) ECO_FINAL_INPUT=$< \
 	  $(OPENROAD) -log $(@D)/eco_final.log flow/top/eco_final.tcl
 
-$(TOP_FINAL_DB): $(TOP_FINISH_SOURCE) flow/top/finish.tcl
+$(TOP_BUILD)/stamps/finish.sha: top-force
+	@$(STAMP) $@ flow/top/finish.tcl
+
+$(TOP_FINAL_DB): $(TOP_FINISH_SOURCE) $(TOP_BUILD)/stamps/finish.sha
 	mkdir -p $(TOP_BUILD)/finish
 	$(TOP_ENV) STAGE_DIR=$(TOP_BUILD)/finish FINISH_DB=$(TOP_FINISH_SOURCE) $(OPENROAD) \
 	  -log $(TOP_BUILD)/finish/finish.log flow/top/finish.tcl
 
-$(TOP_FINAL_GDS): $(TOP_FINAL_DB) $(TOP_SLICE_GDS) flow/common/stream_gds.py
+$(TOP_BUILD)/stamps/gds.sha: top-force
+	@$(STAMP) $@ flow/common/stream_gds.py
+
+$(TOP_FINAL_GDS): $(TOP_FINAL_DB) $(TOP_SLICE_GDS) $(TOP_BUILD)/stamps/gds.sha
 	$(KLAYOUT) -zz -rd design=tmu -rd tech_file=$(KLAYOUT_TECH) \
 	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TOP_SLICE_LEF)' \
 	  -rd def_file=$(TOP_BUILD)/finish/tmu.def -rd gds_files='$(SLICE_GDS_FILES) $(TOP_SLICE_GDS)' \
@@ -444,12 +461,18 @@ $(TOP_FINAL_GDS): $(TOP_FINAL_DB) $(TOP_SLICE_GDS) flow/common/stream_gds.py
 
 # Views for the chip: Liberty at each corner in a session of its own, and
 # the abstract
-$(TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(TOP_SLICE_VIEWS)/tmu_slice_%.lib $(TOP_SDC_PIECES) flow/top/views.tcl
+$(TOP_BUILD)/stamps/views.sha: top-force
+	@$(STAMP) $@ $(TOP_SDC_PIECES) flow/top/views.tcl
+
+$(TOP_VIEWS)/tmu_%.lib: $(TOP_FINAL_DB) $(TOP_SLICE_VIEWS)/tmu_slice_%.lib $(TOP_BUILD)/stamps/views.sha
 	mkdir -p $(@D)
 	$(TOP_ENV) VIEW_CORNER=$* VIEW_LIBS='$(TOP_LIBS_$*)' VIEW_SLICE_LIB=$(TOP_SLICE_VIEWS)/tmu_slice_$*.lib \
 	  VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/views_$*.log flow/top/views.tcl
 
-$(TOP_VIEWS)/tmu.lef: $(TOP_FINAL_DB) flow/top/abstract.tcl flow/top/abstract_lef.py
+$(TOP_BUILD)/stamps/abstract.sha: top-force
+	@$(STAMP) $@ flow/top/abstract.tcl flow/top/abstract_lef.py
+
+$(TOP_VIEWS)/tmu.lef: $(TOP_FINAL_DB) $(TOP_BUILD)/stamps/abstract.sha
 	mkdir -p $(@D)
 	$(TOP_ENV) VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/abstract.log flow/top/abstract.tcl
 	$(PYTHON) flow/top/abstract_lef.py $(@D)/tmu_raw.lef $@ \

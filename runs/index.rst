@@ -1073,6 +1073,17 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - \-
      - 6,376 hold buffers, 1,168 port buffers
      - 055
+   * - 056
+     - top
+     - detailed route of run 055's global route (present RTL, port
+       buffers), 5 h 0 min on eight threads
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 153,556 (46%)
+     - 056
 
 2. Figures
 ==========

@@ -42,10 +42,12 @@ sign-off (run 055s, SIGNOFF PASS), and the top, with the present RTL and
 flow on that slice's views, to its global route: 1,168 port buffers, no
 overflow, functional setup -196.0 ps at SS at the scan outputs and -81.9
 ps beyond them (the request banks' `req_line`, then the snapshot clock
-gate's enables at -79.8 ps), TNS -3,879.5 ps, 6,405 hold buffers. Its
-detailed route was stopped at 60% of its first pass, 63 minutes in, and
-starts again from the stored global route; no routed layout of the present
-RTL exists yet. The ECO slice was started again on the rebuilt frozen slice
+gate's enables at -79.8 ps), TNS -3,879.5 ps, 6,405 hold buffers. Run
+056 (record 056) routed it in detail: 0 violations and 0 antenna
+violations after 22 passes, 5 h 0 min on eight threads (peak 27.5 GB), so
+both reset mends and the port buffers now stand in a routed layout of the
+top. Its routed ECO, final route, sign-off, flat timing and scan shift
+have not run. The ECO slice was started again on the rebuilt frozen slice
 and reached the last of its window rounds (setup +11.4 ps, hold +1.4 ps in
 the flow's own timing, 48 router violations for its whole route to clean);
 that route has not run.
@@ -193,8 +195,10 @@ Open, each in `signoff/pending` with its figure from the latest run:
   (28 chains).
   The hand-off of both designs is built by `make handoff` (not yet run).
 - `make signoff` from a clean checkout has not run whole: its stages take
-  about sixteen hours one after another (the top's detailed route about
-  two and a half, the routed ECO's full route 2 h 40 min, the top's
+  about sixteen hours one after another on the machine of run 049r, and
+  more on the present build machine, which routes the top at about half
+  that speed (the top's detailed route 5 h 0 min in run 056, the routed
+  ECO's full route 2 h 40 min in run 049r, the top's
   sign-off run three, of which its routing check is 2 h 53 min, the ECO
   slice's whole route about an hour, and the ECO top's sign-off run, whose
   routing check reads the same top, about three more). Each stage and
@@ -202,7 +206,7 @@ Open, each in `signoff/pending` with its figure from the latest run:
   resumes with `make signoff`, and the sign-off runs of the frozen design
   and of the ECO can run side by side under `make -j`.
 
-Weaknesses: no top layout of the present RTL and flow has been routed, so the top's route, ECO, sign-off, flat timing and scan shift figures below describe the RTL before commit 0eb2d64 and a placement without port buffers. The testbench's idle check, while a stream has been held within its settle time, ages a lane's earlier matches from the lane's last held cycle, as the stream rules of Preshow-TMU Interface, sections 2.4 and 4.1, allow; it is therefore armed far less in runs with held streams (backpressure 0 cycles from 247, core_reset 0 from 276), and the scheduler's own assertion is the main check of idle slots there. The reset checks `reset_release`, `reset_cut` and `build_reset` run chained after `core_reset`, `fabric_reset` and `flush` (`+then=`), since sign-off allows twelve bench runs. A match that a lane accepts at the edge at which the core's reset takes effect is lost with the rows in flight (interface 7.1); only the build port keeps what it accepted then. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
+Weaknesses: the top's routed ECO, sign-off, flat timing and scan shift figures below describe the RTL before commit 0eb2d64 and a placement without port buffers; only the route of run 056 holds the present RTL. The top's last routed round (`flow/top/eco_final.tcl`, `make top-eco-final`) has not run, and the finish stage does not take it. The testbench's idle check, while a stream has been held within its settle time, ages a lane's earlier matches from the lane's last held cycle, as the stream rules of Preshow-TMU Interface, sections 2.4 and 4.1, allow; it is therefore armed far less in runs with held streams (backpressure 0 cycles from 247, core_reset 0 from 276), and the scheduler's own assertion is the main check of idle slots there. The reset checks `reset_release`, `reset_cut` and `build_reset` run chained after `core_reset`, `fabric_reset` and `flush` (`+then=`), since sign-off allows twelve bench runs. A match that a lane accepts at the edge at which the core's reset takes effect is lost with the rows in flight (interface 7.1); only the build port keeps what it accepted then. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
 first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
 reset) survives, since a core reset of the allowed length cannot show it
@@ -255,7 +259,7 @@ the flow of the commits that last change their records
 record names, and runs 052, 052t and 053 from the flow of the commits that
 last change their records (`runs/052-descriptor-broadcast.rst`,
 `runs/053-top-fence-and-gate-copies.rst`), and run 054 and trial 054t
-from the flow of commit 0eb2d64 (`runs/054-rebuild-and-reset-mend.rst`), and trial 055t from the flow of commit 949a9a4 (`runs/055-build-path-reset-and-port-buffers.rst`).
+from the flow of commit 0eb2d64 (`runs/054-rebuild-and-reset-mend.rst`), and trial 055t from the flow of commit 949a9a4 (`runs/055-build-path-reset-and-port-buffers.rst`), and run 056 from the flow of commit 8834cc0 (`runs/056-top-route-present-rtl.rst`).
 Figures
 that rest on the
 typical-only SRAM model are estimates, and so is every top figure, since
@@ -279,7 +283,7 @@ the top is timed through the slice's views.
 | SLVT share | <= 28% of cells | slice 0.4% (131 of 33,022 final cells, run 055s); top 3.2% (1,936 of 60,516, run 044) | `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
-| Top detailed route | no violation | 1 violation (M3 spacing to VDD at 227.4, 76.4 um), 0 antenna | run 049r (open); runs 041, 044: one M6 short at a slice edge |
+| Top detailed route | no violation | 0 violations, 0 antenna in the route stage of the present RTL (its ECO not yet run); 1 violation (M3 spacing to VDD at 227.4, 76.4 um) after run 049r's ECO route | run 056; run 049r (open); runs 041, 044: one M6 short at a slice edge |
 | Top setup WNS at SS | >= 0 ps | -110.0 ps in sign-off (133 endpoints, the request banks' lane select), with the descriptor broadcast's two-cycle paths; the scan ports' functional setup checks dropped (output setup +145.9 ps in run 050v) | run 052 on run 049r's layout (open); run 049r: -145.6 ps; run 047p: -197.1 ps |
 | Top hold | >= 0 ps | -26.4 ps at SS, -41.4 ps at FF in sign-off (167 endpoints at FF, the slices' beat outputs into the response registers) | run 049r (open); run 047p: -18.3 ps at SS, -15.9 ps at FF |
 | Top port skew | <= 50 ps | 44.6 ps at SS, 37.5 ps at TT, 38.2 ps at FF (1,013 port registers) | run 049r; run 045: 175.1 ps |

@@ -1076,7 +1076,8 @@ the last column give the tool's own lines, the diagnosis and the fix.
    * - 056
      - top
      - detailed route of run 055's global route (present RTL, port
-       buffers), 5 h 0 min on eight threads
+       buffers), 5 h 0 min on eight threads; one clock-gate copy left
+       unclocked by the tree stage (crossings and gate-level runs fail)
      - \-
      - \-
      - \-
@@ -1101,10 +1102,11 @@ request banks and the repeaters held beside the slices show as dark lines
 in the row channels, and column A's copy of the shared-bus registers as the
 dark band in the north strip over column A.
 
-``figures/tmu_routed.png`` is the top's GDS of run 047, drawn by
-``scripts/layout_picture.py`` (``make top-routed-picture``): the L-shaped
-outline with the eight slices and their SRAMs, under the top's fill and
-power grid.
+``figures/tmu_routed.png`` is the top's GDS of run 056's route stage,
+finished as it stands, drawn by ``scripts/layout_picture.py`` (``make
+top-routed-picture TOP_FINISH_SOURCE=build/top/route/tmu.odb``): the
+L-shaped outline with the eight slices and their SRAMs, under the top's
+fill and power grid.
 
 ``figures/tmu_slice_routed.png`` is the routed slice of run 014, drawn by
 KLayout from ``build/slice/final.gds`` (``make slice-gds``), with the SRAMs

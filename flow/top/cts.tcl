@@ -295,6 +295,23 @@ set_wire_rc -signal -layer M4
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   {*}$::env(CTS_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end]
 
+# The tree builder left one clock gate copy with no net on its clock pin
+# (run 056: u_stream_0.g_entry[4].u_gate.u_cell_split_28, four registers
+# unclocked through the route). Such a gate stops the stage.
+proc unclocked_gates {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+set unclocked [unclocked_gates]
+if {[llength $unclocked]} {
+  error "cts: [llength $unclocked] clock gates have no clock after the tree: [join $unclocked { }]"
+}
+
 # ----------------------------------------------------------------------------
 # Slice clock feed
 # ----------------------------------------------------------------------------

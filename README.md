@@ -44,10 +44,16 @@ overflow, functional setup -196.0 ps at SS at the scan outputs and -81.9
 ps beyond them (the request banks' `req_line`, then the snapshot clock
 gate's enables at -79.8 ps), TNS -3,879.5 ps, 6,405 hold buffers. Run
 056 (record 056) routed it in detail: 0 violations and 0 antenna
-violations after 22 passes, 5 h 0 min on eight threads (peak 27.5 GB), so
-both reset mends and the port buffers now stand in a routed layout of the
-top. Its routed ECO, final route, sign-off, flat timing and scan shift
-have not run. The ECO slice was started again on the rebuilt frozen slice
+violations after 22 passes, 5 h 0 min on eight threads (peak 27.5 GB).
+That layout, finished as it stands, fails sign-off's crossings and
+gate-level checks: the tree stage left one clock-gate copy
+(`u_stream_0.g_entry[4].u_gate.u_cell_split_28`) with no net on its clock
+pin, so four FIFO registers of stream 0 are unclocked and every
+gate-level run on the final netlist reads bit 14 of a stream 0 column
+wrong. The tree stage now stops on such a gate, and the top runs again
+from its tree stage once the cause is mended; the crossings check also
+lists 224 scan-input crossings into the slices in functional mode, open.
+No routed layout of the present RTL is fit for sign-off yet. The ECO slice was started again on the rebuilt frozen slice
 and reached the last of its window rounds (setup +11.4 ps, hold +1.4 ps in
 the flow's own timing, 48 router violations for its whole route to clean);
 that route has not run.
@@ -67,7 +73,8 @@ run 043's +42.8 ps and +4.3 ps). The slice's IR drop is within its share
 (0.295% against 0.5%). The top reaches GDS
 (run 044) and its hand-off views (run 045). At the top, every gate-level
 run passes from every starting state, and so does the crossings check (run
-045). The scan shift runs through every chain of each level's final
+045, on the RTL before commit 0eb2d64; both fail on run 056's route-stage
+layout, above). The scan shift runs through every chain of each level's final
 netlist (run 045). Flat timing now annotates every driver that has a load;
 the 56 drivers without parasitics have no load and are listed with that
 reason (run 047).
@@ -283,7 +290,7 @@ the top is timed through the slice's views.
 | SLVT share | <= 28% of cells | slice 0.4% (131 of 33,022 final cells, run 055s); top 3.2% (1,936 of 60,516, run 044) | `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 047 |
-| Top detailed route | no violation | 0 violations, 0 antenna in the route stage of the present RTL (its ECO not yet run); 1 violation (M3 spacing to VDD at 227.4, 76.4 um) after run 049r's ECO route | run 056; run 049r (open); runs 041, 044: one M6 short at a slice edge |
+| Top detailed route | no violation | 0 violations, 0 antenna in the route stage of the present RTL (its ECO not yet run); 1 violation (M3 spacing to VDD at 227.4, 76.4 um) after run 049r's ECO route | run 056 (a clock-gate copy unclocked since the tree stage, so the layout is not used further); run 049r (open); runs 041, 044: one M6 short at a slice edge |
 | Top setup WNS at SS | >= 0 ps | -110.0 ps in sign-off (133 endpoints, the request banks' lane select), with the descriptor broadcast's two-cycle paths; the scan ports' functional setup checks dropped (output setup +145.9 ps in run 050v) | run 052 on run 049r's layout (open); run 049r: -145.6 ps; run 047p: -197.1 ps |
 | Top hold | >= 0 ps | -26.4 ps at SS, -41.4 ps at FF in sign-off (167 endpoints at FF, the slices' beat outputs into the response registers) | run 049r (open); run 047p: -18.3 ps at SS, -15.9 ps at FF |
 | Top port skew | <= 50 ps | 44.6 ps at SS, 37.5 ps at TT, 38.2 ps at FF (1,013 port registers) | run 049r; run 045: 175.1 ps |

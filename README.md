@@ -213,7 +213,7 @@ Open, each in `signoff/pending` with its figure from the latest run:
   resumes with `make signoff`, and the sign-off runs of the frozen design
   and of the ECO can run side by side under `make -j`.
 
-Weaknesses: the top's routed ECO, sign-off, flat timing and scan shift figures below describe the RTL before commit 0eb2d64 and a placement without port buffers; only the route of run 056 holds the present RTL. The top's last routed round (`flow/top/eco_final.tcl`, `make top-eco-final`) has not run, and the finish stage does not take it. The testbench's idle check, while a stream has been held within its settle time, ages a lane's earlier matches from the lane's last held cycle, as the stream rules of Preshow-TMU Interface, sections 2.4 and 4.1, allow; it is therefore armed far less in runs with held streams (backpressure 0 cycles from 247, core_reset 0 from 276), and the scheduler's own assertion is the main check of idle slots there. The reset checks `reset_release`, `reset_cut` and `build_reset` run chained after `core_reset`, `fabric_reset` and `flush` (`+then=`), since sign-off allows twelve bench runs. A match that a lane accepts at the edge at which the core's reset takes effect is lost with the rows in flight (interface 7.1); only the build port keeps what it accepted then. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
+Weaknesses: the top's routed ECO, sign-off, flat timing and scan shift figures below describe the RTL before commit 0eb2d64 and a placement without port buffers; only the route of run 056 holds the present RTL, and its tree stage left one clock-gate copy unclocked, so it is not used further. The top's last routed round (`flow/top/eco_final.tcl`, `make top-eco-final`) has not run, and the finish stage does not take it. The testbench's idle check, while a stream has been held within its settle time, ages a lane's earlier matches from the lane's last held cycle, as the stream rules of Preshow-TMU Interface, sections 2.4 and 4.1, allow; it is therefore armed far less in runs with held streams (backpressure 0 cycles from 247, core_reset 0 from 276), and the scheduler's own assertion is the main check of idle slots there. The reset checks `reset_release`, `reset_cut` and `build_reset` run chained after `core_reset`, `fabric_reset` and `flush` (`+then=`), since sign-off allows twelve bench runs. A match that a lane accepts at the edge at which the core's reset takes effect is lost with the rows in flight (interface 7.1); only the build port keeps what it accepted then. The descriptor broadcast's two-cycle paths rest on an assertion in the RTL, checked in simulation only, not on a formal proof. The testbench turns the design's assertions off until the
 power-up reset has reached every register, so no assertion judges the
 first 20 fabric cycles after power-up. The top's mutant 12 (`build_seen`'s
 reset) survives, since a core reset of the allowed length cannot show it

@@ -285,6 +285,62 @@ foreach region $regions {
 }
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 
+# ----------------------------------------------------------------------------
+# Sink places
+# ----------------------------------------------------------------------------
+
+# The tree builder looks each sink up by the place of its clock pin, so of
+# two sinks whose pins share a place it connects one and leaves the other
+# without a net. The gate copies, the enable buffers and the region roots
+# are therefore legalized before the trees, and the stage stops on any tree
+# net whose clock pins still share a place.
+proc shared_sink_places {net_names} {
+  set block [ord::get_db_block]
+  set shared {}
+  foreach name $net_names {
+    set seen {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [location_of $iterm] x y
+      }
+      set key "$x $y"
+      if {[dict exists $seen $key]} {
+        lappend shared "[dict get $seen $key] [$iterm getName]"
+      } else {
+        dict set seen $key [$iterm getName]
+      }
+    }
+  }
+  return $shared
+}
+
+proc tree_sinks {net_names} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach name $net_names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+set shared [shared_sink_places $tree_nets]
+puts "cts: [llength $shared] pairs of clock pins share a place before legalization"
+detailed_placement -max_displacement {140 140}
+set shared [shared_sink_places $tree_nets]
+if {[llength $shared]} {
+  error "cts: [llength $shared] pairs of clock pins share a place before the tree: [join [lrange $shared 0 19] {, }]"
+}
+set sinks_before [tree_sinks $tree_nets]
+puts "cts: [llength $sinks_before] sinks on [llength $tree_nets] tree nets, no two at one place"
+
 # Part of the clock network (the feed's repeaters and the delay chains) is
 # estimated with the signal wires' setting. The balance and the latency
 # target use the same setting as the repair after them, M4: with another
@@ -295,9 +351,24 @@ set_wire_rc -signal -layer M4
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   {*}$::env(CTS_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end]
 
-# The tree builder left one clock gate copy with no net on its clock pin
-# (run 056: u_stream_0.g_entry[4].u_gate.u_cell_split_28, four registers
-# unclocked through the route). Such a gate stops the stage.
+# A clock gate or any other sink that the tree builder leaves without a net
+# on its clock pin stops the stage (run 056:
+# u_stream_0.g_entry[4].u_gate.u_cell_split_28, four registers unclocked
+# through the route).
+proc unclocked_sinks {sinks} {
+  set names {}
+  foreach iterm $sinks {
+    if {[$iterm getNet] eq "NULL"} {
+      lappend names [$iterm getName]
+    }
+  }
+  return $names
+}
+set unclocked [unclocked_sinks $sinks_before]
+if {[llength $unclocked]} {
+  error "cts: [llength $unclocked] clock pins have no net after the tree: [join [lrange $unclocked 0 19] { }]"
+}
+
 proc unclocked_gates {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1085,13 +1085,36 @@ the last column give the tool's own lines, the diagnosis and the fix.
      - 0
      - 153,556 (46%)
      - 056
+   * - 057s
+     - slice
+     - rebuilt from an empty build folder on a new build machine through
+       both routed ECO rounds, GDS, views and the whole sign-off run with
+       --record: SIGNOFF PASS (28 passed)
+     - +42.8
+     - 0
+     - +4.3 (FF)
+     - \-
+     - 0
+     - 4,692.0 (cells)
+     - 057
+   * - 057
+     - top
+     - the present RTL to global route on the slice of run 057s, with the
+       tree stage's gate copies legalized before the trees
+     - -156.6 (scan outputs; -75.0 without)
+     - -3,794
+     - \-
+     - 0
+     - \-
+     - 6,110 hold buffers, 1,170 port buffers
+     - 057
 
 2. Figures
 ==========
 
 ``figures/tmu_placed.png`` is written by ``scripts/layout_picture.py`` from
-the DEF of the placed top of run 055 (``make top-picture``), on the
-slice's views of run 055s. It shows the L-shaped top in its 520 x 650 um
+the DEF of the placed top of run 057 (``make top-picture``), on the
+slice's views of run 057s. It shows the L-shaped top in its 520 x 650 um
 box, with the eight slices, four in column A and two in each of columns B
 and C, the notch at the north-east, the hub beside the notch, the west
 strip and the south strip, with the top's power grid drawn over them (its

@@ -146,7 +146,10 @@ built on the machine of runs 054 to 056 did not repeat run 043 from the
 same files (run 055s: setup +8.4 ps at SS), and the present machine
 repeats it (run 057s: +42.8 ps); why was not found. The stage stamps hash
 each input file's path with its content, so a build folder copied under
-another name starts again from its floorplan.
+another name starts again from its floorplan. Once, on a loaded machine,
+sign-off's mutants check in CI could not start one bench run (`prlimit:
+failed to execute ...: Text file busy`) and failed; the same commit
+(05a6e50) passed all eight CI steps on the next run.
 
 The figures below name the run that produced each (records in `runs/`).
 The RTL and testbench figures come from commit 4502232, the slice figures

@@ -216,9 +216,9 @@ $(foreach round,repair mend mend2 mend3,$(ECO_SLICE_BUILD)/$(round)/tmu_slice.od
 # The rounds' repaired placement is routed again whole, so that every wire
 # is judged against every other (slice_reroute.tcl gives the reason).
 $(ECO_SLICE_BUILD)/reroute/inputs.sha: $(ECO_SLICE_BUILD)/mend3/tmu_slice.odb eco-force
-	@$(STAMP) $@ $< flow/eco/slice_reroute.tcl \
+	@$(STAMP) $@ $< flow/eco/slice_reroute.tcl flow/common/corners.tcl \
 	  --value 'route=$(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_CLOCK_MIN_LAYER) $(SLICE_ROUTE_ADJUSTMENT) $(ECO_SLICE_REROUTE_ITERATIONS) $(SLICE_FILL_CELLS) $(ECO_SLICE_REROUTE_THREADS)' \
-	  --value 'hold=$(ECO_SLICE_REROUTE_HOLD_PINS) $(ECO_SLICE_HOLD_BUFFER)' flow/common/corners.tcl
+	  --value 'hold=$(ECO_SLICE_REROUTE_HOLD_PINS) $(ECO_SLICE_HOLD_BUFFER)'
 
 $(ECO_SLICE_BUILD)/reroute/tmu_slice.odb: $(ECO_SLICE_BUILD)/reroute/inputs.sha
 	$(ECO_SLICE_ENV) THREADS=$(ECO_SLICE_REROUTE_THREADS) ROUTE_ITERATIONS=$(ECO_SLICE_REROUTE_ITERATIONS) \

@@ -166,9 +166,49 @@ runs that chain the reset checks among them (``core_reset`` then
 ``build_reset``). These checks judge the
 netlist before its route and its routed ECO, not the final database.
 
-5. Open
+5. Top detailed route
+=====================
+
+``make top-gds`` (eight threads) routed section 3's global route in
+detail in 1 h 58 min (2 h 8 min for the stage, with pin access), beside
+the sign-off runs and one CI run on the other cores, and was stopped once
+the route stage had written its database, before the routed ECO::
+
+    Number of violations per pass: 55923 18378 15285 1854 465 116 51 30
+      30 6 4 4 2 2 2 2 2 2 2 2 2 2 2 2
+    cpu time = 13:41:41, elapsed time = 01:58:34, peak = 27395.59 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+    Design area 153533 um^2 46% utilization.
+
+against run 056's 54,787, 18,434, 14,770, 1,693 and 380 in its first five
+passes and 0 after 22. The route stops at its 24 passes with one Metal
+Spacing spot on M4, listed twice, at (311.939, 393.984) to (312.000,
+394.008) um, between the slice abstract's obstruction and
+``u_build_port.input_data[212]_1``. The routed ECO routes the whole top
+again (``TOP_ECO_ROUTE_MODE = full``), so the spot is judged after it.
+
+6. ECO slice and top ECO
+========================
+
+The sign-extension ECO slice was built again on the slice of run 057s
+(``make build/eco/slice/mend3/tmu_slice.odb``, four threads) through its
+repair rounds::
+
+    slice_repair: repaired setup 39.6 ps, hold 1.0 ps, 4 electrical violators   (repair)
+    build/eco/slice/repair: router violations left 21
+    slice_repair: repaired setup 39.2 ps, hold 0.8 ps, 0 electrical violators   (mend)
+    slice_repair: repaired setup 40.4 ps, hold 0.8 ps, 0 electrical violators   (mend2)
+    build/eco/slice/mend2: router violations left 28
+    slice_repair: repaired setup 40.6 ps, hold 0.6 ps, 0 electrical violators   (mend3)
+    build/eco/slice/mend3: router violations left 113
+
+Its whole route first stopped on its own stamp (``stamp.py: error:
+unrecognized arguments: flow/common/corners.tcl``: the file stood after
+the stamp's ``--value`` options), mended in commit 6d04a8e.
+
+7. Open
 =======
 
-The top's detailed route of section 3, its routed ECO, finish and GDS;
-the top's whole sign-off run, flat timing, scan shift and level budgets
-on that layout; the ECO slice on the slice of run 057s and the ECO top.
+The top's routed ECO, finish and GDS; the top's whole sign-off run, flat
+timing, scan shift and level budgets on that layout; the ECO slice's
+whole route and sign-off, and the ECO top.

@@ -1100,13 +1100,15 @@ the last column give the tool's own lines, the diagnosis and the fix.
    * - 057
      - top
      - the present RTL to global route on the slice of run 057s, with the
-       tree stage's gate copies legalized before the trees
-     - -156.6 (scan outputs; -75.0 without)
+       tree stage's gate copies legalized before the trees, and its
+       detailed route (1 h 58 min, 24 passes, one M4 spacing spot counted
+       twice)
+     - -156.6 (scan outputs; -75.0 without; global route)
      - -3,794
      - \-
      - 0
-     - \-
-     - 6,110 hold buffers, 1,170 port buffers
+     - 2
+     - 153,533 (46%), 6,110 hold buffers, 1,170 port buffers
      - 057
 
 2. Figures

@@ -183,8 +183,8 @@ the route stage had written its database, before the routed ECO::
 against run 056's 54,787, 18,434, 14,770, 1,693 and 380 in its first five
 passes and 0 after 22. The route stops at its 24 passes with one Metal
 Spacing spot on M4, listed twice, at (311.939, 393.984) to (312.000,
-394.008) um, between the slice abstract's obstruction and
-``u_build_port.input_data[212]_1``. The routed ECO routes the whole top
+394.008) um, on the notch's west edge (x = 312 um), between the
+notch's obstruction and ``u_build_port.input_data[212]_1``. The routed ECO routes the whole top
 again (``TOP_ECO_ROUTE_MODE = full``), so the spot is judged after it.
 
 6. ECO slice and top ECO

@@ -49,8 +49,8 @@ a crossings entry (scheme other, with its reason). On the global route's
 database, before its detailed route and routed ECO, sign-off's crossings
 check passes (8 of 8) and every gate-level run passes (24 of 24, the
 three reset checks among them). Its detailed route (1 h 58 min on eight
-threads) leaves one M4 spacing spot between a slice's obstruction and a
-build-port net after its 24 passes, with no antenna violation. The routed
+threads) leaves one M4 spacing spot between the notch's obstruction and
+a build-port net after its 24 passes, with no antenna violation. The routed
 ECO, which routes the whole top again, the finish and the top's sign-off
 of this layout are open.
 
@@ -205,7 +205,7 @@ the top is timed through the slice's views.
 | SLVT share | <= 28% of cells | slice 0.4% (130 of 32,995 final cells, run 057s); top 3.2% (1,936 of 60,516, run 044) | `make slvt-share` |
 | Top outline and notch | L, notch 40% x 45%, aspect <= 1.25 | 520 x 650 um, notch 208 x 292.5 um | run 017 |
 | Top floorplan route | no overflow | 0 after the clock tree | run 057 (present RTL); run 047 |
-| Top detailed route | no violation | present RTL: run 057's route stage leaves one M4 spacing spot at a slice's edge (counted twice) after 24 passes, 0 antenna, its routed ECO not yet run; 1 violation (M3 spacing to VDD at 227.4, 76.4 um) after run 049r's ECO route | run 057 (open); run 049r (open); run 056: 0 violations, a clock-gate copy unclocked since its tree stage |
+| Top detailed route | no violation | present RTL: run 057's route stage leaves one M4 spacing spot at the notch's west edge (counted twice) after 24 passes, 0 antenna, its routed ECO not yet run; 1 violation (M3 spacing to VDD at 227.4, 76.4 um) after run 049r's ECO route | run 057 (open); run 049r (open); run 056: 0 violations, a clock-gate copy unclocked since its tree stage |
 | Top setup WNS at SS | >= 0 ps | -110.0 ps in sign-off (133 endpoints, the request banks' lane select), with the descriptor broadcast's two-cycle paths; the scan ports' functional setup checks dropped (output setup +145.9 ps in run 050v) | run 052 on run 049r's layout (open); run 049r: -145.6 ps; run 047p: -197.1 ps |
 | Top hold | >= 0 ps | -26.4 ps at SS, -41.4 ps at FF in sign-off (167 endpoints at FF, the slices' beat outputs into the response registers) | run 049r (open); run 047p: -18.3 ps at SS, -15.9 ps at FF |
 | Top port skew | <= 50 ps | 44.6 ps at SS, 37.5 ps at TT, 38.2 ps at FF (1,013 port registers) | run 049r; run 045: 175.1 ps |

@@ -206,6 +206,25 @@ Its whole route first stopped on its own stamp (``stamp.py: error:
 unrecognized arguments: flow/common/corners.tcl``: the file stood after
 the stamp's ``--value`` options), mended in commit 6d04a8e.
 
+The top's routed ECO stage (``make build/top/eco/patched.odb``, four
+threads, 8 minutes, beside the ECO slice's whole route) measured the
+routed trees and repaired on the extracted parasitics of section 5's
+route, in the flow's own timing::
+
+    eco: routed setup -39.0 ps, hold -26.2 ps, 238 electrical violators
+    eco: target 625.7 ps, bank_0 -5.9, bank_1 -0.7, bank_2 -1.6, bank_4 -1.5, bank_6 +4.8,
+      feed_a -9.4, feed_bc -2.1, hub -1.6, south +1.3, stream +0.5
+    eco: clock balanced setup -134.4 ps, hold -40.8 ps, 238 electrical violators
+    eco: slew repaired setup -134.4 ps, hold -43.8 ps, 31 electrical violators
+    eco: setup repaired setup 5.4 ps, hold -43.8 ps, 29 electrical violators
+    eco: hold repaired setup 5.4 ps, hold 5.0 ps, 29 electrical violators
+    eco: 3012 touched nets lose their wires
+    eco_blockers.py: 1725 changed cells, 3721 kept nets cross them, 6733 nets to route
+
+The ECO's whole route of this placement (``TOP_ECO_ROUTE_MODE = full``,
+about two hours on eight threads here, up to 46 GB in run 049r) has not
+run; it cannot run beside the ECO slice's whole route.
+
 7. Open
 =======
 

@@ -1030,9 +1030,14 @@ slice clock pins and to one root buffer in each placement region, at the
 middle of the region's clock pins: the south strip, the stream band, the
 hub, column A's copy of the shared registers, and each request bank. Each
 cell keeps its region's name from placement, and each clock gate is split
-into copies of at most 16 registers within 30 um, each beside its
+into copies of at most 8 registers within 30 um, each beside its
 registers and on the tree of the region that holds most of them. One
-buffer drives the test enable of all copies of a gate. Each region has one
+buffer drives the test enable of all copies of a gate. The copies, the
+enable buffers and the region roots are legalized before the trees are
+built, since the tree builder finds its sinks by the place of their clock
+pins and connects only one of two sinks that share a place; the tree
+stage stops on such a pair and on any clock pin that the trees leave
+without a net. Each region has one
 tree over its registers and gate copies, so that gated and ungated
 registers share the tree down to its leaves, and a gated group that
 arrives early is delayed to its region's ungated registers.

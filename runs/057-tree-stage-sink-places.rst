@@ -204,7 +204,12 @@ repair rounds::
 
 Its whole route first stopped on its own stamp (``stamp.py: error:
 unrecognized arguments: flow/common/corners.tcl``: the file stood after
-the stamp's ``--value`` options), mended in commit 6d04a8e.
+the stamp's ``--value`` options), mended in commit 6d04a8e. The whole
+route then ran (four threads) beside the top's ECO stage and was stopped
+after 1 h 14 min, in its fourth pass, to end the session with no run
+open; its first three passes read 16,205, 1,941 and 1,424 violations
+(run 051d: 16,379, 1,855 and 1,252). It starts again from the last
+repair round's database.
 
 The top's routed ECO stage (``make build/top/eco/patched.odb``, four
 threads, 8 minutes, beside the ECO slice's whole route) measured the
